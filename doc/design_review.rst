@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by reviewers who had no part in it. They worked concrete cases
+through it and reported only faults that they could show. A second reading
+of the plan against the requirements added cases S1 to S4. Each row gives the
+failing case, its severity, the fix that the specification now carries, and
+the testbench run or flow run that covers it. Runs are named by their
+plusargs (``tb/README.rst`` describes them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Every lookup goes to bank 0 and sets a bit, so bank 0 never has a free
+       cycle for writes. When the queue fills, ready drops a cycle late and
+       up to eight operations reach R6 with no free entry.
+     - serious
+     - Every operation in R0 to R5 holds a queue entry. Ready and walker
+       entry are withheld while free entries do not exceed the operations
+       that can still commit (Specification, Reservation).
+     - ``test=one_bank``
+   * - R2
+     - A scan shows line P in way 5 two cycles before a miss reuses the way.
+       The walker probes for P, the agent answers absent and the clear frees
+       the new line. A scanned tag with a flipped bit probes the wrong line.
+     - serious
+     - A scan only picks candidates. The mark carries no tag and takes the
+       corrected tag of the way at its own R5. A reused way is written with
+       pending 0 and its entries are marked stale.
+     - ``test=walker``, ``test=ecc``
+   * - R3
+     - An absent answer arrives, the clear waits for a slot, the agent
+       refills the line meanwhile, and the clear then removes its bit.
+     - serious
+     - The clear decides at its own R5 from the table as it stands. An entry
+       that saw a fill or went stale, or a way that no longer holds the
+       tag, keeps its bit. A hit on a bit already set counts as a fill.
+     - ``test=walker``
+   * - R4
+     - Every sharer answers present, no operation follows, and the way stays
+       pending for good.
+     - serious
+     - The last answer of a round always sends a clear, which clears the
+       pending bit.
+     - ``test=walker``
+   * - R5
+     - Withholding ready one cycle in 128 for the walker costs 10 lookups in
+       1,280 cycles under full load.
+     - serious
+     - Walker operations only take cycles in which R0 holds no lookup.
+     - ``test=workload`` (``FIGURE lookup_rate_pct``)
+   * - R6
+     - ``rst_n`` pulses with 16 probes out. Late answers meet reissued
+       probe ids, and returning credits land on a reset count.
+     - serious
+     - Only a response naming a live entry (agent, sequence number and
+       check) is queued. No probe leaves for ``DRAIN`` cycles after
+       ``rst_n``. Credits restart full on both sides.
+     - ``test=reset``
+   * - R7
+     - ``ring_rst_n`` alone after a completed write flips the request toggle
+       back, so the ``clk`` side sees a new access. ``rst_n`` alone replays
+       the last access.
+     - serious
+     - Each reset is synchronized into the other domain. While either is
+       seen, both sides keep their toggles equal and act on nothing.
+     - ``test=reset``, ``test=ring``
+   * - R8
+     - 2,760 SRAM inputs need 55 ps of hold plus 8 ps uncertainty at FF
+       against about 41 ps of clock to output.
+     - minor
+     - Macro clock pins about 40 ps ahead of the bank registers, HB delay
+       cells allowed for hold repair, hold cells counted apart.
+     - clock-tree run (not yet made)
+   * - R9
+     - ``scan_en`` held at 1 in shift stops OpenSTA at every clock gate, so
+       gated registers go untimed.
+     - minor
+     - In ``shift``, ``scan_en`` is timed as an input at 50% of the shift
+       clock; in ``func`` it is held at 0.
+     - ``shift`` mode timing at placement
+   * - S1
+     - A reused way is marked for its new line; the old round's last answer
+       then sends a clear behind the mark, which releases the new round's
+       entries and clears pending while a probe is out. A later answer is
+       then taken for another line.
+     - serious
+     - A mark writes nothing while any table entry, stale or answered,
+       names its way. Responses also carry the entry's sequence number.
+     - ``test=walker``
+   * - S2
+     - A lookup one cycle behind an allocation that displaced line X reports
+       a miss for X while an agent still holds X dirty.
+     - serious
+     - A home-node rule: requests for a victim line, including those in
+       flight, wait for its back-invalidation (Slice interface, Home node
+       rules).
+     - ``test=same_set``
+   * - S3
+     - A mark that finds no free table entry still sets pending, so the way
+       is never probed again.
+     - serious
+     - Pending is committed only when at least one entry is allocated.
+     - ``test=credits``
+   * - S4
+     - A way with a correctable tag error is scanned, the mark compares the
+       corrected tag with the scanned one, finds a difference and writes
+       nothing, on every sweep.
+     - serious
+     - The mark takes the corrected tag. An operation that corrects a tag
+       word writes it back.
+     - ``test=ecc``
+
+Checked and holding
+-------------------
+
+The budget review recomputed the floorplan (macro row 544 um of 560 um,
+utilization 45.8%), the R2 to R3 trip (about 690 ps of 943 ps), the R4
+decode (about 780 ps), channel pin counts, both ECO changes (about 770 ps for
+a lookup path at 50%, about 200 ps of 356 ps free for the moved probe pins),
+the latency, the pins per edge and the macro power. Static IR drop and the
+SLVT share could not be recomputed from the plan and are left to the power
+grid and repair runs.

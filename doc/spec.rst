@@ -1,0 +1,423 @@
+Hepatica-SF slice specification
+===============================
+
+The slice is one of four address-interleaved slices of the application
+processor's snoop filter. For every line that any of six agents may hold, it
+records which agents may hold it, and answers one lookup per cycle from the
+home-node pipeline. Clean evictions are silent, so presence goes stale; a
+background walker probes the recorded sharers and clears the bits of agents
+that no longer hold the line. The block is ASAP7, 943 ps (1.06 GHz) at SS
+0.63 V 100 C, one flat level (``sf_slice``) with about 50,000 cells and twenty
+256x128 SRAM macros in a 4:1 strip between the home node (south) and the snoop
+network (north).
+
+What is seen at the ports and registers is in the interface page; this page
+says how the slice does it, where it is placed and why the sizes are what they
+are.
+
+Units
+-----
+
+===========================  ===================  ==============================================================
+unit                         module               job
+===========================  ===================  ==============================================================
+lookup ingress               ``sf_ingress``       port register (R0), reservation, walker slot, bank steering, reset sweep
+set bank (x4)                ``sf_bank``          bank request register (R1), write data register, five macros, read/write/scan choice
+way-check                    ``sf_waycheck``      queue bypass and SEC-DED (R4), bypass, compare, victim and walker decisions (R5), result
+update queue                 ``sf_update_queue``  committed writes, bypass source, write issue into idle bank cycles
+walker                       ``sf_walker``        set sweep, scan, mark and clear issue, probe table
+probe egress                 ``sf_probe_egress``  probe queue and credit counter
+response queue               ``sf_probe_response`` response port register and 16-entry queue
+register ring node           ``sf_ring_node``     ``ring_clk`` packet handling and the request/acknowledge toggles
+registers                    ``sf_registers``     control, status and counters in the ``clk`` domain
+wrappers                     ``sram_256x128``     the kit's ``fakeram_256x128``
+                             ``clock_gate``       ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+                             ``sync_cell``        two-flop synchronizer
+                             ``reset_sync``       reset synchronizer, asserted asynchronously
+===========================  ===================  ==============================================================
+
+The parameter ``WAYS`` (16 as built, 12 accepted) sets the tag macros per bank
+to ``WAYS/4``. The first synthesis and the cell count that chose it are in the
+run records.
+
+Memories
+--------
+
+Each bank has ``WAYS/4`` tag macros and one presence macro, all
+``fakeram_256x128`` (single port, no write mask, 218 ps clock to output in its
+typical-only Liberty, 50 ps setup and hold). Way *w* is held in tag macro
+*w*/4 at bits ``[32*(w%4)+31 : 32*(w%4)]`` and in the presence macro at bits
+``[8*w+7 : 8*w]``. A set is one 640-bit word across the five macros of a bank.
+
+The word formats are in the interface page. The tag word's six check bits are
+a Hamming code and an overall parity. Data bit *i* (``{unique, valid,
+tag}``, 26 bits) sits at the *i*-th position, counting from 1, of a 31-bit
+codeword that is not a power of two (3, 5, 6, 7, 9, ...), and check bit *k*
+is the XOR of the data bits whose position has bit *k* set. The syndrome is
+the XOR of the recomputed and stored check bits:
+
+==========  ===============  ==========================================
+syndrome    overall parity   outcome
+==========  ===============  ==========================================
+0           good             no error
+0           bad              parity bit flipped, data good (corrected)
+not 0       bad              single error at that position, corrected
+not 0       good             double error, uncorrectable
+==========  ===============  ==========================================
+
+All zeros is a valid word (an invalid way), so the reset sweep only writes
+zeros. Because the macros have no write mask, every write carries the whole
+128-bit word of each macro that it changes.
+
+Lookup pipeline
+---------------
+
+The stages are named after the register that holds the operation in that
+cycle. An operation never waits once it has entered R0: nothing behind R0
+stalls, because reads always win over writes at the banks.
+
+=======  ==============  =======================================================================
+stage    where           register contents and the logic that feeds it
+=======  ==============  =======================================================================
+R0       centre, south   request taken at the port (the port register), or empty
+R1       bank            bank request register, steered from R0 or from the walker, drives the macros
+R2       bank            the macros' own output register (218 ps clock to output)
+R3       centre          the 640-bit set from the bank bus, through a 4:1 bank select
+R4       centre          queue bypass, then 16 SEC-DED decoders: the corrected set
+R5       centre          bypass from the two operations ahead, compare, hit, victim, walker decision, new words
+(R6)     centre, south   R5 drives ``lookup_rsp`` and pushes its update into the queue
+=======  ==============  =======================================================================
+
+A request taken in cycle *t* is in R0 in *t* + 1 and in R5 in *t* + 6, when
+its result is on ``lookup_rsp``. The architecture's budget was 7 cycles; one
+cycle is spare for a repeater stage on the bank buses should the layout need
+it.
+
+Operations
+~~~~~~~~~~
+
+Three kinds of operation use the pipeline: lookups, marks (the start of a
+probe round on one way) and clears (the end of one). A walker operation
+carries bank, set and way. Every kind reads the whole set, is corrected and
+bypassed the same way, and decides at R5 from the set and the probe table as
+they stand in that cycle. R5 is the single point of order for the set's
+contents and for the probe table.
+
+Walker operations enter only in a cycle in which R0 holds no lookup. They are
+steered into R1 directly, taking the slot that an empty R0 leaves, so a lookup
+is never delayed by the walker. Under a sustained load of one lookup per cycle
+the walker waits.
+
+The architecture drew a two-entry skid buffer ahead of R0. Since nothing
+behind R0 stalls and ``lookup_req_ready`` is computed a cycle ahead, one port
+register is enough, and the second entry would never fill.
+
+Update queue and bypass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation that changes its set pushes one update at R6: bank, set, the
+new presence word (if it changed) and at most one new tag macro word (if it
+changed), each encoded with fresh check bits. The queue is a pool of 16
+entries. Writes leave it in commit order for each bank, one per bank per
+cycle, into a bank's write data register in a cycle in which that bank gets no
+R1 read in the next cycle. The write reaches the macro one cycle later.
+
+Three sources bypass the macros:
+
+* queue entries, at R4, ahead of the decoders (they hold encoded words, so
+  an injected error is seen exactly as the macro would give it);
+* the R5 decision of the operation one ahead, at R5;
+* the R6 commit register (the update of the operation two ahead, which was
+  pushed too late for the R4 bypass), at R5.
+
+Each source replaces whole macro words of the same bank and set. Where several
+queue entries hold the same word, an entry is marked superseded when a newer
+one for the same word is pushed, so exactly one entry can match each word.
+
+An entry stays visible to the R4 bypass until two cycles after its write data
+register was loaded. A reader of the same set whose macro read came before
+the write is then still at or before R4 (its read was at most one cycle before
+the write register was loaded, and R4 follows the read by two cycles). A
+reader whose read came after sees the new word in the macro.
+
+Reservation
+~~~~~~~~~~~
+
+Every operation in R0 to R5 holds a reservation for one queue entry, whether
+it will push or not. With *F* the free entries and *P* the operations in R0
+to R5:
+
+* ``lookup_req_ready`` in the next cycle is 1 if *F* - *P* - ready - walker
+  is at least 1, where ready and walker are 1 if a request may be taken or a
+  walker operation enters in this cycle;
+* a walker operation may enter only if *F* - *P* - ready is at least 2.
+
+Then *F* - *P* - ready never goes below 0, so a push always finds an entry,
+even when every request goes to one bank and that bank never has a free cycle
+for writes. The reset sweep also holds ready at 0.
+
+Banks
+~~~~~
+
+Each bank's macros see, in this order of priority: the reset sweep, an R1
+read (lookup or walker operation), a write from the write data register, a
+walker scan. The queue loads a bank's write register only for a cycle with no
+R1 read, and the walker's scan request only takes a cycle with neither.
+
+The reset sweep runs for 256 cycles after ``rst_n``, writing zero to every
+set of all four banks in parallel. The walker and ``lookup_req_ready`` stay
+off until it ends.
+
+Way-check
+~~~~~~~~~
+
+R4 decodes all ``WAYS`` tag words and checks the parity of every presence
+byte. R5 merges the two newer updates, compares the request's tag with every
+valid way, and picks the lowest matching way (a line is only allocated on a
+miss, so two ways never hold one tag). It then forms the new words, the
+result and the walker decision.
+
+An update writes at most one tag macro. That is the macro of the way that
+changes (allocation, unique bit, freeing), otherwise the lowest-numbered tag
+macro that had a corrected bit or an uncorrectable word. A second corrected
+macro in the same set is written back by a later operation. Presence bytes
+with bad parity are repaired in the same update as the rest of the presence
+word.
+
+Walker
+------
+
+Sweep and scan
+~~~~~~~~~~~~~~
+
+The walker holds a 10-bit sweep pointer (bank in the low two bits, set
+above). It scans a set by asking for a read of that bank in a cycle when the
+bank has neither an R1 read nor a write. The scan read uses the bank's read
+bus, outside the pipeline, and the walker captures the valid bits and the
+presence word from it. Without a decoder a scan can be wrong, so it only picks
+candidates: ways whose stored valid bit is set, with some sharer and no probe
+pending. The walker then sends one mark for each candidate, lowest way first,
+and scans the next set, ``WALK_GAP`` cycles later, when all of them have been
+sent.
+
+Probe table
+~~~~~~~~~~~
+
+==============  ====  ==========================================================
+field           bits  meaning
+==============  ====  ==========================================================
+``valid``       1     entry in use, from the mark's R5 to the clear's R5
+``sent``        1     probe handed to the egress queue
+``answered``    1     live response received
+``present``     1     the response's present bit
+``stale``       1     the way was reallocated or invalidated after the mark
+``filled``      1     a fill by this agent was seen on the way after the mark
+bank, set, way  14    the way probed
+``agent``       3     the agent probed
+``tag``         24    the corrected tag at the mark's R5
+``sequence``    5     incremented every time the entry is allocated
+==============  ====  ==========================================================
+
+The entries of one round (same bank, set and way) form a group.
+
+Mark
+~~~~
+
+At R5 a mark allocates entries only if the way is valid, has sharers and no
+pending bit, no table entry names the way, and at least one entry is free. It
+then allocates one entry for each sharer in agent order while entries are
+free, takes the tag from the corrected word, sets the pending bit and writes
+the presence word back. Otherwise it writes nothing (beyond error repair), and
+a later sweep tries the way again. The new entries are handed to the egress
+queue after the mark's R6 commit, one per cycle.
+
+A mark carries no tag. It probes whatever line the way holds at its own R5,
+so a way reallocated between scan and mark is handled, and a scan that read a
+tag word with a flipped bit still probes the corrected line.
+
+Response and clear
+~~~~~~~~~~~~~~~~~~
+
+A live response (see the interface page) enters the 16-entry response queue.
+The walker takes one response per cycle from it, checks again that the entry
+is live, and sets ``answered`` and ``present``. When the last entry of a group
+is answered, the walker queues a clear for the group's way. Clears are sent
+ahead of marks.
+
+At R5 a clear acts on its group as the table and the set stand then. If the
+way is valid and still holds the group's tag, every agent whose entry is
+answered, not present, not stale and not filled is removed from the sharers,
+the pending bit is cleared, and the way is freed if no sharer remains.
+Otherwise the clear writes nothing. Either way, the group's entries are
+released at the same edge.
+
+Fill and reuse
+~~~~~~~~~~~~~~
+
+At R5, a ``read_shared`` or ``read_unique`` hit by agent *a* on way *w* sets
+``filled`` in every valid entry for (bank, set, *w*, *a*). An allocation into
+way *w*, and the invalidation of an uncorrectable way, set ``stale`` in every
+valid entry of the way, and the allocated way is written with its pending bit
+at 0. These updates and the clear's release take effect at the R5 edge, so the
+operation behind sees them at its own R5 without a bypass.
+
+Probe egress and responses
+--------------------------
+
+The egress queue holds up to 16 probes (48 bits each), and sends one per cycle
+while a credit is held and ``DRAIN`` cycles have passed since ``rst_n``. The
+credit counter holds 0 to 8. The response unit registers the port, asks the
+walker whether the response names a live entry, and queues it or drops and
+counts it. Since at most 16 entries are live and each is answered at most once
+before it is released, the queue cannot overflow.
+
+Register ring and clock crossing
+--------------------------------
+
+``sf_ring_node`` runs on ``ring_clk``. It takes a request packet whose hop is
+0, holds its address, write bit and data, and toggles a request toggle. In the
+``clk`` domain, ``sf_registers`` synchronizes the toggle (``sync_cell``), does
+the access in one cycle, holds the read data and error bit, and toggles the
+acknowledge. The ring node synchronizes that back and sends the response. The
+held data and address are stable from the toggle until the acknowledge is seen,
+so they cross as qualified data.
+
+Each reset is synchronized in its own domain and also into the other one. While
+either reset is seen on a side, that side acts on nothing and sets its own
+toggle equal to the other side's synchronized toggle. A one-sided reset thus
+neither invents nor replays an access. While ``rst_n`` alone is seen in the
+ring domain, the ring node answers every request for itself at once with error
+set.
+
+Clocks, resets and modes
+------------------------
+
+=============  =========  ======================================================
+clock          period     reaches
+=============  =========  ======================================================
+``clk``        943 ps     everything but the ring node, the SRAM clock pins too
+``ring_clk``   10 ns      ``sf_ring_node`` only, asynchronous to ``clk``
+=============  =========  ======================================================
+
+Each reset is synchronized by ``reset_sync`` (asserted asynchronously, released
+on the second edge). All other flops use synchronous reset, because the
+kit's scan flops have no asynchronous one.
+
+Both modes use 28 ps setup and 8 ps hold uncertainty on every clock. In
+``func``, ``scan_en`` is held at 0. In ``shift``, every clock runs at 10 ns
+and ``scan_en`` is timed as an input at 50% of the period, so the clock gates
+pass edges in the timer and the shift-to-capture transition is timed. There
+are 16 scan chains, stitched by location, each inside one clock domain, so no
+lockup latch is needed. The clock gates' test enable is ``scan_en``.
+
+The ``clk`` tree enters from the west edge and runs a trunk along the south
+band. The SRAM clock pins hang on the register tree, balanced about 40 ps
+ahead of the bank registers that drive them, so that the macros' 50 ps hold
+(55 ps with the 10% derate) is mostly met by skew, and the R2 to R3 trip gains
+the same time. Only the short R1 to R2 path pays for it. Hold repair may use
+the kit's HB delay cells.
+
+Floorplan
+---------
+
+The core is about 560 x 140 um (die about 566 x 146 um). The twenty macros
+stand upright in one row against the north core edge (y 56 to 140 um), in
+back-to-back pairs (N beside FN), so that every channel between pairs takes the
+pins of two macros of one bank. Banks 0 and 1 sit west of a 60 um central gap,
+banks 2 and 3 east of it, mirrored.
+
+::
+
+  y=140 +------------------------------------------+--------+------------------------------------------+
+        | c m0 m1 c m2 m3 c m4 m5 c m6 m7 c m8 m9  | probe  |  m10 m11 c m12 m13 c ... c m18 m19 c     |
+        |   bank 0: m0-m4     bank 1: m5-m9        | walker |  bank 2: m10-m14    bank 3: m15-m19      |
+  y=56  +------------------------------------------+ way-   +------------------------------------------+
+        | ring  south band: bank request and write | check  |  south band, mirrored                    |
+        | node  registers, bus repeaters           | queue  |                                          |
+  y=0   +------------------------------------------+ingress +------------------------------------------+
+                                          lookup pins (south, middle)
+
+The central gap holds the ingress and result registers at its south end
+beside the lookup pins, the way-check and update queue in its middle, and the
+walker, probe egress and response queue at its north end beside the probe
+pins. Bank read buses leave the macro pins into their channel and turn toward
+the gap over the macro row on M6 and along the south band on M4 and M6. This
+turn is where congestion is expected, so channel mouths get soft blockages
+and channels get partial placement blockages. Repeaters go in the channels
+and the south band, never over macros. The channel tops in the east fifth keep
+free rows for the repeaters of the revised probe pins.
+
+Signals use M1 to M7. The power grid is M1 and M2 rails, M5 and M6 straps
+over the whole core (the M5 straps reach the macros' M4 rails), and M7 and M8
+straps. The block's supply pins are on M8.
+
+The pins sit on their edges: lookup ports at the middle of the south edge
+(123 pins), probe ports at the middle of the north edge (75), and ring,
+clocks, resets and scan on the west edge (71). Every lookup and probe port
+goes straight to or from a flip-flop placed beside its pin, with at most one
+gate between. That leaves 40% of the period free at every such port, so the
+I/O ECO (50% lookup budgets, probe pins moved to the east fifth of the north
+edge) needs buffers only.
+
+Budgets
+-------
+
+Cycle
+~~~~~
+
+At SS with 5% OCV and 28 ps uncertainty, R2 to R3 is the tightest trip:
+240 ps clock to output (218 ps plus the 10% derate of a typical-only view),
+then the trip across up to 250 um and the 4:1 bank select. Each side of the
+gap carries about 1,150 read wires against about 1,080 free M6 tracks over
+the macro row, so part of the outer banks' buses runs through the south band
+(about 320 um). That comes to about 690 ps of 943. R4 is about seven XOR
+levels of decode behind a bypass mux, and R5 carries the bypass mux, a 24-bit
+compare, a 16-way priority pick and a 16-entry table compare.
+
+Area
+~~~~
+
+Twenty macros are 20 x 16.72 x 84.0 = 28,090 um2. About 9,000 scan flops at
+0.36 um2 and 41,000 other cells at about 0.085 um2, plus 15% for the tree and
+repair, come to about 7,800 um2. At 46% utilization, 35,900 um2 needs
+78,000 um2 of core, so 560 x 140 um. The macro row is 10 x 16.72 = 167 um of
+macros and five 15 um channels on each side, 242 um, twice, plus the 60 um
+gap: 544 um of 560.
+
+Hold
+~~~~
+
+The 2,760 SRAM inputs need 55 ps of hold plus 8 ps uncertainty at FF, against
+about 41 ps of flop clock to output, so each is about 22 ps short before skew.
+The 40 ps of useful skew on the macro clocks covers that. Hold cells are
+counted apart from the 50,000.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Twenty macros at 3 mW and an estimated 25 to 40 mW of logic at TT come to
+about 100 mW, 140 mA at 0.7 V over 0.08 mm2. The 3% limit is 21 mV on each
+rail, fed at the block's M8 supply pins.
+
+Queue depth
+~~~~~~~~~~~
+
+Six operations can hold reservations (R0 to R5) and one more can be taken in
+the cycle in which ready is computed, so 16 entries leave about eight for
+writes waiting for an idle bank cycle. Under a load spread across the four
+banks, each bank reads in about a quarter of the cycles, so a write waits
+about a cycle on average and ready is rarely withheld.
+
+Verification plan
+-----------------
+
+The testbench is written from the interface page, with a reference model of
+the slice at transaction level. Its runs and what each covers are listed in
+the testbench's own documentation (``tb/README.rst``). Two Murphi models,
+run by ``make model``, check the probe protocol and the pipeline before the
+RTL of the way-check, update queue and walker; their findings are below.
+
+Model checking
+~~~~~~~~~~~~~~
+
+(Filled in from the model runs.)

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Landing checks: lock, RTL and testbench with mutants, the flow through
+# global placement, the early sign-off on the placed database, and the
+# floorplan and scan targets.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+# A run that ends FAIL or ERROR exits non-zero; OPEN and PARTIAL leave the
+# verdict line to show what is still pending.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" | tee "$log"
+  local status=${PIPESTATUS[0]}
+  grep -E '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" >/dev/null && [ "$status" -eq 0 ]
+}
+
+# tools
+step tools bash -c 'for tool in signoff yosys openroad verilator iverilog klayout; do command -v $tool || { echo "missing: $tool"; exit 1; }; done'
+
+# lock, design, bench, mutants
+step function signoff_step build/ci/function.verdict signoff/sf_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# flow through global placement, with its own checks
+step place make place
+step place_checks openroad -no_init -no_splash -exit scripts/check_place.tcl
+
+# early sign-off on the placed database
+step early signoff_step build/ci/early.verdict signoff/sf_slice.toml --early build/flow/results/asap7/sf_slice/base/3_3_place_gp.odb --out build/signoff/ci_early
+
+# floorplan and scan targets, and the check seen failing on a bad case
+step floorplan make check_floorplan
+step floorplan_bad_case make check_floorplan_bad_case
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
