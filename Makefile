@@ -19,7 +19,7 @@ mutants:
 
 # Constraints and taps on the placed database
 early: place
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 # What CI runs on every landing
 ci:

@@ -44,14 +44,15 @@ step function signoff_step build/ci/function.verdict signoff/sf_slice.toml --onl
 
 # flow through global placement, with its own checks
 step place make place
-step place_checks openroad -no_init -no_splash -exit scripts/check_place.tcl
+step place_checks make check_place
+step place_checks_bad_case make check_place_case
 
 # early sign-off on the placed database
-step early signoff_step build/ci/early.verdict signoff/sf_slice.toml --early build/flow/results/asap7/sf_slice/base/3_3_place_gp.odb --out build/signoff/ci_early
+step early signoff_step build/ci/early.verdict signoff/sf_slice.toml --early build/flow/results/asap7/sf_slice/base/3_place.odb --out build/signoff/ci_early
 
 # floorplan and scan targets, and the check seen failing on a bad case
 step floorplan make check_floorplan
-step floorplan_bad_case make check_floorplan_bad_case
+step floorplan_bad_case make check_floorplan_case
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -30,3 +30,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the floorplan and placement steps, after synthesis"
+
+# Clock, reset and scan ports in the functional mode. The specification
+# gives them no budget there. They take the drive and load of the other
+# ports, and the scan ports a nominal 10%, since only the shift mode's 50%
+# matters to the tester.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

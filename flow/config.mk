@@ -1,0 +1,84 @@
+# ORFS settings for sf_slice, read from the repository root
+
+export DESIGN_NAME     = sf_slice
+export DESIGN_NICKNAME = sf_slice
+export PLATFORM        = asap7
+export NUM_CORES       = 8
+
+# Design files, from design.json once per make
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_FILES ?= $(DESIGN_FILES)
+export SDC_FILE       = flow/sf_slice.func.sdc
+
+# The SDC is read again after the tree; SDC_FILE is unset by then.
+export SF_SDC_FILE = $(SDC_FILE)
+
+MACRO_NAME = fakeram_256x128
+MACRO_LEF  = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+MACRO_LIB  = $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+export ADDITIONAL_LEFS = $(MACRO_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIB)
+
+# Libraries and corners
+# RVT comes first, so flops and clock buffers are RVT. LVT and SLVT are
+# left to timing repair, and synthesis bars them (see flow.mk).
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+
+# Synthesis
+# The RTL's package functions need the slang reader; Yosys's own stops on them.
+export SYNTH_HDL_FRONTEND = slang
+# The stock adder map (FAx1, HAxp5) and the ABC pass inside synth are slow
+# at this clock, so both are left out and the flow's own ABC maps alone.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# The core holds cells and macros at 46%, in a 4:1 outline. FLOOR_CELL_AREA
+# is the cell area with scan flops plus 15% for the tree and repair, in um2;
+# reset it after each synthesis that moves the area. The first synthesis gave
+# 9,470 um2 of cells, 10,245 with SDFH for its 10,629 flops. The height is a multiple of
+# 2.16 um (eight rows, and 45 M4 tracks), so macros flush with the north edge
+# keep their pins on M4 tracks; the width is a multiple of 0.432 um (sites and
+# M5 tracks).
+export FLOOR_CELL_AREA   ?= 11800
+export FLOOR_MACRO_AREA   = 28090
+export FLOOR_UTILIZATION  = 0.46
+export FLOOR_MARGIN       = 2.16
+FLOOR_SIZE := $(shell awk -v cells=$(FLOOR_CELL_AREA) -v macros=$(FLOOR_MACRO_AREA) -v util=$(FLOOR_UTILIZATION) 'BEGIN { area = (cells + macros) / util; height = int(sqrt(area / 4) / 2.16 + 0.5) * 2.16; width = int(area / height / 0.432 + 0.5) * 0.432; printf "%.3f %.3f", width, height }')
+export CORE_WIDTH  := $(word 1,$(FLOOR_SIZE))
+export CORE_HEIGHT := $(word 2,$(FLOOR_SIZE))
+export CORE_AREA   := $(FLOOR_MARGIN) $(FLOOR_MARGIN) $(shell awk 'BEGIN { printf "%.3f %.3f", $(FLOOR_MARGIN) + $(CORE_WIDTH), $(FLOOR_MARGIN) + $(CORE_HEIGHT) }')
+export DIE_AREA    := 0 0 $(shell awk 'BEGIN { printf "%.3f %.3f", 2 * $(FLOOR_MARGIN) + $(CORE_WIDTH), 2 * $(FLOOR_MARGIN) + $(CORE_HEIGHT) }')
+
+# Scan flops go in before the floorplan's timing repair, which then sees them.
+export PRE_FLOORPLAN_TCL   = flow/scan_swap.tcl
+export FOOTPRINT_TCL       = flow/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = flow/pre_detail_place.tcl
+
+# Clock tree and repair
+# Hold margin in ps: several corners in one session, and the block inside a
+# flat top, each read hold a few ps better than sign-off's one-corner view.
+export HOLD_SLACK_MARGIN      = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL = flow/pre_final_report.tcl

@@ -1,0 +1,61 @@
+# ORFS flow for sf_slice through global placement; the top Makefile includes this
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK  = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sf_slice/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/sf_slice/base
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. It bars what the platform bars (the smallest drives, scan flops and
+# clock gates), but lets repair size the RVT SDFH flops that the scan swap
+# puts in. DFFHQx4 has no scan twin. The HB delay cells are barred too, or
+# port buffering and repair take them for buffers; the hold repair after the
+# tree frees them (flow/post_cts.tcl). Synthesis also bars every scan flop,
+# and LVT and SLVT, which only repair uses.
+FLOW_DONT_USE = *x1p*_ASAP7* A2O1A1*xp* AOI*xp* OAI*xp* O2A1O1*xp* INVxp* \
+  NAND*xp* NOR*xp* HAxp* MAJIxp* XNOR2xp* XOR2xp* SDFL* SDFH*_ASAP7_75t_L \
+  SDFH*_ASAP7_75t_SL ICG* DFFHQx4* HB*
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_L *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: synth floorplan place place_image check_floorplan check_floorplan_case check_place check_place_case
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Make follows the stages here, and ORFS runs each one's steps alone, so a
+# later stage never synthesizes again with its own list of barred cells.
+$(FLOW_RESULTS)/1_synth.odb: design.json $(wildcard rtl/*.sv) flow/config.mk flow/sf_slice.func.sdc flow/sf_slice.common.sdc
+	$(ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" synth
+	touch $@
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pre_detail_place.tcl
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+
+# Placement picture for the README
+place_image: place
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/place_image.tcl
+
+check_floorplan: place
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on a pin-side table with one wrong entry
+check_floorplan_case: place
+	! CHECK_PIN_SIDES=tests/cases/pin_sides_wrong.tsv \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Constraints, macros and supplies of the placed database, in both modes
+check_place: place
+	LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
+	  scripts/check_place.sh $(FLOW_RESULTS)/3_place.odb
+
+# The check must fail on an SDC with a constraint that matches nothing
+check_place_case: place
+	! LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
+	  scripts/check_place.sh $(FLOW_RESULTS)/3_place.odb tests/cases/unmatched_port.sdc

@@ -1,0 +1,334 @@
+# Scan chains, stitched by location after global placement. Chain 0 takes the
+# ring_clk registers and chains 1 to 15 the clk registers, in bands from
+# south to north. A synchronizer's first stage is always followed by its
+# second stage, so no chain ends on it. The order goes to scan_chains.tsv in
+# the results folder.
+
+set block [ord::get_db_block]
+
+# The driving pin of a net, or "" for a port or an undriven net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Buffers, inverters and delay cells
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# The flop whose output reaches this D pin through repeaters, or ""
+proc source_flop {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {![is_repeater $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Scan flops that this flop's output reaches through repeaters
+proc sink_flops {inst} {
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm isOutputSignal] || $sink eq $inst} {
+        continue
+      }
+      if {[string match SDFH* [[$sink getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $sink
+      } elseif {[is_repeater $sink]} {
+        lappend nets [[$sink findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Scan flops by clock
+set domain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+    dict set domain $inst [clock_port [$inst findITerm CLK]]
+  }
+}
+
+# Synchronizer first stages and the second stage each one feeds
+set second_stage {}
+foreach inst $scan_flops {
+  set source [source_flop [$inst findITerm D]]
+  if {$source eq "" || [$source findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set source_clock [clock_port [$source findITerm CLK]]
+  if {$source_clock eq "" || $source_clock eq [dict get $domain $inst]} {
+    continue
+  }
+  # A first stage feeds its second stage and nothing else; a flop that
+  # feeds more is a capture register behind a handshake, not a synchronizer.
+  set sinks [sink_flops $inst]
+  if {[llength $sinks] == 1} {
+    dict set second_stage $inst [lindex $sinks 0]
+  }
+}
+set followers [dict values $second_stage]
+puts "Scan stitch: [dict size $second_stage] synchronizers kept as stage pairs"
+
+# Units to order: a flop, or a synchronizer's two stages together
+set units {ring_clk {} clk {}}
+foreach inst $scan_flops {
+  if {$inst in $followers} {
+    continue
+  }
+  set clock [dict get $domain $inst]
+  if {$clock ni {clk ring_clk}} {
+    utl::error FLW 912 "Scan flop [$inst getName] is clocked from '$clock', not clk or ring_clk"
+  }
+  set unit [list $inst]
+  if {[dict exists $second_stage $inst]} {
+    lappend unit [dict get $second_stage $inst]
+  }
+  dict lappend units $clock [list {*}[centre $inst] $unit]
+}
+
+# Split a domain's units into bands of equal flop count, south to north.
+# Each chain starts at the west edge, runs east along the upper half of its
+# band and back west along the lower half, so both of its ports are short.
+proc order_chains {units count} {
+  set total 0
+  foreach unit $units {
+    incr total [llength [lindex $unit 2]]
+  }
+  set bands {}
+  set band {}
+  set filled 0
+  foreach unit [lsort -real -index 1 $units] {
+    lappend band $unit
+    incr filled [llength [lindex $unit 2]]
+    if {[llength $bands] < $count - 1 && $filled >= $total * ([llength $bands] + 1) / $count} {
+      lappend bands $band
+      set band {}
+    }
+  }
+  lappend bands $band
+  set ordered {}
+  foreach band $bands {
+    set middle [lindex [lsort -real -index 1 $band] [expr {[llength $band] / 2}] 1]
+    set upper {}
+    set lower {}
+    foreach unit $band {
+      if {[lindex $unit 1] >= $middle} {
+        lappend upper $unit
+      } else {
+        lappend lower $unit
+      }
+    }
+    set flops {}
+    foreach unit [concat [lsort -real -index 0 $upper] [lsort -real -decreasing -index 0 $lower]] {
+      lappend flops {*}[lindex $unit 2]
+    }
+    lappend ordered $flops
+  }
+  return $ordered
+}
+
+set chains [concat \
+  [order_chains [dict get $units ring_clk] 1] \
+  [order_chains [dict get $units clk] 15]]
+
+# A net for an output pin, created if the pin has none
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch: scan_in[i], SI to QN flop by flop, scan_out[i]. The RTL ties
+# scan_out low, so its tie cell goes once nothing else uses it; a port
+# buffer in front of scan_out stays and takes the chain instead.
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $chain_file "# Each SDFH inverts: QN is the complement of SI in shift."
+puts $chain_file "chain\tposition\tinstance\tclock"
+set index 0
+foreach flops $chains {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  set position 0
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [output_net [$inst findITerm QN]]
+    puts $chain_file "$index\t$position\t[$inst getName]\t[dict get $domain $inst]"
+    incr position
+  }
+
+  set old_net [$scan_out getNet]
+  set sink $scan_out
+  if {$old_net ne "NULL"} {
+    set driver [net_driver $old_net]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set sink [[$driver getInst] findITerm A]
+      set old_net [$sink getNet]
+    }
+    $sink disconnect
+    set old_driver [net_driver $old_net]
+    if {[llength [$old_net getITerms]] + [llength [$old_net getBTerms]] <= 1} {
+      if {$old_driver ne "" && [string match TIE* [[[$old_driver getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$old_driver getInst]
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $sink connect $net
+  puts "Scan chain $index: [llength $flops] flops"
+  incr index
+}
+close $chain_file
+
+# scan_en tree. The flow's SDC holds scan_en at 0, so repair leaves its
+# fanout alone, and repair_design would string repeaters along the one net
+# (60 deep, 2.9 ns). Instead every 24 nearby loads get a buffer at their
+# centre, level by level, until 24 or fewer remain on the port's net.
+proc centre_of {iterm} {
+  return [centre [$iterm getInst]]
+}
+proc spatial_groups {loads size} {
+  set columns [expr {max(1, int(ceil(sqrt(4.0 * [llength $loads] / $size))))}]
+  set per_column [expr {int(ceil(double([llength $loads]) / $columns))}]
+  set keyed {}
+  foreach load $loads {
+    lappend keyed [list {*}[centre_of $load] $load]
+  }
+  set groups {}
+  set keyed [lsort -real -index 0 $keyed]
+  for {set first 0} {$first < [llength $keyed]} {incr first $per_column} {
+    set column [lsort -real -index 1 [lrange $keyed $first [expr {$first + $per_column - 1}]]]
+    for {set start 0} {$start < [llength $column]} {incr start $size} {
+      lappend groups [lmap entry [lrange $column $start [expr {$start + $size - 1}]] {lindex $entry 2}]
+    }
+  }
+  return $groups
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set level 0
+while {[llength $loads] > 24} {
+  set next {}
+  set index 0
+  foreach group [spatial_groups $loads 24] {
+    set name "scan_en_tree_${level}_$index"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set branch [odb::dbNet_create $block $name]
+    set xs [lmap load $group {lindex [centre_of $load] 0}]
+    set ys [lmap load $group {lindex [centre_of $load] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    foreach load $group {
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm Y] connect $branch
+    lappend next [$buffer findITerm A]
+    incr index
+  }
+  puts "Scan enable tree: level $level, [llength $next] buffers"
+  set loads $next
+  incr level
+}
+
+# Every scan flop and clock gate must have its SE on scan_en
+proc reaches_port {iterm port} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SE]
+  if {$enable ne "NULL" && ![reaches_port $enable scan_en]} {
+    utl::error FLW 913 "[$inst getName]/SE is not on scan_en"
+  }
+}

@@ -1,0 +1,5 @@
+run,date,rtl,ways,stage,cells,area_um2,core_um,wns_ps,tns_ps,hold_ps,overflow,drc,note
+S1,2026-12-20,first full RTL,16,synthesis,69069,36880,,,,,,,ORFS synthesis at WC; 10585 flops and 40 clock gates
+S2,2026-12-20,first full RTL,12,synthesis,61265,30750,,,,,,,WAYS chosen: nearest the planned 50000 cells
+P1,2026-12-20,first full RTL,16,global placement,69069,36880,584 x 146,-21,-395,,,,func SS; worst R5 to probe table
+P2,2026-12-20,32fecff,12,detailed placement,61936,30566,528 x 132,-229,-87063,,,,func SS; scan_out[15] -229 and R4 -167; shift -1823 on scan_en
