@@ -365,7 +365,6 @@ module sf_slice
     .inject_done          (inject_done),
     .r2_bank              (r2_operation.bank),
     .r2_set               (r2_operation.set),
-    .r3_reads             (r3_reads),
     .bypass_presence_hit  (bypass_presence_hit),
     .bypass_presence_word (bypass_presence_word),
     .bypass_tag_hit       (bypass_tag_hit),

@@ -27,7 +27,6 @@ module sf_update_queue
   output logic                     inject_done,
   input  logic [1:0]               r2_bank,
   input  logic [7:0]               r2_set,
-  input  logic                     r3_reads,
   output logic                     bypass_presence_hit,
   output logic [127:0]             bypass_presence_word,
   output logic [WAYS/4-1:0]        bypass_tag_hit,
@@ -86,8 +85,7 @@ module sf_update_queue
   logic [3:0][ENTRIES-1:0]         oldest;
   logic [ENTRIES-1:0]              issued;
   logic [ENTRIES-1:0]              drained;
-  logic [ENTRIES-1:0]              presence_hit_next;
-  logic [ENTRIES-1:0]              presence_hit;
+  logic [127:0]                    presence_word_next;
 
   // entry choice
   assign push_valid = push_presence_write | push_tag_write;
@@ -107,7 +105,8 @@ module sf_update_queue
 
   // error injection
   assign inject_tag_target = inject_arm & ~inject_presence & push_tag_write & (push_tag_macro == inject_way[3:2]);
-  assign inject_presence_target = inject_arm & inject_presence & push_presence_write;
+  // Way numbers past WAYS name presence bytes that hold no way, so they never match.
+  assign inject_presence_target = inject_arm & inject_presence & push_presence_write & (inject_way < 4'(WAYS));
   assign inject_done = inject_tag_target | inject_presence_target;
 
   assign inject_tag_position = {inject_way[1:0], inject_bit};
@@ -301,54 +300,56 @@ module sf_update_queue
       match_stays[e] = (entry_bank[e] == r2_bank) & (entry_set[e] == r2_set) & entry_valid[e] & ~entry_freed[e];
       presence_stays[e] = match_stays[e] & entry_presence_write[e] & ~presence_superseded[e] & ~(push_same_set[e] & push_presence_write);
       tag_stays[e] = match_stays[e] & entry_tag_write[e] & ~tag_superseded[e] & ~(push_same_set[e] & push_tag_write & (entry_tag_macro[e] == push_tag_macro));
-      presence_hit_next[e] = push_load[e] ? (push_match & push_presence_write) : presence_stays[e];
+    end
+  end
+
+  // The bypass words are selected and registered here, a cycle ahead of R4,
+  // so that R4 only has a 2:1 choice in front of its decoders.
+  always_comb begin
+    presence_word_next = {128{push_match & push_presence_write}} & (presence_data ^ presence_flip);
+    for (int e = 0; e < ENTRIES; e++) begin
+      presence_word_next = presence_word_next | ({128{presence_stays[e]}} & entry_presence_word[e]);
     end
   end
 
   always_ff @(posedge clk) begin
-    presence_hit <= presence_hit_next;
     bypass_presence_hit <= (|presence_stays) | (push_match & push_presence_write);
-  end
-
-  always_comb begin
-    bypass_presence_word = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      bypass_presence_word = bypass_presence_word | ({128{presence_hit[e]}} & entry_presence_word[e]);
-    end
+    bypass_presence_word <= presence_word_next;
   end
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic [ENTRIES-1:0] macro_stays;
-    logic [ENTRIES-1:0] macro_hit_next;
-    logic [ENTRIES-1:0] macro_hit;
+    logic               push_hit;
     logic               any_hit;
+    logic [127:0]       word_next;
     logic [127:0]       word;
 
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
         macro_stays[e] = tag_stays[e] & (entry_tag_macro[e] == 2'(m));
-        macro_hit_next[e] = push_load[e] ? (push_match & push_tag_write & (push_tag_macro == 2'(m))) : macro_stays[e];
+      end
+    end
+
+    assign push_hit = push_match & push_tag_write & (push_tag_macro == 2'(m));
+
+    always_comb begin
+      word_next = {128{push_hit}} & (tag_data ^ tag_flip);
+      for (int e = 0; e < ENTRIES; e++) begin
+        word_next = word_next | ({128{macro_stays[e]}} & entry_tag_word[e]);
       end
     end
 
     always_ff @(posedge clk) begin
-      macro_hit <= macro_hit_next;
-      any_hit <= (|macro_stays) | (push_match & push_tag_write & (push_tag_macro == 2'(m)));
-    end
-
-    always_comb begin
-      word = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        word = word | ({128{macro_hit[e]}} & entry_tag_word[e]);
-      end
+      any_hit <= (|macro_stays) | push_hit;
+      word <= word_next;
     end
 
     assign bypass_tag_hit[m] = any_hit;
     assign bypass_tag_word[m] = word;
 
     always_ff @(posedge clk) begin
-      if (!rst && r3_reads) begin
-        assert ((macro_hit & (macro_hit - 16'd1)) == '0);
+      if (!rst) begin
+        assert ((macro_stays & (macro_stays - 16'd1)) == '0);
       end
     end
   end
@@ -359,7 +360,7 @@ module sf_update_queue
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(push_valid && (&entry_valid)));
-      assert (!r3_reads || ((presence_hit & (presence_hit - 16'd1)) == '0));
+      assert ((presence_stays & (presence_stays - 16'd1)) == '0);
       assert ((oldest[0] & (oldest[0] - 16'd1)) == '0);
       assert ((oldest[1] & (oldest[1] - 16'd1)) == '0);
       assert ((oldest[2] & (oldest[2] - 16'd1)) == '0);
