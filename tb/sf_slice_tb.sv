@@ -1142,13 +1142,13 @@ module sf_slice_tb;
       if (captured[41].victim_tag != x[35:12] || captured[41].victim_sharers != 6'b000001)
         fail($sformatf("Y must displace X with agent 0 listed, seen %s", rsp_text(captured[41])));
       fill_key = {3'd0, line_key(x)};
+      while (agents.back_invalidation_pending(line_key(x)) || agents.fill_on_its_way(0, line_key(x)))
+        @(posedge clk);
       if (!agents.fill_delivered.exists(fill_key) || !agents.back_invalidation_sent.exists(fill_key))
         fail("X's fill or its back-invalidation never reached agent 0");
       if (agents.back_invalidation_sent[fill_key] < agents.fill_delivered[fill_key])
         fail($sformatf("back-invalidation of X sent in cycle %0d, before X's fill landed in cycle %0d",
                        agents.back_invalidation_sent[fill_key], agents.fill_delivered[fill_key]));
-      while (agents.back_invalidation_pending(line_key(x)))
-        @(posedge clk);
       if (agents.holds(0, line_key(x)))
         fail("agent 0 still holds X after its back-invalidation");
       send(OP_QUERY, 3, x, 42);
@@ -1307,11 +1307,12 @@ module sf_slice_tb;
     bit [35:0] j_line;
     bit [35:0] e_line;
     bit [35:0] f_line;
-    int presents;
+    bit [15:0] entries_seen;
     int start;
     int victim_way;
     configure(2'd3, 16'd600);
     wait_drain();
+    entries_seen = 0;
 
     note("a full set reused while the walker waits to mark it (scan, then reuse, then mark)");
     for (int w = 0; w < WAYS; w++) begin
@@ -1461,35 +1462,52 @@ module sf_slice_tb;
     expect_status(10, ST_HIT, 6'b000001, "reuse while the probe is out");
     evict_lines('{make_line(3, 11, 24'h400001), make_line(3, 11, 24'h400002), make_line(3, 11, 24'h400004)});
 
-    note("evict and read again into the same way before the absent answer arrives");
-    e_line = make_line(3, 12, 24'h400010);
-    send(OP_READ_SHARED, 2, e_line);
-    settle_lookups();
-    network.hold_answers = 1;
-    network.snapshot_min = 40;
-    network.snapshot_max = 40;
-    start = probe_log.size();
-    walker_on();
-    wait_probe_of(e_line, 2, start, 40000, "round before the evict");
-    send(OP_EVICT, 2, e_line);
-    settle_lookups();
-    idle(45);
-    network.snapshot_min = 1;
-    network.snapshot_max = 6;
-    send(OP_READ_SHARED, 2, e_line, 12);
-    settle_lookups();
-    expect_way(12, 0, 0, "the line comes back into its way");
-    idle(4);
-    presents = network.present_count;
-    network.release_answers(cycle, 1, 4);
-    wait_answers();
-    if (network.present_count != presents)
-      fail("the agent answered present after its evict");
-    walker_off();
-    send(OP_QUERY, 0, e_line, 13);
-    settle_lookups();
-    expect_status(13, ST_HIT, 6'b000100, "the clear of the absent answer keeps the agent");
-    evict_lines('{e_line});
+    note("evict and read again into the same way before the absent answer arrives, on each probe-table entry");
+    for (int entry = 0; entry < 16; entry++) begin
+      bit [35:0] decoys[$];
+      int set = 12 + entry;
+      int agent = entry % 6;
+      int left = entry;
+      int absent;
+      while (left > 0) begin
+        int count = (left > 6) ? 6 : left;
+        decoys.push_back(make_line(3, set, 24'h410000 + 24'(entry * 16 + decoys.size())));
+        for (int a = 0; a < count; a++)
+          send(OP_READ_SHARED, a, decoys[decoys.size() - 1]);
+        left -= count;
+      end
+      e_line = make_line(3, set, 24'h400010 + 24'(entry));
+      send(OP_READ_SHARED, agent, e_line);
+      settle_lookups();
+      network.hold_answers = 1;
+      network.snapshot_min = 40;
+      network.snapshot_max = 40;
+      start = probe_log.size();
+      walker_on();
+      wait_probe_of(e_line, agent, start, 40000, "round before the evict");
+      entries_seen[probe_log[probe_log.size() - 1].probe_id] = 1;
+      send(OP_EVICT, agent, e_line);
+      settle_lookups();
+      idle(45);
+      network.snapshot_min = 1;
+      network.snapshot_max = 6;
+      send(OP_READ_SHARED, agent, e_line, 12);
+      settle_lookups();
+      expect_way(12, decoys.size(), 0, "the line comes back into its way");
+      idle(4);
+      absent = network.answered - network.present_count;
+      network.release_answers(cycle, 1, 4);
+      wait_answers();
+      if (network.answered - network.present_count != absent + 1)
+        fail("expected one absent answer, from the agent that evicted the line");
+      walker_off();
+      send(OP_QUERY, (agent + 1) % 6, e_line, 13);
+      settle_lookups();
+      expect_status(13, ST_HIT, 6'(1 << agent), "the clear of the absent answer keeps the agent");
+      decoys.push_back(e_line);
+      evict_lines(decoys);
+    end
+    $display("walker: evict and read again tried on %0d of the 16 probe-table entries", $countones(entries_seen));
 
     note("a probe that reaches the agent between its read's lookup and its fill");
     f_line = make_line(0, 14, 24'h500010);
@@ -1497,7 +1515,7 @@ module sf_slice_tb;
     send(OP_READ_SHARED, 4, f_line);
     settle_lookups();
     agents.silent_drop(3, line_key(f_line));
-    send(OP_READ_SHARED, 3, f_line, 14, INJECT_NONE, 0, 20000);
+    send(OP_READ_SHARED, 3, f_line, 14, INJECT_NONE, 0, 12000);
     settle_lookups();
     expect_status(14, ST_HIT, 6'b011000, "read by a listed agent that dropped the line");
     start = probe_log.size();
@@ -1718,28 +1736,32 @@ module sf_slice_tb;
     walker_off();
     evict_lines(lines);
 
-    note("every way pending, so the victim is the way at the pointer");
+    note("every way pending, so the victim is the way at the pointer, at each pointer position");
     lines.delete();
     for (int w = 0; w < WAYS; w++) begin
       lines.push_back(make_line(3, 71, 24'h730000 + 24'(w)));
       send(OP_READ_SHARED, w % 6, lines[w]);
     end
     settle_lookups();
-    network.hold_answers = 1;
-    start = probe_log.size();
-    walker_on();
-    wait_probe_count(start + WAYS, 40000, "one probe for each way");
-    begin
+    for (int round = 0; round < WAYS; round++) begin
       int pointer_way = model.pointer[3];
-      send(OP_READ_SHARED, 0, make_line(3, 71, 24'h7300f0), 4);
-      send(OP_READ_SHARED, 1, make_line(3, 71, 24'h7300f1), 5);
+      bit [35:0] first = make_line(3, 71, 24'h730100 + 24'(2 * round));
+      bit [35:0] second = make_line(3, 71, 24'h730101 + 24'(2 * round));
+      network.hold_answers = 1;
+      start = probe_log.size();
+      walker_on();
+      wait_probe_count(start + WAYS, 40000, "one probe for each way");
+      send(OP_READ_SHARED, 0, first, 4);
+      send(OP_READ_SHARED, 1, second, 5);
       settle_lookups();
       expect_way(4, pointer_way, 1, "every way pending");
       expect_way(5, pointer_way, 1, "the way just allocated is the only one not pending");
-      lines[pointer_way] = make_line(3, 71, 24'h7300f1);
+      lines[pointer_way] = second;
+      network.release_answers(cycle, 1, 20);
+      wait_answers();
+      walker_off();
     end
-    network.release_answers(cycle, 1, 20);
-    wait_answers();
+    walker_on();
 
     note("a second answer to one probe, 1 to 6 cycles after the first, then another dropped response");
     for (int gap = 1; gap <= 6; gap++) begin
@@ -1789,6 +1811,7 @@ module sf_slice_tb;
     bit [35:0] lines[$];
     bit [35:0] scanned;
     bit [35:0] presence_lines[$];
+    int double_ways[3] = '{4, 10, 11};
     bit [15:0] out_of_range[4] = '{16'h8000 | (12 << 9) | (3 << 4), 16'h8000 | 16'h2000 | (15 << 9) | (31 << 4),
                                    16'h8000 | 16'h4000 | (12 << 9) | (2 << 4), 16'h8000 | 16'h6000 | (14 << 9) | (7 << 4)};
     int start;
@@ -1820,27 +1843,6 @@ module sf_slice_tb;
     expect_status(4, ST_HIT, 6'b010000, "tag word with its valid bit flipped");
     reg_expect(REG_CORRECTED, 16'd4, "four corrected words, each counted once");
 
-    note("ERR_INJECT way numbers above the last way never match");
-    foreach (out_of_range[i]) begin
-      bit [15:0] inject_word = out_of_range[i];
-      bit [35:0] filled[$];
-      reg_write(REG_ERR_INJECT, inject_word);
-      for (int w = 0; w < WAYS; w++) begin
-        filled.push_back(make_line(i % 4, 200 + i, 24'h8a0000 + 24'(i * 256 + w)));
-        send(OP_READ_SHARED, w % 6, filled[w]);
-      end
-      send(OP_READ_UNIQUE, 5, filled[WAYS - 1]);
-      send(OP_EVICT, 5, filled[WAYS - 1]);
-      send(OP_READ_SHARED, 0, make_line(i % 4, 200 + i, 24'h8a00ff));
-      settle_lookups();
-      idle(20);
-      reg_expect(REG_ERR_INJECT, inject_word, $sformatf("arm stays set for way %0d", inject_word[12:9]));
-      reg_write(REG_ERR_INJECT, 16'h0000);
-      filled.push_back(make_line(i % 4, 200 + i, 24'h8a00ff));
-      query_lines(filled);
-    end
-    reg_expect(REG_CORRECTED, 16'd4, "no flip from a way number above the last way");
-    reg_expect(REG_UNCORRECTABLE, 16'd0, "no flip from a way number above the last way");
 
     note("double-bit errors");
     inject_into(3, 30, 6, 1, 24'h850006, 16'h8000 | 16'h2000 | (6 << 9) | (10 << 4), INJECT_DOUBLE, line);
@@ -1860,6 +1862,22 @@ module sf_slice_tb;
     settle_lookups();
     expect_status(8, ST_UNCORRECTABLE, 6'h3f, "double-bit error across bits 31 and 0");
     reg_expect(REG_ERR_LOG, 16'h4000 | (3 << 12) | (30 << 4) | 6, "ERR_LOG keeps the first");
+    foreach (double_ways[i]) begin
+      int way = double_ways[i];
+      int bank = i % 4;
+      int set = 32 + i;
+      bit [23:0] tag = 24'h8b0000 + 24'(way);
+      inject_into(bank, set, way, i, tag, 16'h8000 | 16'h2000 | 16'(way << 9) | 16'((3 * way) << 4), INJECT_DOUBLE, line);
+      send(OP_READ_UNIQUE, 5, make_line(bank, set, tag + 24'h000100), 50);
+      send(OP_QUERY, 1, line, 51);
+      send(OP_READ_UNIQUE, 5, make_line(bank, set, tag + 24'h000100), 52);
+      settle_lookups();
+      expect_status(50, ST_UNCORRECTABLE, 6'h3f, $sformatf("double-bit error in way %0d", way));
+      expect_status(51, ST_MISS, 6'h00, $sformatf("the line lost from way %0d", way));
+      expect_way(52, way, 0, $sformatf("way %0d is free again", way));
+      lines.push_back(make_line(bank, set, tag + 24'h000100));
+    end
+    reg_expect(REG_ERR_LOG, 16'h4000 | (3 << 12) | (30 << 4) | 6, "ERR_LOG keeps the first");
 
     note("presence parity errors");
     inject_into(2, 40, 3, 4, 24'h870003, 16'h8000 | 16'h4000 | (3 << 9) | (7 << 4), INJECT_PRESENCE, line);
@@ -1872,7 +1890,7 @@ module sf_slice_tb;
     send(OP_QUERY, 0, line, 10);
     settle_lookups();
     expect_status(10, ST_HIT, 6'h3f, "presence byte with a sharer bit flipped");
-    reg_expect(REG_UNCORRECTABLE, 16'd4, "two double-bit and two parity errors");
+    reg_expect(REG_UNCORRECTABLE, 16'd7, "five double-bit and two parity errors");
 
     note("a corrected tag word that the walker reads first");
     inject_into(0, 50, 2, 3, 24'h890002, 16'h8000 | (2 << 9) | (7 << 4), INJECT_SCANNED, scanned);
@@ -1893,6 +1911,27 @@ module sf_slice_tb;
     lines.push_back(scanned);
     query_lines(lines);
     check_registers("errors", 0);
+
+    note("ERR_INJECT way numbers above the last way never match");
+    foreach (out_of_range[i]) begin
+      bit [15:0] inject_word = out_of_range[i];
+      bit [35:0] filled[$];
+      reg_write(REG_ERR_INJECT, inject_word);
+      for (int w = 0; w < WAYS; w++) begin
+        filled.push_back(make_line(i % 4, 200 + i, 24'h8a0000 + 24'(i * 256 + w)));
+        send(OP_READ_SHARED, w % 6, filled[w]);
+      end
+      send(OP_READ_UNIQUE, 5, filled[WAYS - 1]);
+      send(OP_EVICT, 5, filled[WAYS - 1]);
+      send(OP_READ_SHARED, 0, make_line(i % 4, 200 + i, 24'h8a00ff));
+      settle_lookups();
+      idle(20);
+      reg_expect(REG_ERR_INJECT, inject_word, $sformatf("arm stays set for way %0d", inject_word[12:9]));
+      reg_write(REG_ERR_INJECT, 16'h0000);
+      filled.push_back(make_line(i % 4, 200 + i, 24'h8a00ff));
+      query_lines(filled);
+    end
+    check_registers("ERR_INJECT way numbers above the last way", 0);
   endtask
   // ----------------------------------------------------------------------
   // rst_n alone with probes outstanding, lookups in flight and ring accesses
@@ -2070,7 +2109,7 @@ module sf_slice_tb;
       #0.31 rst_n = 0;
       fork
         begin
-          repeat (40) @(posedge clk);
+          repeat (60) @(posedge clk);
           #0.57 rst_n = 1;
         end
         begin
@@ -2114,6 +2153,7 @@ module sf_slice_tb;
     build_working_set(8, 8, 1, 18);
     random_load = 60;
     silent_percent = 2;
+    fill_max = 8;
 
     for (int i = 0; i < 14; i++) begin
       bit write = (i % 2 == 0);
@@ -2173,12 +2213,12 @@ module sf_slice_tb;
   // ----------------------------------------------------------------------
   // register ring
 
-  task automatic ring_forward(bit [15:0] header, bit [15:0] data);
+  task automatic ring_forward(bit [15:0] header, bit [15:0] data, longint not_before = 0);
     ring_packet_t p;
     ring_packet_t e;
     p.header = header;
     p.data = data;
-    p.not_before = 0;
+    p.not_before = not_before;
     e = p;
     if (!header[15])
       e.header[12:8] = header[12:8] - 5'd1;
@@ -2258,6 +2298,17 @@ module sf_slice_tb;
       wait_ring_idle();
     end
 
+    note("own responses that must wait for a passing packet");
+    for (int k = 0; k < 12; k++) begin
+      ring_send(0, REG_DRAIN, 0, 0);
+      ring_forward(request_header(1, 5'd3, 8'h21), 16'(16'h3000 + k), ring_cycle + 3 + k);
+      ring_forward({1'b1, 1'b1, 1'b0, 5'd0, 8'h22}, 16'(16'h3100 + k), ring_cycle + 3 + k);
+      ring_wait(400, done);
+      if (!done || ring_own_error || ring_own_data != 16'd1024)
+        fail("own response lost or altered behind a passing packet");
+      wait_ring_idle();
+    end
+
     note("RSP_DROPPED saturating at 16'hffff");
     network.junk_left = 65600;
     while (network.junk_left > 0)
@@ -2277,6 +2328,7 @@ module sf_slice_tb;
     network.bogus_percent = 2;
     silent_percent = 4;
     change_percent = 20;
+    fill_max = 12;
     walker_on();
 
     note("warm-up with gaps, so the walker marks and probes");
@@ -2317,6 +2369,7 @@ module sf_slice_tb;
     network.answer_max = 200;
     network.credit_max = 60;
     silent_percent = 6;
+    fill_max = 40;
     walker_on();
     random_load = 50;
     for (int k = 0; k < 8; k++) begin
