@@ -20,6 +20,8 @@ module sf_ingress
   output logic       walker_enter,
   output logic [3:0] bank_read,
   output logic [7:0] read_set,
+  output logic [1:0] r1_bank,
+  output logic [7:0] r1_set,
   output logic       r2_valid,
   output operation_t r2_operation,
   output logic       sweep_active,
@@ -85,6 +87,9 @@ module sf_ingress
   end
 
   assign walker_enter = walker_valid & ~r0_valid & walker_room & ~walker_entered;
+
+  assign r1_bank = r1_operation.bank;
+  assign r1_set = r1_operation.set;
 
   // bank steering
   assign reads = (r0_valid & ~r0_error) | walker_enter;

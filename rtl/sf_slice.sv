@@ -42,6 +42,8 @@ module sf_slice
 
   // ingress and banks
   logic [4:0]                  queue_free;
+  logic [1:0]                  r1_bank;
+  logic [7:0]                  r1_set;
   logic                        r2_valid;
   operation_t                  r2_operation;
   logic                        r3_valid;
@@ -191,6 +193,8 @@ module sf_slice
     .walker_enter     (walker_enter),
     .bank_read        (bank_read),
     .read_set         (read_set),
+    .r1_bank          (r1_bank),
+    .r1_set           (r1_set),
     .r2_valid         (r2_valid),
     .r2_operation     (r2_operation),
     .sweep_active     (sweep_active),
@@ -363,6 +367,8 @@ module sf_slice
     .inject_way           (inject_way),
     .inject_bit           (inject_bit),
     .inject_done          (inject_done),
+    .r1_bank              (r1_bank),
+    .r1_set               (r1_set),
     .r2_bank              (r2_operation.bank),
     .r2_set               (r2_operation.set),
     .bypass_presence_hit  (bypass_presence_hit),

@@ -25,6 +25,8 @@ module sf_update_queue
   input  logic [3:0]               inject_way,
   input  logic [4:0]               inject_bit,
   output logic                     inject_done,
+  input  logic [1:0]               r1_bank,
+  input  logic [7:0]               r1_set,
   input  logic [1:0]               r2_bank,
   input  logic [7:0]               r2_set,
   output logic                     bypass_presence_hit,
@@ -53,6 +55,7 @@ module sf_update_queue
   logic [ENTRIES-1:0]              tag_superseded;
   logic [ENTRIES-1:0]              entry_freed;
   logic                            push_match;
+  logic [ENTRIES-1:0]              r2_match;
   logic [ENTRIES-1:0]              match_stays;
   logic [ENTRIES-1:0]              presence_stays;
   logic [ENTRIES-1:0]              tag_stays;
@@ -295,20 +298,37 @@ module sf_update_queue
   // The pushed entry was free, so its hit only adds to the any-hit.
   assign push_match = (push_bank == r2_bank) & (push_set == r2_set);
 
+  // Each entry is compared with the set of the operation in R1, a cycle
+  // ahead, so the compare stays off the path into the bypass words.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (push_load[e]) begin
+        r2_match[e] <= (push_bank == r1_bank) & (push_set == r1_set);
+      end else begin
+        r2_match[e] <= (entry_bank[e] == r1_bank) & (entry_set[e] == r1_set);
+      end
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      match_stays[e] = (entry_bank[e] == r2_bank) & (entry_set[e] == r2_set) & entry_valid[e] & ~entry_freed[e];
-      presence_stays[e] = match_stays[e] & entry_presence_write[e] & ~presence_superseded[e] & ~(push_same_set[e] & push_presence_write);
-      tag_stays[e] = match_stays[e] & entry_tag_write[e] & ~tag_superseded[e] & ~(push_same_set[e] & push_tag_write & (entry_tag_macro[e] == push_tag_macro));
+      match_stays[e] = r2_match[e] & entry_valid[e] & ~entry_freed[e];
+      presence_stays[e] = match_stays[e] & entry_presence_write[e] & ~presence_superseded[e];
+      tag_stays[e] = match_stays[e] & entry_tag_write[e] & ~tag_superseded[e];
     end
   end
 
   // The bypass words are selected and registered here, a cycle ahead of R4,
-  // so that R4 only has a 2:1 choice in front of its decoders.
+  // so that R4 only has a 2:1 choice in front of its decoders. A word pushed
+  // for the same set wins over the entries, which it supersedes at this
+  // edge, so the set compare of the push only drives the last choice.
   always_comb begin
-    presence_word_next = {128{push_match & push_presence_write}} & (presence_data ^ presence_flip);
+    presence_word_next = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       presence_word_next = presence_word_next | ({128{presence_stays[e]}} & entry_presence_word[e]);
+    end
+    if (push_match & push_presence_write) begin
+      presence_word_next = presence_data ^ presence_flip;
     end
   end
 
@@ -333,9 +353,12 @@ module sf_update_queue
     assign push_hit = push_match & push_tag_write & (push_tag_macro == 2'(m));
 
     always_comb begin
-      word_next = {128{push_hit}} & (tag_data ^ tag_flip);
+      word_next = '0;
       for (int e = 0; e < ENTRIES; e++) begin
         word_next = word_next | ({128{macro_stays[e]}} & entry_tag_word[e]);
+      end
+      if (push_hit) begin
+        word_next = tag_data ^ tag_flip;
       end
     end
 
@@ -349,7 +372,7 @@ module sf_update_queue
 
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert ((macro_stays & (macro_stays - 16'd1)) == '0);
+        assert (push_hit || ((macro_stays & (macro_stays - 16'd1)) == '0));
       end
     end
   end
@@ -360,7 +383,7 @@ module sf_update_queue
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(push_valid && (&entry_valid)));
-      assert ((presence_stays & (presence_stays - 16'd1)) == '0);
+      assert (push_match || ((presence_stays & (presence_stays - 16'd1)) == '0));
       assert ((oldest[0] & (oldest[0] - 16'd1)) == '0);
       assert ((oldest[1] & (oldest[1] - 16'd1)) == '0);
       assert ((oldest[2] & (oldest[2] - 16'd1)) == '0);
