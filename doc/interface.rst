@@ -20,8 +20,8 @@ set          ``[11:4]``    256 sets per bank
 tag          ``[35:12]``   24 bits, stored in the way
 ===========  ============  =====================================
 
-The slice holds 4 banks x 256 sets x ``WAYS`` ways (16 ways as built), so
-16,384 lines.
+The slice holds 4 banks x 256 sets x ``WAYS`` ways (12 ways as built), so
+12,288 lines. Ways are numbered 0 to ``WAYS`` - 1.
 
 Ports
 -----
@@ -299,7 +299,8 @@ addr     name                type  fields
 =======  ==================  ====  ============================================================
 
 ``ERR_INJECT`` flips stored bits for testing the error paths. When bit [15]
-(arm) is 1, the next update that writes the target macro of way [12:9] stores
+(arm) is 1, the next update that writes the target macro of way [12:9] (0 to
+``WAYS`` - 1; a larger number never matches, and arm stays set) stores
 that way's word with bit [8:4] inverted, and with the next bit (modulo the
 word width) inverted too when [13] (double) is 1. Bit [14] selects the target:
 0 the way's 32-bit tag word, 1 its 8-bit presence byte (bit numbers 0 to 7).

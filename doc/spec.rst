@@ -7,7 +7,7 @@ records which agents may hold it, and answers one lookup per cycle from the
 home-node pipeline. Clean evictions are silent, so presence goes stale; a
 background walker probes the recorded sharers and clears the bits of agents
 that no longer hold the line. The block is ASAP7, 943 ps (1.06 GHz) at SS
-0.63 V 100 C, one flat level (``sf_slice``) with about 50,000 cells and twenty
+0.63 V 100 C, one flat level (``sf_slice``) with about 60,000 cells and sixteen
 256x128 SRAM macros in a 4:1 strip between the home node (south) and the snoop
 network (north).
 
@@ -36,9 +36,11 @@ wrappers                     ``sram_256x128``     the kit's ``fakeram_256x128``
                              ``reset_sync``       reset synchronizer, asserted asynchronously
 ===========================  ===================  ==============================================================
 
-The parameter ``WAYS`` (16 as built, 12 accepted) sets the tag macros per bank
-to ``WAYS/4``. The first synthesis and the cell count that chose it are in the
-run records.
+The parameter ``WAYS`` (12 or 16) sets the tag macros per bank to ``WAYS/4``.
+The first synthesis gave 69,069 cells with 16 ways and 61,265 with 12, against
+a planned 50,000, so the slice is built with 12 ways and 16 macros (three tag
+macros and one presence macro per bank). That cuts capacity to 12,288 lines
+and leaves the lookup rate as it was. The runs are recorded in ``runs/``.
 
 Memories
 --------
@@ -126,19 +128,23 @@ Three sources bypass the macros:
 
 * queue entries, at R4, ahead of the decoders (they hold encoded words, so
   an injected error is seen exactly as the macro would give it);
-* the R5 decision of the operation one ahead, at R5;
-* the R6 commit register (the update of the operation two ahead, which was
-  pushed too late for the R4 bypass), at R5.
+* the R5 register of the operation two ahead, at R4 after the decoders (it
+  is pushed at the end of that cycle, too late for the queue bypass);
+* the R5 register of the operation one ahead, at R5, ahead of the compare.
 
-Each source replaces whole macro words of the same bank and set. Where several
+Each source replaces whole macro words of the same bank and set. The two R5
+sources carry decoded words, so the two operations right behind an update
+that carries an injected error see the clean word. Where several
 queue entries hold the same word, an entry is marked superseded when a newer
 one for the same word is pushed, so exactly one entry can match each word.
 
-An entry stays visible to the R4 bypass until two cycles after its write data
-register was loaded. A reader of the same set whose macro read came before
-the write is then still at or before R4 (its read was at most one cycle before
-the write register was loaded, and R4 follows the read by two cycles). A
-reader whose read came after sees the new word in the macro.
+An entry stays visible to the R4 bypass through the second cycle after the
+cycle in which its bank's write data register was loaded from it. The
+register is loaded only for a cycle without an R1 read in that bank, and the
+macro takes the write at the end of that cycle. A reader whose R1 read came
+in the cycle of the load or earlier reaches R4 at most two cycles after the
+load and finds the entry. A reader whose R1 read comes later reads the new
+word from the macro.
 
 Reservation
 ~~~~~~~~~~~
@@ -147,14 +153,18 @@ Every operation in R0 to R5 holds a reservation for one queue entry, whether
 it will push or not. With *F* the free entries and *P* the operations in R0
 to R5:
 
-* ``lookup_req_ready`` in the next cycle is 1 if *F* - *P* - ready - walker
-  is at least 1, where ready and walker are 1 if a request may be taken or a
-  walker operation enters in this cycle;
-* a walker operation may enter only if *F* - *P* - ready is at least 2.
+* ``lookup_req_ready`` in the next cycle is 1 if *F* is greater than *P*
+  plus ready, where ready is 1 if a request may be taken in this cycle;
+* a walker operation may enter only if *F* - *P* - ready was at least 3 in
+  the cycle before, and never in two cycles running.
 
-Then *F* - *P* - ready never goes below 0, so a push always finds an entry,
-even when every request goes to one bank and that bank never has a free cycle
-for writes. The reset sweep also holds ready at 0.
+A walker operation therefore only enters with two entries to spare, which
+covers itself and a request taken in the same cycle, so *F* - *P* - ready
+never goes below 0 and a push always finds an entry, even when every request
+goes to one bank and that bank never has a free cycle for writes. The reset
+sweep also holds ready at 0. Since walker operations never enter in two
+cycles running, the operation ahead of a walker operation is never another
+walker operation, and a mark's allocation needs no bypass of the table.
 
 Banks
 ~~~~~
@@ -320,21 +330,25 @@ the kit's HB delay cells.
 Floorplan
 ---------
 
-The core is about 560 x 140 um (die about 566 x 146 um). The twenty macros
-stand upright in one row against the north core edge (y 56 to 140 um), in
-back-to-back pairs (N beside FN), so that every channel between pairs takes the
-pins of two macros of one bank. Banks 0 and 1 sit west of a 60 um central gap,
-banks 2 and 3 east of it, mirrored.
+The core is 528 x 132 um (die 532 x 136 um), sized from the synthesized cell
+area plus 15% and the macros at 46% utilization in a 4:1 outline. The
+sixteen macros stand upright in one row against the north core edge, banks 0
+and 1 west of a 60 um central gap, banks 3 and 2 east of it, mirrored.
+Neighbouring macros stand back to back or face each other across a channel
+(N has its pins on the west edge, FN on the east), so every pin faces a
+channel. With four macros per bank, the first macro of each half faces into
+the core, which puts every bank boundary between two backs, and every channel
+takes the pins of two macros of one bank.
 
 ::
 
-  y=140 +------------------------------------------+--------+------------------------------------------+
-        | c m0 m1 c m2 m3 c m4 m5 c m6 m7 c m8 m9  | probe  |  m10 m11 c m12 m13 c ... c m18 m19 c     |
-        |   bank 0: m0-m4     bank 1: m5-m9        | walker |  bank 2: m10-m14    bank 3: m15-m19      |
-  y=56  +------------------------------------------+ way-   +------------------------------------------+
-        | ring  south band: bank request and write | check  |  south band, mirrored                    |
-        | node  registers, bus repeaters           | queue  |                                          |
-  y=0   +------------------------------------------+ingress +------------------------------------------+
+  y=132 +-------------------------------------------+--------+-------------------------------------------+
+        | m0 c m1 m2 c m3 m4 c m5 m6 c m7           |        |  m8 c m9 m10 c m11 m12 c m13 m14 c m15   |
+        | bank 0: m0-m3       bank 1: m4-m7         | probe  |   bank 2: m8-m11      bank 3: m12-m15     |
+  y=48  +-------------------------------------------+ walker +-------------------------------------------+
+        | ring  south band: bank request and write  | way-   |  south band, mirrored                     |
+        | node  registers, bus repeaters            | check  |                                           |
+  y=0   +-------------------------------------------+ingress +-------------------------------------------+
                                           lookup pins (south, middle)
 
 The central gap holds the ingress and result registers at its south end
@@ -377,12 +391,13 @@ compare, a 16-way priority pick and a 16-entry table compare.
 Area
 ~~~~
 
-Twenty macros are 20 x 16.72 x 84.0 = 28,090 um2. About 9,000 scan flops at
-0.36 um2 and 41,000 other cells at about 0.085 um2, plus 15% for the tree and
-repair, come to about 7,800 um2. At 46% utilization, 35,900 um2 needs
-78,000 um2 of core, so 560 x 140 um. The macro row is 10 x 16.72 = 167 um of
-macros and five 15 um channels on each side, 242 um, twice, plus the 60 um
-gap: 544 um of 560.
+The plan counted twenty macros (28,090 um2) and about 7,800 um2 of cells, so
+78,000 um2 of core at 46%. With 12 ways there are sixteen macros,
+16 x 16.72 x 84.0 = 22,472 um2. Synthesis gives about 8,200 um2 of cells
+(run S2), and the core is sized for 9,500 um2 with the tree and repair:
+(22,472 + 9,500) / 0.46 = 69,500 um2, so 528 x 132 um. The macro row is
+8 x 16.72 = 134 um of macros and four channels of about 25 um on each side,
+twice, plus the 60 um gap.
 
 Hold
 ~~~~
@@ -395,8 +410,8 @@ counted apart from the 50,000.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Twenty macros at 3 mW and an estimated 25 to 40 mW of logic at TT come to
-about 100 mW, 140 mA at 0.7 V over 0.08 mm2. The 3% limit is 21 mV on each
+Sixteen macros at 3 mW and an estimated 25 to 40 mW of logic at TT come to
+about 90 mW, 130 mA at 0.7 V over 0.07 mm2. The 3% limit is 21 mV on each
 rail, fed at the block's M8 supply pins.
 
 Queue depth
@@ -420,4 +435,35 @@ RTL of the way-check, update queue and walker; their findings are below.
 Model checking
 ~~~~~~~~~~~~~~
 
-(Filled in from the model runs.)
+The message model (two agents, two lines in one set, one or two ways, one or
+two table entries) and the pipeline model (R0 to R6 cycle by cycle, one or
+two banks, one or two ways, three queue entries, one agent) pass in five
+configurations of up to 2.6 million states, each under three minutes. What
+each leaves out is in the models' own README. Removing any one of the fixes
+for S1, S3, S4, the filled flag, the stale flag, any of the three bypasses,
+the superseded flag or the reservation gives a counterexample, and each of
+those is a testbench scenario.
+
+Against the plan as first written, the models found three faults, now fixed
+here and in the interface page:
+
+* The reservation counted R0 to R5 but not an update still waiting to be
+  pushed, so a request and a walker operation taken in the same cycle could
+  claim the entry that the push was about to use. The walker now enters only
+  with two entries to spare, which the RTL does.
+* The retirement of a queue entry was counted from the write rather than
+  from the load of the write register, one cycle short. The rule above counts
+  from the load. The testbench reads one line six and seven cycles after an
+  update with nothing else in flight.
+* The home node could send a back-invalidation ahead of the same agent's
+  fill, hold a request whose result came before the displacing one (a
+  deadlock), or keep two requests for one line open. Each leaves an agent
+  holding a line that the slice does not list. The interface page now states
+  the home-node rules that prevent them.
+
+Choices that the models had to make are also rules of the design: an evict
+that frees a way writes it as all zeros, a clear takes its group's tag from
+any of its entries, and an agent answers present for an outstanding read but
+not for an outstanding evict. Under a steady load, partial probe rounds start
+with the lowest agents, so higher-numbered agents can wait several sweeps for
+a probe. Neither model can show that, and it is not checked.
