@@ -40,6 +40,7 @@ package sf_agents_pkg;
   localparam int HOLD_BACK_INVALIDATE = 2;
 
   typedef struct {
+    int        id;
     bit [33:0] key;
     bit [5:0]  agents;
     bit [5:0]  waiting;
@@ -52,6 +53,7 @@ package sf_agents_pkg;
     int        agent;
     bit        unique_line;
     longint    due;
+    int        after;
   } grant_t;
 
   // which lines each agent holds, as the home node and caches see them
@@ -64,6 +66,7 @@ package sf_agents_pkg;
     grant_t fills[$];
     longint fill_delivered[bit [36:0]];
     longint back_invalidation_sent[bit [36:0]];
+    int next_back_invalidation;
     int grants;
     int late_fills;
     int silent_drops;
@@ -71,6 +74,7 @@ package sf_agents_pkg;
     int deferred_back_invalidations;
 
     function new();
+      next_back_invalidation = 0;
       grants = 0;
       late_fills = 0;
       silent_drops = 0;
@@ -113,6 +117,14 @@ package sf_agents_pkg;
       return 0;
     endfunction
 
+    // back-invalidations of the line that started before a given result
+    function bit back_invalidation_before(bit [33:0] key, int after);
+      foreach (back_invalidations[i])
+        if (back_invalidations[i].key == key && back_invalidations[i].id < after)
+          return 1;
+      return 0;
+    endfunction
+
     // one request per line, open from its lookup until its fill is delivered
     function void open_line(bit [33:0] key);
       open_requests[key] = open_requests.exists(key) ? open_requests[key] + 1 : 1;
@@ -138,6 +150,9 @@ package sf_agents_pkg;
     function bit fill_on_its_way(int agent, bit [33:0] key);
       foreach (fills[i])
         if (fills[i].key == key && fills[i].agent == agent)
+          return 1;
+      foreach (held_grants[i])
+        if (held_grants[i].key == key && held_grants[i].agent == agent)
           return 1;
       return 0;
     endfunction
@@ -191,7 +206,9 @@ package sf_agents_pkg;
     endfunction
 
     // A read result whose line is being back-invalidated is held until that
-    // ends. Any other fill leaves now and lands at fill_due.
+    // ends. A later displacement of the line does not hold it again, because
+    // its back-invalidation waits for this fill. Any other fill leaves now
+    // and lands at fill_due.
     function void read_done(int agent, bit [33:0] key, bit unique_line, bit granted, longint now, longint fill_due);
       grant_t g;
       if (!granted) begin
@@ -203,6 +220,7 @@ package sf_agents_pkg;
       g.agent = agent;
       g.unique_line = unique_line;
       g.due = fill_due;
+      g.after = next_back_invalidation;
       if (back_invalidation_pending(key)) begin
         held_grants.push_back(g);
         return;
@@ -233,6 +251,7 @@ package sf_agents_pkg;
     // whose own fill of the line is still on its way. That one waits for it.
     function void victim(bit [33:0] key, bit [5:0] sharers, longint now, longint due);
       back_invalidation_t b;
+      b.id = next_back_invalidation++;
       b.key = key;
       b.agents = sharers;
       b.waiting = 0;
@@ -283,7 +302,7 @@ package sf_agents_pkg;
 
       // results held behind them
       foreach (held_grants[i]) begin
-        if (back_invalidation_pending(held_grants[i].key)) begin
+        if (back_invalidation_before(held_grants[i].key, held_grants[i].after)) begin
           still_held.push_back(held_grants[i]);
         end else begin
           if (held_grants[i].unique_line)

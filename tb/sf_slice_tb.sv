@@ -1486,6 +1486,10 @@ module sf_slice_tb;
       walker_on();
       wait_probe_of(e_line, agent, start, 40000, "round before the evict");
       entries_seen[probe_log[probe_log.size() - 1].probe_id] = 1;
+
+      // Lookups of other sets take every cycle from the evict to the read, so
+      // the pipeline never idles while the way is free.
+      hold_traffic = 1;
       send(OP_EVICT, agent, e_line);
       settle_lookups();
       idle(45);
@@ -1495,6 +1499,7 @@ module sf_slice_tb;
       settle_lookups();
       expect_way(12, decoys.size(), 0, "the line comes back into its way");
       idle(4);
+      hold_traffic = 0;
       absent = network.answered - network.present_count;
       network.release_answers(cycle, 1, 4);
       wait_answers();
