@@ -39,17 +39,18 @@ export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
 # The core holds cells and macros at 46%, in a 4:1 outline. FLOOR_CELL_AREA
-# is the cell area with scan flops plus 15% for the tree and repair, in um2;
-# reset it after each synthesis that moves the area. The first synthesis gave
-# 9,470 um2 of cells, 10,245 with SDFH for its 10,629 flops. The height is a multiple of
-# 2.16 um (eight rows, and 45 M4 tracks), so macros flush with the north edge
-# keep their pins on M4 tracks; the width is a multiple of 0.432 um (sites and
-# M5 tracks).
-export FLOOR_CELL_AREA   ?= 11800
-export FLOOR_MACRO_AREA   = 28090
+# is the cell area with scan flops plus 15% for the tree and repair, in um2,
+# and FLOOR_MACRO_COUNT the number of 16.72 x 84.0 um SRAMs; reset both after
+# a synthesis that moves them. The synthesis with 12 ways gave 8,551 um2 of
+# cells, 9,296 with SDFH for its 10,171 flops, and 16 SRAMs. The height is a
+# multiple of 2.16 um (eight rows, and 45 M4 tracks), so SRAMs flush with the
+# north edge keep their pins on M4 tracks; the width is a multiple of 0.432 um
+# (sites and M5 tracks).
+export FLOOR_CELL_AREA   ?= 10700
+export FLOOR_MACRO_COUNT ?= 16
 export FLOOR_UTILIZATION  = 0.46
 export FLOOR_MARGIN       = 2.16
-FLOOR_SIZE := $(shell awk -v cells=$(FLOOR_CELL_AREA) -v macros=$(FLOOR_MACRO_AREA) -v util=$(FLOOR_UTILIZATION) 'BEGIN { area = (cells + macros) / util; height = int(sqrt(area / 4) / 2.16 + 0.5) * 2.16; width = int(area / height / 0.432 + 0.5) * 0.432; printf "%.3f %.3f", width, height }')
+FLOOR_SIZE := $(shell awk -v cells=$(FLOOR_CELL_AREA) -v macros=$(FLOOR_MACRO_COUNT) -v util=$(FLOOR_UTILIZATION) 'BEGIN { area = (cells + macros * 16.72 * 84.0) / util; height = int(sqrt(area / 4) / 2.16 + 0.5) * 2.16; width = int(area / height / 0.432 + 0.5) * 0.432; printf "%.3f %.3f", width, height }')
 export CORE_WIDTH  := $(word 1,$(FLOOR_SIZE))
 export CORE_HEIGHT := $(word 2,$(FLOOR_SIZE))
 export CORE_AREA   := $(FLOOR_MARGIN) $(FLOOR_MARGIN) $(shell awk 'BEGIN { printf "%.3f %.3f", $(FLOOR_MARGIN) + $(CORE_WIDTH), $(FLOOR_MARGIN) + $(CORE_HEIGHT) }')

@@ -59,12 +59,7 @@ set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 # gap. Which way the first SRAM faces follows from the SRAMs per bank, so
 # that a bank boundary falls between two backs and every channel takes the
 # pins of two SRAMs of one bank.
-set gap_width 60.0
 set half [expr {$macro_count / 2}]
-set channel_width [expr {($core_width - $macro_count * $macro_width - $gap_width) / $half}]
-if {$channel_width < 12.0} {
-  utl::error FLW 904 "Channels of $channel_width um are too narrow; the core is too small"
-}
 set macro_y [expr {$core_uy - $macro_height}]
 
 # Macro origins on the site grid; the SRAM is not a whole number of sites
@@ -73,6 +68,19 @@ proc on_site {x origin site} {
   return [expr {$origin + round(($x - $origin) / $site) * $site}]
 }
 set macro_pitch [expr {ceil($macro_width / $site_width) * $site_width}]
+
+# Channels are 15 um, one for every two SRAMs, and the central gap, where
+# the way-check, queue and walker sit, takes the rest, 60 um at least. With
+# less room the channels narrow instead.
+set channel_width 15.0
+set gap_width [expr {$core_width - $macro_count * $macro_pitch - $half * $channel_width}]
+if {$gap_width < 60.0} {
+  set gap_width 60.0
+  set channel_width [expr {($core_width - $macro_count * $macro_pitch - $gap_width) / $half}]
+}
+if {$channel_width < 12.0} {
+  utl::error FLW 904 "Channels of $channel_width um are too narrow; the core is too small"
+}
 
 # Position 0 is at the core edge. Pins face the gap at even positions when
 # a bank holds an even number of SRAMs, at odd ones otherwise.

@@ -8,6 +8,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Setup repair on placement parasitics with ideal clocks, so that the R5
+# decision paths, which miss by up to 65 ps before it, reach the tree near
+# timing. Hold waits for the tree.
+estimate_parasitics -placement
+repair_timing_helper -setup
+
 # Repair and the scan enable tree add cells after the power grid was built,
 # and nothing joins their supply pins until routing, so join them here.
 global_connect

@@ -248,10 +248,11 @@ foreach flops $chains {
 }
 close $chain_file
 
-# scan_en tree. The flow's SDC holds scan_en at 0, so repair leaves its
-# fanout alone, and repair_design would string repeaters along the one net
-# (60 deep, 2.9 ns). Instead every 24 nearby loads get a buffer at their
-# centre, level by level, until 24 or fewer remain on the port's net.
+# scan_en tree. On the one net, repair_design strings repeaters along the
+# pins (60 deep, 2.9 ns), so every 24 nearby loads first get a buffer at
+# their centre, level by level, until 24 or fewer remain on the port's net.
+# The flow's SDC holds scan_en at 0, and repair leaves such a net alone, so
+# the hold is lifted while repair_design sizes and buffers the tree.
 proc centre_of {iterm} {
   return [centre [$iterm getInst]]
 }
@@ -308,6 +309,10 @@ while {[llength $loads] > 24} {
   set loads $next
   incr level
 }
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Every scan flop and clock gate must have its SE on scan_en
 proc reaches_port {iterm port} {

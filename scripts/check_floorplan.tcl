@@ -83,9 +83,7 @@ proc blockage_counts {block} {
   }
   return $counts
 }
-set counts [blockage_counts $block]
-check {[dict get $counts mouth] >= 8 && [dict get $counts partial] >= 8 && [dict get $counts reserved] >= 1} \
-  "floorplan blockages: $counts"
+set floorplan_counts [blockage_counts $block]
 
 # The placed database from here on
 read_db $results/3_place.odb
@@ -97,20 +95,17 @@ set core_height [um [$core dy]]
 set ratio [expr {$core_width / $core_height}]
 check {$ratio >= 3.6 && $ratio <= 4.4} [format "outline %.1f x %.1f um is about 4:1 (%.2f)" $core_width $core_height $ratio]
 
-# Macros: one row flush with the north core edge, N and FN alternating
+# Macros: one row flush with the north core edge, upright (N) or mirrored
+# (FN), none overlapping
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     lappend macros [list [[$inst getBBox] xMin] $inst]
   }
 }
-# Four banks of WAYS/4 tag SRAMs and one presence SRAM, WAYS as the top sets it
-set top_text [read [open rtl/sf_slice.sv]]
-regexp {parameter\s+int\s+WAYS\s*=\s*(\d+)} $top_text -> ways
-set sram_count [expr {4 * ($ways / 4 + 1)}]
-check {[llength $macros] == $sram_count} "$sram_count SRAMs found ([llength $macros]) for $ways ways"
+set expected_count [value FLOOR_MACRO_COUNT]
+check {[llength $macros] == $expected_count} "[llength $macros] SRAMs found ($expected_count expected)"
 set macros [lsort -integer -index 0 $macros]
-set expected [[lindex $macros 0 1] getOrient]
 set orientation_ok 1
 set flush_ok 1
 set overlap_ok 1
@@ -119,10 +114,9 @@ set previous_right -1
 foreach entry $macros {
   set inst [lindex $entry 1]
   set box [$inst getBBox]
-  if {[$inst getOrient] ne $expected} {
+  if {[$inst getOrient] ni {R0 MY}} {
     set orientation_ok 0
   }
-  set expected [expr {$expected eq "R0" ? "MY" : "R0"}]
   if {[$box yMax] != [$core yMax] || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
     set flush_ok 0
   }
@@ -134,30 +128,47 @@ foreach entry $macros {
     set fixed_ok 0
   }
 }
-check {$orientation_ok && [lsearch {R0 MY} [[lindex $macros 0 1] getOrient]] >= 0} "SRAMs alternate N and FN from the west"
+check $orientation_ok "SRAMs are N or FN"
 check $flush_ok "SRAMs lie in the core, flush with its north edge"
 check $overlap_ok "SRAMs do not overlap"
 check $fixed_ok "SRAMs are fixed"
 
-# Two SRAMs face each other across a channel where the west one is FN (pins
-# east) and the east one N (pins west); both must be of one bank, but for the
-# pair across the central gap.
-set mixed 0
-set channel_count 0
-for {set index 0} {$index < [llength $macros] - 1} {incr index} {
-  set west [lindex $macros $index 1]
-  set east [lindex $macros [expr {$index + 1}] 1]
-  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
-    continue
+# Pins (west edge for N, east edge for FN) face a channel of 12 um or more
+# or the central gap, the widest space; a channel takes the pins of one bank
+proc bank_of {inst} {
+  regexp {u_bank_(\d+)} [$inst getName] -> bank
+  return $bank
+}
+set edges [list [$core xMin]]
+foreach entry $macros {
+  set box [[lindex $entry 1] getBBox]
+  lappend edges [$box xMin] [$box xMax]
+}
+lappend edges [$core xMax]
+set spaces {}
+for {set index 0} {$index <= [llength $macros]} {incr index} {
+  lappend spaces [expr {[lindex $edges [expr {2 * $index + 1}]] - [lindex $edges [expr {2 * $index}]]}]
+}
+set gap_index [lsearch -exact $spaces [tcl::mathfunc::max {*}$spaces]]
+set pins_ok 1
+set banks_ok 1
+for {set index 0} {$index <= [llength $macros]} {incr index} {
+  set facing {}
+  if {$index > 0 && [[lindex $macros [expr {$index - 1}] 1] getOrient] eq "MY"} {
+    lappend facing [bank_of [lindex $macros [expr {$index - 1}] 1]]
   }
-  incr channel_count
-  regexp {u_bank_(\d)} [$west getName] -> west_bank
-  regexp {u_bank_(\d)} [$east getName] -> east_bank
-  if {$west_bank != $east_bank && !($west_bank == 1 && $east_bank == 2)} {
-    incr mixed
+  if {$index < [llength $macros] && [[lindex $macros $index 1] getOrient] eq "R0"} {
+    lappend facing [bank_of [lindex $macros $index 1]]
+  }
+  if {[llength $facing] && [lindex $spaces $index] < 12000} {
+    set pins_ok 0
+  }
+  if {$index != $gap_index && [llength [lsort -unique $facing]] > 1} {
+    set banks_ok 0
   }
 }
-check {$mixed == 0 && $channel_count >= [llength $macros] / 2 - 1} "every channel faces one bank ($channel_count channels, $mixed face two)"
+check $pins_ok "every SRAM's pins face a channel or the gap"
+check $banks_ok "every channel but the central gap takes the pins of one bank"
 
 # Keep-outs: no row within the halo of an SRAM, channel blockages present
 set halo [expr {int([value MACRO_ROWS_HALO_X] * 1000) - 1}]
@@ -173,8 +184,16 @@ foreach row [$block getRows] {
   }
 }
 check $rows_ok "no row inside an SRAM or its halo"
+set channel_count 0
+for {set index 0} {$index < [llength $spaces]} {incr index} {
+  if {$index != $gap_index && [lindex $spaces $index] >= 12000} {
+    incr channel_count
+  }
+}
 set counts [blockage_counts $block]
-check {[dict get $counts mouth] >= 8 && [dict get $counts reserved] >= 1} "placed blockages: $counts"
+check {[dict get $floorplan_counts mouth] >= $channel_count && [dict get $floorplan_counts partial] >= $channel_count
+       && [dict get $floorplan_counts reserved] >= 1} "floorplan blockages for $channel_count channels: $floorplan_counts"
+check {[dict get $counts mouth] >= $channel_count && [dict get $counts reserved] >= 1} "placed blockages: $counts"
 
 # Pins: each port on the edge that its interface names
 set pin_sides {

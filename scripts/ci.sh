@@ -40,7 +40,7 @@ signoff_step() {
 step tools bash -c 'for tool in signoff yosys openroad verilator iverilog klayout; do command -v $tool || { echo "missing: $tool"; exit 1; }; done'
 
 # lock, design, bench, mutants
-step function signoff_step build/ci/function.verdict signoff/sf_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step function signoff_step build/ci/function.verdict signoff/sf_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # flow through global placement, with its own checks
 step place make place
