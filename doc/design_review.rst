@@ -35,7 +35,7 @@ plusargs (``tb/README.rst`` describes them).
      - A scan only picks candidates. The mark carries no tag and takes the
        corrected tag of the way at its own R5. A reused way is written with
        pending 0 and its entries are marked stale.
-     - ``test=walker``, ``test=ecc``
+     - ``test=walker``, ``test=errors``
    * - R3
      - An absent answer arrives, the clear waits for a slot, the agent
        refills the line meanwhile, and the clear then removes its bit.
@@ -64,7 +64,7 @@ plusargs (``tb/README.rst`` describes them).
      - Only a response naming a live entry (agent, sequence number and
        check) is queued. No probe leaves for ``DRAIN`` cycles after
        ``rst_n``. Credits restart full on both sides.
-     - ``test=reset``
+     - ``test=reset_main``, ``test=credits``, ``test=mixed``
    * - R7
      - ``ring_rst_n`` alone after a completed write flips the request toggle
        back, so the ``clk`` side sees a new access. ``rst_n`` alone replays
@@ -72,7 +72,7 @@ plusargs (``tb/README.rst`` describes them).
      - serious
      - Each reset is synchronized into the other domain. While either is
        seen, both sides keep their toggles equal and act on nothing.
-     - ``test=reset``, ``test=ring``
+     - ``test=reset_main``, ``test=reset_ring``
    * - R8
      - 2,760 SRAM inputs need 55 ps of hold plus 8 ps uncertainty at FF
        against about 41 ps of clock to output.
@@ -86,7 +86,7 @@ plusargs (``tb/README.rst`` describes them).
      - minor
      - In ``shift``, ``scan_en`` is timed as an input at 50% of the shift
        clock; in ``func`` it is held at 0.
-     - ``shift`` mode timing at placement
+     - ``shift`` mode SDC, with ``scan_en`` an input (placements P2 and P3 were timed in it; whether every gated register is clocked there was not checked)
    * - S1
      - A reused way is marked for its new line; the old round's last answer
        then sends a clear behind the mark, which releases the new round's
@@ -95,7 +95,7 @@ plusargs (``tb/README.rst`` describes them).
      - serious
      - A mark writes nothing while any table entry, stale or answered,
        names its way. Responses also carry the entry's sequence number.
-     - ``test=walker``
+     - ``test=walker``, ``test=credits``
    * - S2
      - A lookup one cycle behind an allocation that displaced line X reports
        a miss for X while an agent still holds X dirty.
@@ -103,7 +103,7 @@ plusargs (``tb/README.rst`` describes them).
      - A home-node rule: requests for a victim line, including those in
        flight, wait for its back-invalidation (Slice interface, Home node
        rules).
-     - ``test=same_set``
+     - ``test=pipeline``
    * - S3
      - A mark that finds no free table entry still sets pending, so the way
        is never probed again.
@@ -117,7 +117,7 @@ plusargs (``tb/README.rst`` describes them).
      - serious
      - The mark takes the corrected tag. An operation that corrects a tag
        word writes it back.
-     - ``test=ecc``
+     - ``test=errors``
 
 Checked and holding
 -------------------

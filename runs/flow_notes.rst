@@ -1,10 +1,11 @@
-Flow through global placement
-=============================
+Flow through placement
+======================
 
-These are the first runs of the ORFS flow on the slice, from synthesis to the
-legalized placement (``3_place.odb``), at the SS corner with scan, clock gates,
-5% OCV and 28 ps setup uncertainty in the SDC. Clocks are still ideal, so hold
-figures are before any repair. The run command, from the repository root::
+These are the runs of the ORFS flow on the slice from synthesis to the
+legalized placement (``3_place.odb``). Timing is at SS with scan, clock gates,
+5% OCV (10% on the SRAM) and 28 ps setup uncertainty from the SDC, on
+placement parasitics with ideal clocks, so hold figures come before any
+repair. The commands, from the repository root::
 
     make place                      # synthesis, floorplan and placement
     make check_floorplan            # floorplan and scan targets
@@ -12,121 +13,124 @@ figures are before any repair. The run command, from the repository root::
     make place_image                # build/flow/reports/asap7/sf_slice/base/place.png
     signoff run signoff/sf_slice.toml --early build/flow/results/asap7/sf_slice/base/3_place.odb --out build/signoff_early
 
-Timing below comes from an OpenSTA session on ``3_place.odb`` with both
-corners loaded and placement parasitics (``estimate_parasitics -placement``).
+Timing comes from an OpenSTA session on ``3_place.odb`` with both corners
+loaded, the mode's SDC and ``estimate_parasitics -placement``.
 
 Results
 -------
 
-=============================  =================  =================
-Figure                         Synthesis          Placement
-=============================  =================  =================
-Standard cells                 70,605             75,803
-Cell area (um2)                9,604              11,215
-Flops (scan after floorplan)   10,629 + 8 async   10,629 SDFH + 8
-Clock gates (ICGx1)            40                 40
-Utilization (cells, taps,      44.7% at the       45.7%
-SRAMs over the core)           floorplan
-LVT / SLVT share               0 / 0              17.7% / 0.03%
-Setup WNS / TNS, SS, func      -95 ps before      -152 ps / -96.7 ns
-                               wires              (1,481 endpoints)
-Setup, SS, shift               \-                 met (worst +236 ps)
-Hold, FF, ideal clocks         \-                 -7.5 ps
-Placer congestion (RUDY)       \-                 3.6% of tiles over
-Global route overflow          \-                 0 (12:52, 1.56 m)
-Runtime                        5:05               22 min with
-                                                  floorplan
-=============================  =================  =================
+The last run is the 12-way RTL with its 16 SRAMs:
 
-The core was sized from ``FLOOR_CELL_AREA`` = 11,800 um2: the first synthesis
-gave 9,604 um2 of cells, the scan swap took that to 10,381 um2, and 15% is kept
-for the tree and repair. At 46% of cells and macros this gives a core of
-590.5 x 146.9 um (4.02:1), where the plan had 560 x 140 um from 7,800 um2. With
-the central gap held at 60 um, the ten channels came out 19.6 um wide.
+=============================  ==================  ==================
+Figure                         Synthesis           Placement
+=============================  ==================  ==================
+Standard cells                 62,826              66,858
+Cell area (um2)                8,678               10,026
+Flops                          10,587 and 8        10,587 SDFH and 8
+Clock gates (ICGx1)            40                  40
+Utilization                    44.7% (floorplan)   45.5%
+LVT, SLVT share of cells       0, 0                13.9%, 0.7%
+Setup WNS, TNS at SS, func     \-                  -1.3 ps, -4.9 ps
+Setup at SS, shift             \-                  met, worst +69 ps
+Hold at FF, ideal clocks       \-                  -8.7 ps
+Placer congestion              \-                  1.0% of tiles over
+Runtime                        5:29                43 min
+=============================  ==================  ==================
 
-Scan: 10,629 flops became SDFH and were stitched into 16 chains. Chain 0 holds
-the 127 ``ring_clk`` flops, chains 1 to 15 hold 700 or 701 ``clk`` flops each.
-Two synchronizers were found and kept as stage pairs. The eight ``reset_sync``
-flops stay unscanned.
+Utilization counts cells, taps and SRAMs over the core. The eight flops
+besides the SDFH are the ``reset_sync`` ones; seven endpoints fail setup, and
+36:45 of the placement time is global placement.
 
-The floorplan check passed all 22 items; the case with one wrong pin side
-failed as it must (``FAIL ports on their edges (75 misplaced ...)``).
+The core is 538.3 x 133.9 um (4.02:1) in a die of 542.6 x 138.2 um, sized
+from 10,700 um2 of cells (9,475 with the scan flops, plus 15%) and 16 SRAMs at
+46%. The SRAMs stand at y 52.1 to 136.1 um, with 15 um channels and a central
+gap of 120 um. The floorplan check passed all 23 items and failed on the
+wrong pin-side table as it must::
 
-Where setup fails
------------------
+    FAIL  ports on their edges (75 misplaced: probe_req_credit {probe_req_data[0]} ...)
+    check_floorplan: 22 passed, 1 failed
 
-All 1,481 failing endpoints are in the way-check's R4 and R5 stages and the
-walker's table:
+``signoff --early`` on this database ended SIGNOFF PARTIAL with lock,
+placement, exceptions, constrained and sdc passing.
+
+Scan: chain 0 holds the 127 ``ring_clk`` flops and chains 1 to 15 hold 697 or
+698 ``clk`` flops each. Two synchronizers were found and kept as stage pairs.
+The ``scan_en`` tree has three levels (471, 26 and 3 buffers) and reaches the
+last SE pin at 783 ps, 69 ps inside the 943 ps bound.
+
+Where setup failed
+------------------
+
+Before the setup repair ahead of detailed placement, 914 endpoints failed,
+by up to 138 ps on this RTL and 180 ps on the one before it. Nearly all of
+them sit in the way-check's R4 and R5 stages (figures from the run before,
+same 12-way RTL):
 
 ===========  =========  ===============================================
 Endpoints    Worst      From, to
 ===========  =========  ===============================================
-416          -152 ps    update queue hit, ``u_waycheck.r4_tag_word``
-415          -111 ps    ``u_waycheck.r4_operation``, ``r5_tag_word``
-112          -111 ps    ``r4_operation``, ``push_presence``
-16           -110 ps    ``r4_operation``, ``u_walker.table_filled``
-16           -94 ps     update queue hit, ``r4_uncorrectable``
-32           -72 ps     ``r4_operation``, ``lookup_rsp_data``
-206          -51 ps     ``push_presence_write``, walker table fields
+312          -180 ps    update queue hit, ``u_waycheck.r4_tag_word``
+12           -121 ps    update queue hit, ``r4_uncorrectable``
+310          -93 ps     ``u_waycheck.r4_operation``, ``r5_tag_word``
+79           -70 ps     ``r4_operation``, ``push_presence``
+39           -66 ps     ``r4_operation``, ``lookup_rsp_data``
 ===========  =========  ===============================================
 
-The worst path starts at an update-queue hit register, fans out through three
-buffers to the bypass select of a 128-bit word (about 350 ps), then runs the
-SEC-DED syndrome and correction (six XOR levels, about 550 ps)::
+The R4 path starts at a registered queue hit, fans out through three buffers
+to the bypass select of a 128-bit word, then runs the SEC-DED syndrome and
+correction::
 
     u_update_queue.g_macro[0].macro_hit[11]  CLK->QN   129.9   129.9
     place38620/Y  (fanout 27)                           61.8   249.1
-    _096200_ .. _096208_  bypass mux                             513.8
-    _096209_ .. _096417_  syndrome XORs                          813.9
+    bypass mux                                                   513.8
+    syndrome XORs                                                813.9
     u_waycheck.r4_tag_word[99]/D                                1024.3
     required                                                     872.2
-    slack                                                       -152.1
 
-The R4 stage carries both the bypass from the update queue and the correction,
-which the plan's budget (about 780 ps for the decode) did not count together.
-The R5 stage from ``r4_operation`` misses by up to 111 ps. These are RTL
-matters: taking the queue hit one stage earlier, so R4 sees a registered
-select, or carrying the queue entries' check bits so the bypassed word needs
-no new syndrome, would each remove most of the R4 miss.
+R4 carries both the bypass from the update queue and the correction. Repair
+with LVT and SLVT closes it at placement, but it is the stage to watch once
+the tree adds skew.
 
-Decisions from bring-up
+Decisions along the way
 -----------------------
 
-Before the RTL was complete the scripts were brought up on a placeholder
-netlist with the block's ports and the twenty SRAMs. Each item below was
-seen there and fixed before the runs above.
+=======================================  =======================================
+Seen, and its cause                      Fix
+=======================================  =======================================
+Global placement stalled at overflow     The halo is only the cut rows; it then
+0.3 (GPL-0305 after 23 min) while the    converged in 2 min.
+SRAMs had instance halos.
+Detailed placement ran past 15 min with  They are removed before legalization
+partial blockages in the channels (7 s   (``flow/pre_detail_place.tcl``).
+without).
+DPL-0004 on 228 taps under hard          Those blockages are soft.
+blockages over the reserved tops.
+Port buffering took HB3xp67 once HB      HB cells are barred until hold repair.
+cells were allowed.
+``scan_en`` held by case analysis had    Its own fanout tree is built, and then
+85 ns slew at SE pins; repair on the     repair_design runs on it.
+one net strung 60 repeaters (2.9 ns).
+signoff ``constrained`` failed on        In shift it is an asynchronous input,
+10,667 SE pins with ``scan_en`` clocked  bounded to 943 ps.
+by both clocks in shift.
+16,848 SLVT cells (24%) after a later    Each stage runs alone under make's own
+stage resynthesized with its own list.   dependencies.
+16 SRAMs in a core for 20, and two       ``FLOOR_MACRO_COUNT``, and a row plan
+channels facing two banks (12 ways).     for four SRAMs a bank.
+=======================================  =======================================
 
-- Global placement did not converge (overflow stayed near 0.3 and the run
-  ended with GPL-0305 after 23 minutes) while the SRAMs had instance halos in
-  the database. Without them it converged in two minutes. The halo is now only
-  the cut rows (``MACRO_ROWS_HALO_X`` and ``_Y``).
-- The detailed placer did not finish in 15 minutes with partial blockages in
-  the channels, and took 7 s without them. They shape global placement and are
-  removed just before legalization (``flow/pre_detail_place.tcl``).
-- Hard blockages over the reserved channel tops failed the legality check on
-  the taps in those rows (DPL-0004, 228 cells). They are soft now.
-- With the HB cells allowed, port buffering took HB3xp67 for input and output
-  buffers. They are barred until the hold repair after the tree.
-- The flow's SDC holds ``scan_en`` at 0, so repair left its fanout unbuffered
-  (85 ns slew at the SE pins). The stitch step builds its tree with the hold
-  lifted.
-- In shift mode, ``scan_en`` with a delay against each clock made paths of one
-  domain a crossing from the other, and ``signoff --early`` failed
-  ``constrained`` on 10,667 SE pins. It is now an asynchronous input in shift,
-  bounded to 943 ps like the crossings.
+The run that resynthesized with LVT and SLVT allowed is worth keeping in mind:
+it placed with internal paths within 4 ps and 16% SLVT cells, where RVT
+synthesis left R4 at -152 ps before repair.
 
 Not checked yet
 ---------------
 
-- The clock tree, the post-tree hook (``flow/post_cts.tcl``), routing, the
-  V6 and V7 cut pitches and the M8 resistance values have not run.
-- ``signoff --early`` still fails ``sdc`` for ports that no
-  ``[[timing.port]]`` names in func mode (scan ports, clocks, resets and
-  ``scan_en``). With two entries added to the project's configuration (scan
-  ports at 50% with driver and load, and the other ports with the driver) the
-  same run gave SIGNOFF PARTIAL with all five early checks passing.
-- Global routing ran only as an estimate, on the placed database before the
-  tree (M2 to M7, adjustment 0.25): no overflow after the extra iterations,
-  22.8% of resources used (M6 30.5%, M7 5.7%).
-- Hold is not repaired before the tree; SRAM write-data inputs miss by up to
-  7.5 ps at FF with ideal clocks.
+- The clock tree, the post-tree hook (``flow/post_cts.tcl``; its SDC re-read
+  was only tried on a placed database), routing, the V6 and V7 cut pitches and
+  the M8 resistance values have not run.
+- Global routing ran once as an estimate, on the 16-way placement before the
+  tree (M2 to M7, adjustment 0.25): no overflow, 22.8% of resources used.
+- The ``scan_en`` tree with BUFx6f leaves and BUFx12f branches, in place of
+  BUFx4f, had not finished a run when these figures were taken.
+- Hold is not repaired before the tree.

@@ -4,3 +4,4 @@ S2,2026-12-20,first full RTL,12,synthesis,61265,30750,,,,,,,WAYS chosen: nearest
 P1,2026-12-20,first full RTL,16,global placement,69069,36880,584 x 146,-21,-395,,,,func SS; worst R5 to probe table
 P2,2026-12-20,32fecff,12,detailed placement,61936,30566,528 x 132,-229,-87063,,,,func SS; scan_out[15] -229 and R4 -167; shift -1823 on scan_en
 P3,2026-12-20,147e6b3,12,detailed placement,,,528 x 132,-177,-35604,,,,func SS; bypass word registers -177 (push set compare); next R5 paths -65; shift -158 on scan_en; SLVT 0.3%
+P4,2026-12-20,29e65e3,12,detailed placement,62598,30700,538 x 134,-4.45,-32.7,,,,func SS after setup repair before legalization; shift met (WNS 0); SLVT 0.2%; CI run of the same commit passed

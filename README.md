@@ -23,25 +23,27 @@ judged at placement with ideal clocks and placement parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | placement WNS PLACE_WNS ps, TNS PLACE_TNS ps (func, SS) | PLACE_RUN |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | placement WNS -4.45 ps, TNS -32.7 ps (func, SS, ideal clocks) | P4 |
 | hold, also at FF | no negative slack | not yet timed (no clock tree) | open |
-| ring clock `ring_clk` | 100 MHz, asynchronous | met at placement (crossings bounded to 943 ps, +200 ps) | P3 |
-| scan shift | 100 MHz on every clock | SHIFT_WNS ps at placement, on `scan_en` | PLACE_RUN |
+| ring clock `ring_clk` | 100 MHz, asynchronous | met at placement (crossings bounded to 943 ps) | P4 |
+| scan shift | 100 MHz on every clock | met at placement (WNS 0) | P4 |
 | port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; the early sign-off's `sdc`, `constrained` and `exceptions` pass | E1 |
 | lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | B1 |
 | lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench_lookup_rate_pct`) | B1 |
-| outline | about 4:1 | 528 x 132 um, 4.00 | P3 |
-| starting utilization | 46% | 46.1% at the floorplan | P3 |
-| pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | P3 |
+| outline | about 4:1 | core 538 x 134 um, 4.0 | P4 |
+| starting utilization | 46% | 44.3% effective at the floorplan (sized for 46% with the tree and repair) | P4 |
+| pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | P4 |
 | signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; not routed | open |
 | static IR drop | 3% per rail at 3 mW per macro | not run | open |
-| SLVT share | at most 28% of cells | 0.3% at placement | P3 |
-| cells | about 50,000 (12 to 16 ways) | 61,936 at 12 ways, synthesized | S2 |
+| SLVT share | at most 28% of cells | 0.2% at placement | P4 |
+| cells | about 50,000 (12 to 16 ways) | 62,598 at 12 ways, synthesized (69,069 at 16) | P4, S1 |
 | I/O ECO revision | lookup at 50%, probe pins in the east fifth | not started | open |
 
-B1 is `signoff run --only lock,design,bench` on commit a6742c3 (all twelve
-bench runs pass; mutants caught within both bars in the CI run). E1 is
-`signoff run --early` on P2's placed database.
+B1 is `signoff run --only lock,design,bench,mutants,coverage` on commit
+29e65e3 in the CI script: all twelve bench runs pass, 27 of 30 and 18 of 20
+mutants are caught, and 99.6% of lines and 99.0% of branches are covered. E1
+is `signoff run --early` on P4's placed database in the same CI run. P4 is
+the placement of that run (`runs/P4-placement.rst`).
 
 The design is **not signed off**: no whole `signoff` run has been made yet.
 
