@@ -45,7 +45,10 @@ mutants are caught, and 99.6% of lines and 99.0% of branches are covered. E1
 is `signoff run --early` on P4's placed database in the same CI run. P4 is
 the placement of that run (`runs/P4-placement.rst`).
 
-The design is **not signed off**: no whole `signoff` run has been made yet.
+The design is **not signed off**: no whole `signoff` run has been made yet,
+and nothing is routed. `signoff/pending` lists one item that the command
+cannot see: the locked limits of the I/O ECO revision keep the lookup
+budget at 40%, where the specification asks for 50% in that revision.
 
 ## Tools
 
