@@ -84,9 +84,12 @@ plusargs (``tb/README.rst`` describes them).
      - ``scan_en`` held at 1 in shift stops OpenSTA at every clock gate, so
        gated registers go untimed.
      - minor
-     - In ``shift``, ``scan_en`` is timed as an input at 50% of the shift
-       clock; in ``func`` it is held at 0.
-     - ``shift`` mode SDC, with ``scan_en`` an input (placements P2 and P3 were timed in it; whether every gated register is clocked there was not checked)
+     - In ``shift``, ``scan_en`` is timed, bounded to one ``clk`` period
+       like the crossings because it reaches both clock domains; in
+       ``func`` it is held at 0.
+     - ``shift`` mode SDC, with ``scan_en`` timed (placement P4 meets it with
+       119 ps to spare; whether every gated register is clocked there was
+       not checked)
    * - S1
      - A reused way is marked for its new line; the old round's last answer
        then sends a clear behind the mark, which releases the new round's

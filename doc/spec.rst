@@ -315,8 +315,12 @@ kit's scan flops have no asynchronous one.
 
 Both modes use 28 ps setup and 8 ps hold uncertainty on every clock. In
 ``func``, ``scan_en`` is held at 0. In ``shift``, every clock runs at 10 ns
-and ``scan_en`` is timed as an input at 50% of the period, so the clock gates
-pass edges in the timer and the shift-to-capture transition is timed. There
+and ``scan_en`` is timed rather than held, so the clock gates pass edges in
+the timer and the shift-to-capture transition is timed. It reaches the
+registers of both asynchronous clocks, and a delay against one clock makes
+the other domain's paths a crossing, so the shift SDC bounds it like the
+crossings, to one ``clk`` period (943 ps) with no hold check. That is
+stricter than the 50% of the 10 ns shift period that the plan gave it. There
 are 16 scan chains, stitched by location, each inside one clock domain, so no
 lockup latch is needed. The clock gates' test enable is ``scan_en``.
 

@@ -131,6 +131,7 @@ Not checked yet
   the M8 resistance values have not run.
 - Global routing ran once as an estimate, on the 16-way placement before the
   tree (M2 to M7, adjustment 0.25): no overflow, 22.8% of resources used.
-- The ``scan_en`` tree with BUFx6f leaves and BUFx12f branches, in place of
-  BUFx4f, had not finished a run when these figures were taken.
+- A later run on the same RTL with the current row plan (eight channels and
+  a 150 um gap) gave -4.45 ps and -32.7 ps at SS in func, and its
+  ``scan_en`` tree reached the SE pins at 722 ps (+119 ps in shift).
 - Hold is not repaired before the tree.
