@@ -3,11 +3,13 @@
 SHELL := /bin/bash
 CONFIG = signoff/sf_slice.toml
 
-.PHONY: all ci bench mutants early signoff model clean
+.PHONY: all ci bench mutants early signoff own_checks model clean
 
 all: place
 
 include flow/flow.mk
+include scripts/sim.mk
+include scripts/layout.mk
 -include model/model.mk
 
 # RTL and testbench through the sign-off command
@@ -25,8 +27,21 @@ early: place
 ci:
 	bash scripts/ci.sh
 
-signoff:
+# The whole sign-off from a clean checkout: the flow to GDS, the command in
+# every mode and corner, and the project's own checks on the final database
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+signoff: final
 	signoff run $(CONFIG) --out build/signoff/sf_slice
+	$(MAKE) own_checks
+
+own_checks: final
+	$(MAKE) check_floorplan check_floorplan_case
+	$(MAKE) scan_flush scan_flush_case SCAN_ODB=$(FINAL_ODB)
+	$(MAKE) reset_xcheck reset_xcheck_case
+	$(MAKE) check_vt check_vt_case CHECK_ODB=$(FINAL_ODB)
+	$(MAKE) check_clock check_clock_case CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=slow
+	$(MAKE) check_clock CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=fast
 
 clean:
 	rm -rf build/flow build/signoff

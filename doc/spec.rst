@@ -122,7 +122,10 @@ new presence word (if it changed) and at most one new tag macro word (if it
 changed), each encoded with fresh check bits. The queue is a pool of 16
 entries. Writes leave it in commit order for each bank, one per bank per
 cycle, into a bank's write data register in a cycle in which that bank gets no
-R1 read in the next cycle. The write reaches the macro one cycle later.
+R1 read in the next cycle. The write reaches the macro one cycle later. The
+entry that the next push will take (the lowest free one) is chosen a cycle
+ahead and held in a register, so that each entry's clock gate enable is only
+that register and the push flags.
 
 Three sources bypass the macros:
 
@@ -324,12 +327,21 @@ stricter than the 50% of the 10 ns shift period that the plan gave it. There
 are 16 scan chains, stitched by location, each inside one clock domain, so no
 lockup latch is needed. The clock gates' test enable is ``scan_en``.
 
-The ``clk`` tree enters from the west edge and runs a trunk along the south
-band. The SRAM clock pins hang on the register tree, balanced about 40 ps
-ahead of the bank registers that drive them, so that the macros' 50 ps hold
-(55 ps with the 10% derate) is mostly met by skew, and the R2 to R3 trip gains
-the same time. Only the short R1 to R2 path pays for it. Hold repair may use
-the kit's HB delay cells.
+The ``clk`` tree enters from the west edge. The tool builds it from LVT
+``BUFx12`` buffers, with clock wires estimated on M5, because an RVT tree was
+about 90 ps slower (run C1). Before the tree is built, every clock gate that
+drives more than 32 registers is cloned, one clone for each group of up to
+32 registers near each other, so the 40 gates of the RTL become 262. The
+buffering below a gate then falls from about 190 to 95 ps, and so does the
+time that its enable loses against the registers on the main tree.
+
+The plan hung the SRAM clock pins on the register tree about 40 ps ahead of
+the bank registers that drive them, so that the macros' 50 ps hold (55 ps
+with the 10% derate) would be mostly met by skew. The pins lie at the north
+edge, at least 84 um from any register, and none of five ways of hanging
+them on the register tree came near that lead (run C1). The SRAMs are
+therefore left to the tool, which gives them a tree of their own balanced
+against the registers. Hold repair may use the kit's HB delay cells.
 
 Floorplan
 ---------

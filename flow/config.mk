@@ -73,12 +73,22 @@ export PRE_DETAIL_PLACE_TCL  = flow/pre_detail_place.tcl
 # Hold margin in ps: several corners in one session, and the block inside a
 # flat top, each read hold a few ps better than sign-off's one-corner view.
 export HOLD_SLACK_MARGIN      = 15
+# LVT tree buffers: an RVT tree measured about 90 ps more insertion delay
+# and a wider spread at the registers.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/pre_cts.tcl
 export POST_CTS_TCL           = flow/post_cts.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# GDS
+# The fakeram SRAMs come with a LEF and Liberty view only, so their cells
+# stay empty in the merged GDS.
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # Reports
 export SKIP_REPORT_METRICS  = 1

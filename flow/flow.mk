@@ -20,7 +20,7 @@ FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_L *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: synth floorplan place place_image check_floorplan check_floorplan_case check_place check_place_case
+.PHONY: synth floorplan place cts grt route final place_image check_floorplan check_floorplan_case check_place check_place_case
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -37,6 +37,23 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scan_swap.tcl 
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pre_detail_place.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/pre_final_report.tcl
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 
 # Placement picture for the README
 place_image: place

@@ -4,8 +4,16 @@ set ::clock_tree_built 1
 source $::env(SF_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
 
-repair_timing_helper -setup
+# Shift paths get hold repair too, so scan_en is left free here.
+unset_case_analysis [get_ports scan_en]
+
+# Setup repair stops after 150 moves. It took the worst slack from -468 to
+# -75 ps in its first 100, then ran 25 minutes with the worst slack at
+# -67 ps, so the rest is left to the repair after global routing.
+repair_timing_helper -setup -max_iterations 150
 
 # The HB delay cells are kept for hold repair alone.
 unset_dont_use [get_lib_cells HB*]

@@ -50,6 +50,10 @@ module sf_update_queue
   logic [ENTRIES-1:0]              entry_valid;
   logic [ENTRIES-1:0]              entry_waiting;
   logic [ENTRIES-1:0]              entry_aged;
+  logic [ENTRIES-1:0]              entry_valid_next;
+  logic [ENTRIES-1:0]              entry_waiting_next;
+  logic [ENTRIES-1:0]              entry_aged_next;
+  logic [ENTRIES-1:0]              free_select;
   logic [ENTRIES-1:0][3:0]         entry_ahead;
   logic [ENTRIES-1:0]              presence_superseded;
   logic [ENTRIES-1:0]              tag_superseded;
@@ -92,7 +96,7 @@ module sf_update_queue
 
   // entry choice
   assign push_valid = push_presence_write | push_tag_write;
-  assign push_select = lowest_one(~entry_valid);
+  assign push_select = free_select;
   assign push_load = push_select & {ENTRIES{push_valid}};
 
   // encode
@@ -212,24 +216,37 @@ module sf_update_queue
   end
 
   // entry state
+  always_comb begin
+    entry_valid_next = entry_valid;
+    entry_waiting_next = entry_waiting;
+    entry_aged_next = entry_aged;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (push_load[e]) begin
+        entry_valid_next[e] = 1'b1;
+        entry_waiting_next[e] = 1'b1;
+        entry_aged_next[e] = 1'b0;
+      end else if (issued[e]) begin
+        entry_waiting_next[e] = 1'b0;
+      end else if (entry_valid[e] & ~entry_waiting[e]) begin
+        entry_aged_next[e] = 1'b1;
+        entry_valid_next[e] = ~entry_freed[e];
+      end
+    end
+  end
+
+  // The free entry for the next push is chosen a cycle ahead, so that each
+  // entry's clock gate enable is only the push flags and this register.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
       entry_waiting <= '0;
       entry_aged <= '0;
+      free_select <= ENTRIES'(1);
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (push_load[e]) begin
-          entry_valid[e] <= 1'b1;
-          entry_waiting[e] <= 1'b1;
-          entry_aged[e] <= 1'b0;
-        end else if (issued[e]) begin
-          entry_waiting[e] <= 1'b0;
-        end else if (entry_valid[e] & ~entry_waiting[e]) begin
-          entry_aged[e] <= 1'b1;
-          entry_valid[e] <= ~entry_freed[e];
-        end
-      end
+      entry_valid <= entry_valid_next;
+      entry_waiting <= entry_waiting_next;
+      entry_aged <= entry_aged_next;
+      free_select <= lowest_one(~entry_valid_next);
     end
   end
 
@@ -383,6 +400,7 @@ module sf_update_queue
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(push_valid && (&entry_valid)));
+      assert (free_select == lowest_one(~entry_valid));
       assert (push_match || ((presence_stays & (presence_stays - 16'd1)) == '0));
       assert ((oldest[0] & (oldest[0] - 16'd1)) == '0);
       assert ((oldest[1] & (oldest[1] - 16'd1)) == '0);

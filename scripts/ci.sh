@@ -54,5 +54,16 @@ step early signoff_step build/ci/early.verdict signoff/sf_slice.toml --early bui
 step floorplan make check_floorplan
 step floorplan_bad_case make check_floorplan_case
 
+# SLVT share of the placed cells
+placed=build/flow/results/asap7/sf_slice/base/3_place.odb
+step slvt make check_vt CHECK_ODB=$placed
+step slvt_bad_case make check_vt_case CHECK_ODB=$placed
+
+# scan shift through every chain, and the four-state reset simulation
+step scan_flush make scan_flush
+step scan_flush_bad_case make scan_flush_case
+step reset_xcheck make reset_xcheck
+step reset_xcheck_bad_case make reset_xcheck_case
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -48,3 +48,25 @@ name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_registers.acknowledge_toggle"]
+reason = "register ring handshake: each toggle passes two sync_cell stages in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "set a ring cycle before the request toggle flips and held until it is acknowledged; the clk side reads them only on a change of the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.acknowledge_data", "u_registers.acknowledge_error"]
+reason = "set in the edge that makes the acknowledge toggle equal to the request and held until the next request; the ring node reads them only once the synchronized acknowledge has followed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through reset_sync in each domain"

@@ -1,0 +1,242 @@
+# Clock tree skew, insertion delay and SRAM clock lead
+
+# Limits in ps
+# clk skew: about 6% of the 943 ps period, which the 28 ps setup uncertainty and repair margin absorb
+set clk_skew_limit 60.0
+# clk insertion: with 5% OCV each way, 400 ps costs up to 40 ps on paths that share little of the tree
+set clk_insertion_limit 400.0
+# ring_clk skew: the 10 ns ring clock has setup slack to spare, and hold repair covers the rest
+set ring_clk_skew_limit 150.0
+# SRAM lead: every SRAM is clocked about 40 ps ahead of its input registers for the macro hold
+set sram_lead_min 25.0
+set sram_lead_max 55.0
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+
+proc finish {} {
+  global failures
+  if {$failures} {
+    puts "check_clock: FAIL ($failures)"
+    exit 1
+  }
+  puts "check_clock: pass"
+  exit 0
+}
+
+# Design and corner
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+foreach name {LIB_FILES FLOW_HOME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+    finish
+  }
+}
+# The database is read here unless the caller has loaded one already.
+if {[ord::get_db_block] eq "NULL"} {
+  if {![info exists ::env(CHECK_ODB)] || ![file readable $::env(CHECK_ODB)]} {
+    fail "no database to read (CHECK_ODB)"
+    finish
+  }
+  read_db $::env(CHECK_ODB)
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# Timing
+set ::clock_tree_built 1
+read_sdc flow/sf_slice.func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "SPEF $::env(CHECK_SPEF)"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global routing"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement"
+}
+report_worst_slack -max
+puts "corner $corner, parasitics from $parasitics"
+
+# Late latency of the rising clock edge at a pin, in ps, or empty when the
+# clock does not reach the pin through a propagated tree. Every path at the
+# pin is looked at, because the worst arrival there can belong to the falling
+# edge, half a period later.
+proc latency {pin clock} {
+  set edge [[sta::find_clock $clock] time rise]
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> name mark kind]} {
+      continue
+    }
+    if {$name eq $clock && $mark eq "^" && $kind eq "prop"} {
+      set time [expr {([$path arrival] - $edge) * 1e12}]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set macro_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      lappend macro_masters [$master getName]
+    }
+  }
+}
+
+# Register latencies
+set summary [dict create]
+foreach clock {clk ring_clk} {
+  set values {}
+  set missing 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[$pin instance] cell] name] in $macro_masters} {
+      continue
+    }
+    set time [latency $pin $clock]
+    if {$time eq ""} {
+      incr missing
+    } else {
+      lappend values $time
+    }
+  }
+  if {$missing} {
+    fail "$clock: no propagated clock arrival at $missing register clock pins"
+  }
+  if {[llength $values]} {
+    dict set summary $clock [list [llength $values] [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+
+# Launch to capture skew over timed paths, less the clock uncertainty
+set path_skew [dict create]
+foreach check {setup hold} {
+  sta::redirect_string_begin
+  report_clock_skew -$check
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    regexp {^Clock (\S+)} $line -> clock
+    regexp {^\s*(\S+) clock uncertainty} $line -> uncertainty
+    if {[regexp "^\\s*(\\S+) $check skew" $line -> skew]} {
+      dict set path_skew $clock $check [format %.1f [expr {$skew - $uncertainty}]]
+    }
+  }
+}
+
+puts ""
+puts [format "%-9s %9s %8s %8s %8s %8s %11s %10s" clock registers min mean max skew "setup skew" "hold skew"]
+foreach clock {clk ring_clk} {
+  set columns {}
+  foreach check {setup hold} {
+    lappend columns [expr {[dict exists $path_skew $clock $check] ? [dict get $path_skew $clock $check] : "-"}]
+  }
+  if {[dict exists $summary $clock]} {
+    lassign [dict get $summary $clock] count low average high
+    puts [format "%-9s %9d %8.1f %8.1f %8.1f %8.1f %11s %10s" $clock $count $low $average $high [expr {$high - $low}] {*}$columns]
+  } else {
+    puts [format "%-9s %9d %8s %8s %8s %8s %11s %10s" $clock 0 - - - - {*}$columns]
+  }
+}
+
+# SRAM clock lead over the registers that drive each SRAM's inputs
+puts ""
+puts [format "%-40s %8s %10s %8s %7s" sram arrival registers drivers lead]
+set leads {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set label [string map {\\ {}} $name]
+  set clock_pin [get_pins -quiet $name/clk]
+  set arrival [expr {[llength $clock_pin] ? [latency $clock_pin clk] : ""}]
+  set inputs [get_pins -quiet "$name/addr_in* $name/wd_in* $name/we_in $name/ce_in"]
+  set drivers {}
+  set missing 0
+  if {[llength $inputs]} {
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+      if {![get_property $start is_register_clock]} {
+        continue
+      }
+      set time [latency $start clk]
+      if {$time eq ""} {
+        incr missing
+      } else {
+        lappend drivers $time
+      }
+    }
+  }
+  if {$arrival eq ""} {
+    set problem "no clk arrival at its clock pin"
+  } elseif {![llength $drivers]} {
+    set problem "no input register with a clk arrival"
+  } elseif {$missing} {
+    set problem "no clk arrival at $missing of its input registers"
+  } else {
+    set problem ""
+  }
+  if {$problem ne ""} {
+    puts [format "%-40s %8s %10s %8d %7s" $label - - [llength $drivers] -]
+    fail "SRAM lead $label: $problem"
+    continue
+  }
+  set lead [expr {[mean $drivers] - $arrival}]
+  lappend leads $label $lead
+  puts [format "%-40s %8.1f %10.1f %8d %7.1f" $label $arrival [mean $drivers] [llength $drivers] $lead]
+}
+
+# Limits
+puts ""
+set limits [list \
+  clk skew $clk_skew_limit \
+  clk insertion $clk_insertion_limit \
+  ring_clk skew $ring_clk_skew_limit]
+foreach {clock measure limit} $limits {
+  if {![dict exists $summary $clock]} {
+    fail "$clock $measure: no register clock pin with a propagated arrival"
+    continue
+  }
+  lassign [dict get $summary $clock] count low average high
+  set value [expr {$measure eq "skew" ? $high - $low : $high}]
+  if {$value > $limit} {
+    fail [format "%s %s %.1f ps is over the %.0f ps limit" $clock $measure $value $limit]
+  } else {
+    puts [format "pass %s %s %.1f ps is within the %.0f ps limit" $clock $measure $value $limit]
+  }
+}
+if {![dict size $leads]} {
+  fail "SRAM lead: no SRAM lead could be measured"
+}
+set outside 0
+dict for {name lead} $leads {
+  if {$lead < $sram_lead_min || $lead > $sram_lead_max} {
+    fail [format "SRAM lead %s %.1f ps is outside %.0f to %.0f ps" $name $lead $sram_lead_min $sram_lead_max]
+    incr outside
+  }
+}
+if {[dict size $leads] && !$outside} {
+  puts [format "pass SRAM lead %d SRAMs from %.1f to %.1f ps, within %.0f to %.0f ps" [dict size $leads] \
+    [tcl::mathfunc::min {*}[dict values $leads]] [tcl::mathfunc::max {*}[dict values $leads]] $sram_lead_min $sram_lead_max]
+}
+
+finish
