@@ -10,10 +10,11 @@ report_worst_slack -max
 # Shift paths get hold repair too, so scan_en is left free here.
 unset_case_analysis [get_ports scan_en]
 
-# Setup repair stops after 150 moves. It took the worst slack from -468 to
-# -75 ps in its first 100, then ran 25 minutes with the worst slack at
-# -67 ps, so the rest is left to the repair after global routing.
-repair_timing_helper -setup -max_iterations 150
+# Setup repair works on the worst endpoint only, without the last gasp. It
+# took the worst slack from -468 to -75 ps in its first 100 moves, then ran
+# 25 minutes over the other 1,300 failing endpoints, or 10 in the last gasp,
+# with the worst slack near -70 ps.
+repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
 
 # The HB delay cells are kept for hold repair alone.
 unset_dont_use [get_lib_cells HB*]
