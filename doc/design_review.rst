@@ -78,8 +78,11 @@ plusargs (``tb/README.rst`` describes them).
        against about 41 ps of clock to output.
      - minor
      - Macro clock pins about 40 ps ahead of the bank registers, HB delay
-       cells allowed for hold repair, hold cells counted apart.
-     - clock-tree run (not yet made)
+       cells allowed for hold repair, hold cells counted apart. The lead
+       was not reached: the pins lie 84 um or more from any register, and
+       the SRAMs stay on the tool's own macro tree (leads of -39 to +48 ps
+       after the tree), so hold repair covers the rest.
+     - clock-tree trials C1, ``make check_clock``
    * - R9
      - ``scan_en`` held at 1 in shift stops OpenSTA at every clock gate, so
        gated registers go untimed.

@@ -68,5 +68,10 @@ reason = "set in the edge that makes the acknowledge toggle equal to the request
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through reset_sync in each domain"
+reason = "asserted asynchronously and released through reset_sync in each domain; the synchronizers are on no scan chain, so shift keeps the scheme"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["lookup_req_data[0]", "lookup_req_data[1]"]
+reason = "line address bits 1 and 0 pick the slice upstream in the four-way interleave, and the slice does not check them (interface page, lookup request)"
