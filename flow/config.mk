@@ -82,6 +82,11 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
+# Global routing of this floorplan leaves about 170 overflows, at most two a
+# gcell, where the bank write buses turn from the central gap into the SRAM
+# pins beside it (x 186 and 347 um, y 107 to 131 um). Ten rounds of
+# rerouting are allowed, and the rest is left to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
