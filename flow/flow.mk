@@ -20,7 +20,7 @@ FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_L *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: synth floorplan place cts grt route final place_image check_floorplan check_floorplan_case check_place check_place_case
+.PHONY: synth floorplan place cts grt route final place_image cts_image route_image check_floorplan check_floorplan_case check_place check_place_case
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -55,9 +55,20 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/pre_final_report.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 
-# Placement picture for the README
+# Layout pictures for the README: the full picture, and a 1,000 pixel copy
+# in 64 colours under doc/images
+LAYOUT_IMAGE = IMAGE_ODB=$(FLOW_RESULTS)/$(1).odb IMAGE_FILE=$(FLOW_REPORTS)/$(1).png \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/place_image.tcl && \
+  convert $(FLOW_REPORTS)/$(1).png -resize 1000x -colors 64 PNG8:doc/images/$(2).png
+
 place_image: place
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/place_image.tcl
+	$(call LAYOUT_IMAGE,3_place,place)
+
+cts_image: cts
+	$(call LAYOUT_IMAGE,4_cts,cts)
+
+route_image: final
+	$(call LAYOUT_IMAGE,6_final,final)
 
 check_floorplan: place
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

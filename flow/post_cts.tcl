@@ -23,3 +23,4 @@ set_dont_use [get_lib_cells HB*]
 
 detailed_placement
 check_placement -verbose
+global_connect

@@ -17,3 +17,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 930 "$renamed nets renamed apart from instances"
+
+# Supplies of the cells added since the floorplan (tree, repair and fill)
+global_connect

@@ -1,8 +1,8 @@
 Clock tree trials (C1)
 ======================
 
-These trials built the ``clk`` tree on placements of the 12-way RTL and read
-it at SS with placement parasitics, 5% OCV and the ``func`` SDC read again
+These trials built the ``clk`` tree on the placement of run P4 (commit
+29e65e3) and read it at SS with placement parasitics, 5% OCV and the ``func`` SDC read again
 after the tree, before any timing repair. Each was a plain OpenROAD session
 that ran ``flow/pre_cts.tcl`` as it stood, ``clock_tree_synthesis`` with the
 flow's arguments and ``estimate_parasitics -placement``. Latencies are rising
@@ -39,8 +39,8 @@ queue and two bank write gates missed. Two changes followed:
 
 * RTL: the queue's free entry for the next push is now a register, loaded
   with the lowest free entry of the next cycle's state, so each entry gate's
-  enable is the two push flags and that register. The placement's worst
-  slack stayed at -4.4 ps with ideal clocks.
+  enable is the two push flags and that register. The new placement (P5)
+  had a worst slack of -4.4 ps with ideal clocks.
 * Flow: ``flow/pre_cts.tcl`` clones every gate that drives more than 32
   registers, one clone for each group of up to 32 registers near each other.
   The 40 gates became 262, and a gate's own subtree fell from about 190 ps to
@@ -77,6 +77,7 @@ None came near a 40 ps lead: every tap of the right arrival lies 100 to
 300 um from the pins, and its wire slows both the SRAM and the tap's own
 registers. The flow therefore leaves the SRAM clock pins on the net for the
 tree builder, which gives them a macro tree of their own and balances it
-against the registers. On the earlier placement that put the SRAMs at 528 to
-617 ps against registers at 590 to 612 ps, so the lead ranged from -17 to
-+72 ps, and the registers' insertion delay rose from about 487 to 600 ps.
+against the registers. In the trial that put the SRAMs at 528 to 617 ps
+against registers at 590 to 612 ps, so the lead ranged from -17 to +72 ps,
+and the registers' insertion delay rose from about 487 to 600 ps. The flow's
+own tree on placement P5 is in run R1.

@@ -5,3 +5,9 @@ P1,2026-12-20,first full RTL,16,global placement,69069,36880,584 x 146,-21,-395,
 P2,2026-12-20,32fecff,12,detailed placement,61936,30566,528 x 132,-229,-87063,,,,func SS; scan_out[15] -229 and R4 -167; shift -1823 on scan_en
 P3,2026-12-20,147e6b3,12,detailed placement,,,528 x 132,-177,-35604,,,,func SS; bypass word registers -177 (push set compare); next R5 paths -65; shift -158 on scan_en; SLVT 0.3%
 P4,2026-12-20,29e65e3,12,detailed placement,62598,30700,538 x 134,-4.45,-32.7,,,,func SS after setup repair before legalization; shift met (WNS 0); SLVT 0.2%; CI run of the same commit passed
+P5,2026-12-21,6ca652d,12,detailed placement,62857,,538 x 134,-4.42,,,,,func SS ideal clocks; queue free entry now a register
+C2,2026-12-21,9ec89d9,12,clock tree and repair,70255 logic,,538 x 134,-42.0,-3030,8.1,,,flow's view after bounded setup and hold repair (placement parasitics); 262 clock gates; clk insertion 510 to 648 ps and skew 138 ps; SRAM lead -39 to +48 ps; SLVT 2.06%
+C1,2026-12-21,29e65e3,12,clock tree trials,,,538 x 134,-224,,,,,trees without repair: RVT vs LVT buffers, clock gate clones, five SRAM clock schemes (runs/C1-clock-tree.rst)
+L1,2026-12-21,9ec89d9,12,sign-off checks on the tree's database,62857,,538 x 134,,,,,,size equiv gatesim structure crossings placement macros pass; rtl fails (107 registers); grid fails (9940 supply pins)
+SO1,2026-12-21,9ec89d9,12,sign-off function checks,,,,,,,,,lock design bench coverage mutants goals pass; latency 6 cycles; rate 100%
+R1,2026-12-21,9ec89d9,12,global routing,,,538 x 134,-179,-22458,,0,,before its repair; overflow 0 after ten rounds (170 after five in a separate run); repair at -58.7 ps when recorded; detailed routing not reached

@@ -9,7 +9,11 @@ the presence that silent clean evictions leave stale. It is built in ASAP7 at
 (12 ways) in a 4:1 strip between the home node (south) and the snoop network
 (north).
 
-![Placed slice](doc/images/place.png)
+![Slice after the clock tree](doc/images/cts.png)
+
+The picture is the placed slice with its clock tree (run C2, `make
+cts_image`): the 16 SRAMs along the north edge, the logic packed in the
+central gap between bank 1 and bank 2.
 
 The specification is `doc/spec.rst`, everything seen at the ports and
 registers is `doc/interface.rst`, and the review table is
@@ -18,37 +22,45 @@ registers is `doc/interface.rst`, and the review table is
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/runs.csv`
-lists them, `runs/*.rst` records each). Nothing is routed yet, so setup is
-judged at placement with ideal clocks and placement parasitics.
+lists them, `runs/*.rst` records each). The first pass has reached global
+routing without overflow (run R1), but not a routed database, so nothing is
+timed with extracted parasitics yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | placement WNS -4.45 ps, TNS -32.7 ps (func, SS, ideal clocks) | P4 |
-| hold, also at FF | no negative slack | not yet timed (no clock tree) | open |
-| ring clock `ring_clk` | 100 MHz, asynchronous | met at placement (crossings bounded to 943 ps) | P4 |
-| scan shift | 100 MHz on every clock | met at placement (WNS 0) | P4 |
-| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; the early sign-off's `sdc`, `constrained` and `exceptions` pass | E1 |
-| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | B1 |
-| lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench_lookup_rate_pct`) | B1 |
-| outline | about 4:1 | core 538 x 134 um, 4.0 | P4 |
-| starting utilization | 46% | 44.3% effective at the floorplan (sized for 46% with the tree and repair) | P4 |
-| pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | P4 |
-| signal layers | M1 to M7 | MAX_ROUTING_LAYER M7; not routed | open |
-| static IR drop | 3% per rail at 3 mW per macro | not run | open |
-| SLVT share | at most 28% of cells | 0.2% at placement | P4 |
-| cells | about 50,000 (12 to 16 ways) | 62,598 at 12 ways, synthesized (69,069 at 16) | P4, S1 |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | after the tree and repair: WNS -42.0 ps, TNS -3.03 ns (flow's view, placement parasitics); -179 ps at global routing before its repair | C2, R1 |
+| hold, also at FF | no negative slack | +8.1 ps in the flow's view after the tree, both corners loaded; not signed off | C2 |
+| ring clock `ring_clk` | 100 MHz, asynchronous | crossings listed and found by `signoff` (`crossings` passes on the tree's netlist) | L1 |
+| scan shift | 100 MHz on every clock | met at placement (WNS 0); all 16 chains shift (`make scan_flush`) | P4, CI |
+| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; the early sign-off's `sdc`, `constrained` and `exceptions` pass | CI |
+| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | SO1 |
+| lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench_lookup_rate_pct`) | SO1 |
+| outline | about 4:1 | core 538 x 134 um, 4.0 | C2 |
+| starting utilization | 46% | 44.3% effective at the floorplan, 46.3% after the tree (`signoff` placement) | P4, C2 |
+| pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
+| signal layers | M1 to M7 | global routing on M2 to M7, no overflow; not detail-routed | R1 |
+| static IR drop | 3% per rail at 3 mW per macro | not run: needs the routed database | open |
+| SLVT share | at most 28% of cells | 2.06% after the tree (`make check_vt`) | C2 |
+| cells | about 50,000 (12 to 16 ways) | 62,857 at 12 ways, synthesized; 70,255 logic cells after the tree | L1, C2 |
 | I/O ECO revision | lookup at 50%, probe pins in the east fifth | not started | open |
 
-B1 is `signoff run --only lock,design,bench,mutants,coverage` on commit
-29e65e3 in the CI script: all twelve bench runs pass, 27 of 30 and 18 of 20
-mutants are caught, and 99.6% of lines and 99.0% of branches are covered. E1
-is `signoff run --early` on P4's placed database in the same CI run. P4 is
-the placement of that run (`runs/P4-placement.rst`).
+SO1 is `signoff run --only lock,design,bench,coverage,mutants,goals` on
+commit 9ec89d9's RTL: all twelve bench runs pass, 27 of 30 and 18 of 20
+mutants are caught, and 99.6% of lines and 99.0% of branches are covered;
+its figures are in `runs/signoff.csv`. L1 is three `signoff` runs of the
+committed configuration with `files.odb` pointed at the clock-tree database
+(`4_cts.odb`, with the net renaming of `flow/pre_final_report.tcl` applied):
+`size`, `equiv`, `gatesim`, `structure`, `crossings`, `placement` and
+`macros` pass there, and `rtl` fails (see `signoff/pending`). C1, C2 and R1
+are recorded in `runs/C1-clock-tree.rst` and `runs/R1-route.rst`.
 
-The design is **not signed off**: no whole `signoff` run has been made yet,
-and nothing is routed. `signoff/pending` lists one item that the command
-cannot see: the locked limits of the I/O ECO revision keep the lookup
-budget at 40%, where the specification asks for 50% in that revision.
+The design is **not signed off**. No whole `signoff` run on a routed
+database has been made, and `signoff/pending` lists every check that has not
+passed on one, with its figure and cause. The project's own clock check fails
+too: 138 ps of register skew (limit 60 ps), 648 ps of insertion delay (limit
+400 ps), and 12 of 16 SRAMs outside the 25 to 55 ps lead that the plan asks
+for. The locked limits of the I/O ECO revision keep the lookup budget at
+40%, where the specification asks for 50% in that revision.
 
 ## Tools
 
@@ -61,11 +73,13 @@ package) for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (the test command that CI runs): lock, RTL bench with mutants, the flow through global placement with its checks, the early sign-off on the placed database, and the floorplan and scan targets |
+| `make ci` | the landing checks (the test command that CI runs): lock, RTL bench with mutants and coverage, the flow through global placement with its checks, the early sign-off on the placed database, the floorplan and scan targets, the SLVT share, the scan shift and four-state reset simulations |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make place` | synthesis, floorplan, power grid, scan and global placement under `build/flow` |
+| `make place`, `make cts`, `make final` | the flow under `build/flow` to placement, to the clock tree, and to the routed database and GDS |
+| `make scan_flush`, `make reset_xcheck` | shift through every scan chain of a database (`SCAN_ODB`), and the four-state reset simulation of the synthesized netlist; each with a `_case` target that must fail on a bad input |
+| `make check_vt`, `make check_clock` | SLVT share, and clock skew, insertion delay and SRAM lead of a database (`CHECK_ODB`, `CHECK_CORNER`); each with a `_case` target |
 | `make model` | the two Murphi models (outside CI, about 8 minutes) |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the flow to GDS, the whole sign-off run, and the project's own checks on the final database (`make own_checks`) |
 
 `build/` is a scratch folder; every result rebuilds from the committed files.
 
@@ -74,10 +88,10 @@ package) for `make model`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench, reference model, simulation models of the kit's macro and clock gate |
+| `tb/` | self-checking testbench, reference model, harnesses of the scan and reset simulations, simulation models of the kit's macro and clock gate |
 | `model/` | Murphi models of the probe protocol and of the pipeline |
 | `flow/` | ORFS configuration, SDC by mode, floorplan, pin, power-grid and scan scripts |
-| `scripts/` | the project's own checks (placement, floorplan and scan targets, CI) |
+| `scripts/` | the project's own checks: placement, floorplan and scan targets, scan shift, four-state reset, SLVT share, clock tree, and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, review table |
 | `runs/` | the table of runs and a record of each run that decided something |
