@@ -98,12 +98,15 @@ rtl          fail    107 of 10,622 registers differ, 91 unmatched
 timing       error   "extraction found no routed net", as expected before routing
 ===========  ======  ===========================================================
 
-The ``rtl`` failure is all 16 bits of ``u_registers.counters[1]``, with 16
-counter bits found only in the RTL and 16 only in the netlist, which points at
-how the seven-entry counter array is named in the two rather than at its
-logic, since ``gatesim`` passes on the same netlist. Most of the 91 unmatched
-registers are the walker's and the ring node's, which synthesis merged or
-recoded. Synthesis that keeps register names (``splitnets`` and renaming
-before ``dfflibmap``) is the next step; it was not tried. The grid failure
+The ``rtl`` failure is all 16 bits of ``u_registers.counters[1]``. Synthesis
+flattened the seven 16-bit counters into registers named
+``counters[0][0]`` to ``counters[0][63]`` and ``counters[1][0]`` to
+``counters[1][47]``, so the netlist's ``counters[1][0]`` to
+``counters[1][15]`` hold bits of another counter than the RTL's registers of
+those names, and 16 bits on each side have no partner. ``gatesim`` passes on
+the same netlist. Most of the 91 unmatched registers are the walker's and
+the ring node's, which synthesis merged or recoded. A packed counter array,
+or synthesis that keeps register names (``splitnets`` and renaming before
+``dfflibmap``), is the next step; neither was tried. The grid failure
 was fixed in the flow by ``global_connect`` after the tree and before the
 final report; it has not been checked again.

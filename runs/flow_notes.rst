@@ -10,7 +10,7 @@ repair. The commands, from the repository root::
     make place                      # synthesis, floorplan and placement
     make check_floorplan            # floorplan and scan targets
     make check_floorplan_case       # the same check must fail on tests/cases/pin_sides_wrong.tsv
-    make place_image                # build/flow/reports/asap7/sf_slice/base/place.png
+    make place_image                # doc/images/place.png, 1,000 pixels wide
     signoff run signoff/sf_slice.toml --early build/flow/results/asap7/sf_slice/base/3_place.odb --out build/signoff_early
 
 Timing comes from an OpenSTA session on ``3_place.odb`` with both corners
