@@ -66,7 +66,8 @@ for. The locked limits of the I/O ECO revision keep the lookup budget at
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, asap7
-platform), Verilator 5, Icarus Verilog and KLayout, and `rumur` (Debian
+platform), Verilator 5, Icarus Verilog, KLayout, ImageMagick (`convert`, for the
+layout pictures) and Python 3, and `rumur` (Debian
 package) for `make model`.
 
 ## Use
