@@ -64,9 +64,18 @@ M7     1,232,152    33,333    2.7%
 =====  ===========  ========  ======
 
 Repair after global routing then started from -179 ps over 1,112 endpoints
-(worst at ``u_waycheck.r3_set_data[118]``, the bank read into R3), and had
-reached -58.7 ps when this record was written. Detailed routing had not
-started.
+(worst at ``u_waycheck.r3_set_data[118]``, the bank read into R3). Working
+on the worst endpoint for 44 minutes, mostly by threshold swaps, it ended at
+-26.1 ps (TNS -3.17 ns, 174 endpoints, worst at an update queue word
+register), with global routing parasitics::
+
+      Iter | Resized | Inserted |    WNS   |   StTNS    | Endpts
+         0 |       0 |        0 | -179.277 |   -22457.6 |   1112
+       180 |     176 |        3 |  -47.668 |   -15415.7 |   1112
+     final |    1163 |        3 |  -26.109 |    -3172.0 |    174
+
+Hold repair and detailed routing came after; neither had finished when this
+record was written, so no routed database exists from this pass.
 
 Sign-off checks on the clock tree's database (L1)
 --------------------------------------------------

@@ -10,4 +10,4 @@ C2,2026-12-21,9ec89d9,12,clock tree and repair,70255 logic,,538 x 134,-42.0,-303
 C1,2026-12-21,29e65e3,12,clock tree trials,,,538 x 134,-224,,,,,trees without repair: RVT vs LVT buffers, clock gate clones, five SRAM clock schemes (runs/C1-clock-tree.rst)
 L1,2026-12-21,9ec89d9,12,sign-off checks on the tree's database,62857,,538 x 134,,,,,,size equiv gatesim structure crossings placement macros pass; rtl fails (107 registers); grid fails (9940 supply pins)
 SO1,2026-12-21,9ec89d9,12,sign-off function checks,,,,,,,,,lock design bench coverage mutants goals pass; latency 6 cycles; rate 100%
-R1,2026-12-21,9ec89d9,12,global routing,,,538 x 134,-179,-22458,,0,,before its repair; overflow 0 after ten rounds (170 after five in a separate run); repair at -58.7 ps when recorded; detailed routing not reached
+R1,2026-12-21,9ec89d9,12,global routing,,,538 x 134,-26.1,-3172,,0,,after its setup repair (-179 ps and 1112 endpoints before); overflow 0 after ten rounds (170 after five in a separate run); hold repair and detailed routing not finished

@@ -28,7 +28,7 @@ timed with extracted parasitics yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | after the tree and repair: WNS -42.0 ps, TNS -3.03 ns (flow's view, placement parasitics); -179 ps at global routing before its repair | C2, R1 |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | after the tree and repair: WNS -42.0 ps, TNS -3.03 ns (flow's view, placement parasitics); -26.1 ps, TNS -3.17 ns at global routing after its repair (-179 ps before) | C2, R1 |
 | hold, also at FF | no negative slack | +8.1 ps in the flow's view after the tree, both corners loaded; not signed off | C2 |
 | ring clock `ring_clk` | 100 MHz, asynchronous | crossings listed and found by `signoff` (`crossings` passes on the tree's netlist) | L1 |
 | scan shift | 100 MHz on every clock | met at placement (WNS 0); all 16 chains shift (`make scan_flush`) | P4, CI |
