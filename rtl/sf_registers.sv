@@ -83,7 +83,9 @@ module sf_registers (
   logic [7:0]  log_set;
   logic [3:0]  log_way;
 
-  logic [15:0] counters [COUNTERS];
+  // Packed, so that synthesis keeps one register per counter bit under the
+  // RTL's name (an unpacked array is inferred as a memory and its rows merged).
+  logic [COUNTERS-1:0][15:0] counters;
   logic [2:0]  increments [COUNTERS];
   logic [16:0] counter_sums [COUNTERS];
 
