@@ -483,3 +483,13 @@ any of its entries, and an agent answers present for an outstanding read but
 not for an outstanding evict. Under a steady load, partial probe rounds start
 with the lowest agents, so higher-numbered agents can wait several sweeps for
 a probe. Neither model can show that, and it is not checked.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0d65e08. Its last change made the event
+counters a packed array: synthesis took the unpacked array for a memory and
+merged its rows, so that registers of the netlist and of the RTL with the
+same name held different counters, and the sign-off's RTL-to-netlist check
+failed on them. Since the freeze, an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message.

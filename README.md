@@ -62,6 +62,15 @@ too: 138 ps of register skew (limit 60 ps), 648 ps of insertion delay (limit
 for. The locked limits of the I/O ECO revision keep the lookup budget at
 40%, where the specification asks for 50% in that revision.
 
+## RTL freeze
+
+The RTL (`rtl/`, and the file list in `design.json`) is frozen at commit
+0d65e08, the packed event counter array that the first full pass's `rtl`
+check called for (run L1). From that commit on, an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit message
+names it. The testbench, the flow, the constraints and the sign-off
+configuration are not frozen.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with
