@@ -35,7 +35,7 @@ unset_case_analysis [get_ports scan_en]
 set eco_hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 set eco_max_chain [expr { [info exists ::env(ECO_MAX_CHAIN)] ? $::env(ECO_MAX_CHAIN) : 6 }]
 set eco_repair [expr { [info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1 }]
-set eco_delay_cell HB1xp67_ASAP7_75t_R
+source flow/hold_chains.tcl
 set eco_report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 
 proc eco_puts {text} {
@@ -84,16 +84,6 @@ proc eco_summary {tag} {
   }
 }
 
-# Hold slack at the fast corner and setup slack at the slow one, in ps.
-proc eco_hold_slack {pin} {
-  set path [lindex [find_timing_paths -path_delay min -scenes fast -to $pin] 0]
-  expr { $path eq "" ? 1e6 : [$path slack] * 1e12 }
-}
-proc eco_setup_slack {pin} {
-  set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
-  expr { $path eq "" ? 1e6 : [$path slack] * 1e12 }
-}
-
 # Name, origin and master of every instance, to find what the edits changed.
 proc eco_snapshot {} {
   set state [dict create]
@@ -122,33 +112,8 @@ if { $eco_repair } {
     -max_iterations 400 -max_passes 400 -verbose
 }
 
-# 2. Delay cells ahead of each endpoint still short of the margin. One
-# HB1xp67 adds about 12 ps at the fast corner and 30 ps at the slow one;
-# a chain stops where the endpoint's setup slack would fall below 10 ps.
-set chained 0
-set left {}
-# Path objects do not outlive the next search, so the endpoint pins are
-# taken first.
-set short {}
-foreach path [find_timing_paths -path_delay min -scenes fast \
-    -slack_max [expr { $eco_hold_margin * 1e-12 }] \
-    -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  lappend short [$path pin]
-}
-eco_puts "endpoints short of the hold margin after the resizer: [llength $short]"
-foreach pin $short {
-  set count 0
-  while { $count < $eco_max_chain && [eco_hold_slack $pin] < $eco_hold_margin
-          && [eco_setup_slack $pin] > 40 } {
-    incr count
-    incr chained
-    insert_buffer -load_pins $pin -buffer_cell $eco_delay_cell \
-      -buffer_name eco_hold_[incr ::eco_serial] -net_name eco_hold_net_$::eco_serial
-  }
-  if { [eco_hold_slack $pin] < 0 } {
-    lappend left [get_full_name $pin]
-  }
-}
+# 2. Delay-cell chains ahead of each endpoint still short of the margin.
+lassign [sf_hold_chains $eco_hold_margin $eco_max_chain eco_hold] chained left
 set_dont_use [get_lib_cells HB*]
 eco_puts "delay cells put by insert_buffer: $chained"
 eco_puts "endpoints still failing hold in the estimate: [llength $left]"

@@ -16,9 +16,13 @@ unset_case_analysis [get_ports scan_en]
 # with the worst slack near -70 ps.
 repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
 
-# The HB delay cells are kept for hold repair alone.
+# The HB delay cells are kept for hold repair alone. Hold repair is bounded
+# (on the frozen RTL's tree it reached -27.2 ps in 1,400 iterations and then
+# only added buffers elsewhere), and delay-cell chains mend what it leaves.
+source flow/hold_chains.tcl
 unset_dont_use [get_lib_cells HB*]
-repair_timing_helper -hold
+repair_timing_helper -hold -max_iterations 1500 -max_passes 1500
+sf_hold_chains $::env(HOLD_SLACK_MARGIN) 6 cts_hold
 set_dont_use [get_lib_cells HB*]
 
 detailed_placement
