@@ -1,13 +1,13 @@
 # Delay-cell chains for hold endpoints that repair_timing -hold leaves.
 #
-# The resizer's hold repair stops improving on a few scan inputs: in run R1
-# it sat at -72.6 ps on one for more than 200 iterations, and on the frozen
-# RTL's tree at -27.2 ps for 700, adding buffers elsewhere all the while.
+# The resizer's hold repair leaves a few scan inputs that it cannot mend: in
+# run R1 one stayed at -72.6 ps through all 1,765 endpoints of the pass, and
+# on the frozen RTL's tree one at -27.2 ps through 2,728.
 # sf_hold_chains puts HB1xp67 cells one at a time ahead of each endpoint
 # whose hold slack at the fast corner is below the margin, as long as its
-# setup slack at the slow corner stays above 40 ps (one HB1xp67 adds about
-# 12 ps at the fast corner and 30 ps at the slow one), and at most max_chain
-# cells an endpoint. It returns the number of cells put and the endpoints
+# setup slack at the slow corner stays above 40 ps (one HB1xp67 into 0.7 fF
+# takes 13 to 14 ps in the FF Liberty and 26 to 29 ps in the SS one), and at
+# most max_chain cells an endpoint. It returns the number of cells put and the endpoints
 # still negative. The caller legalizes the placement afterwards.
 
 proc sf_hold_slack {pin} {

@@ -16,9 +16,12 @@ unset_case_analysis [get_ports scan_en]
 # with the worst slack near -70 ps.
 repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
 
-# The HB delay cells are kept for hold repair alone. Hold repair is bounded
-# (on the frozen RTL's tree it reached -27.2 ps in 1,400 iterations and then
-# only added buffers elsewhere), and delay-cell chains mend what it leaves.
+# The HB delay cells are kept for hold repair alone. Hold repair visits each
+# failing endpoint once (its Iteration column counts them); the limits on
+# iterations and passes are a ceiling that the frozen RTL's tree did not
+# reach (2,728 endpoints, 12 minutes). Its worst endpoint, a scan input,
+# stayed at -27.2 ps from the 600th on, so delay-cell chains mend what it
+# leaves (flow/hold_chains.tcl).
 source flow/hold_chains.tcl
 unset_dont_use [get_lib_cells HB*]
 repair_timing_helper -hold -max_iterations 1500 -max_passes 1500
