@@ -7,7 +7,8 @@
 # short, where its setup slack allows. Cells that the edits add, resize or
 # move lose their nets' wires, which the detailed router then draws again
 # around the rest. Slack before and after goes to the log and to
-# 5_4_eco.rpt. Writes 5_4_eco.odb, which the final stage reads.
+# 5_4_eco.rpt. Writes 5_4_eco.odb, which the final stage reads when the
+# flow runs with FLOW_ECO=1 (flow/flow.mk).
 #
 # Settings (environment): ECO_HOLD_MARGIN, hold margin in ps (default 5);
 # ECO_MAX_CHAIN, most delay cells put ahead of one endpoint (default 6);

@@ -53,13 +53,22 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell
 
-# The timing ECO on the routed database (flow/eco.tcl) stands between the
-# router and the final stage, whose input 5_route.odb is its output.
+# With FLOW_ECO=1 the timing ECO on the routed database (flow/eco.tcl)
+# stands between the router and the final stage, whose input 5_route.odb is
+# then its output. Its routing half has not run on a routed database yet, so
+# it is off by default, and the final stage reads the routed, filled
+# database as ORFS leaves it.
+FLOW_ECO ?= 0
+ifeq ($(FLOW_ECO),1)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+else
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_route do-5_route.sdc
+endif
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/pre_final_report.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
