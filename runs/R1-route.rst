@@ -119,3 +119,23 @@ or synthesis that keeps register names (``splitnets`` and renaming before
 ``dfflibmap``), is the next step; neither was tried. The grid failure
 was fixed in the flow by ``global_connect`` after the tree and before the
 final report; it has not been checked again.
+
+Global and detailed routing again (R2)
+--------------------------------------
+
+The first pass's routing was started again from the same clock tree's
+database with commit c1acb78's hooks, in a build folder of its own, while
+the frozen RTL went through the flow beside it (R3). Global routing again
+had no overflow, and repair with its parasitics again took setup from
+-179.3 to -26.1 ps (TNS -3.17 ns, 174 endpoints) in 35 minutes. Hold repair
+visited all 1,765 failing endpoints in 64 minutes and took hold TNS from
+-23.9 to -1.01 ns, but its worst endpoint, ``u_bank_1.presence_word[114]/SI``,
+stayed at -72.6 ps from the 40th endpoint to the end; its limits on
+iterations and passes (800) did not end it. The R1 record's reading, that
+the repair had stalled on that endpoint, was wrong: it was working through
+the endpoints within the 15 ps margin, which the TNS figure leaves out.
+
+Detailed routing then ran 35 minutes after pin access, to 60% of its first
+pass with 20,711 violations open and 29 GB of memory, and was stopped so
+that R3's route, then at 10% with 10 GB, could finish: the two would have
+needed more than the machine's 47 GB. No routed database came from R2.

@@ -11,3 +11,7 @@ C1,2026-12-21,29e65e3,12,clock tree trials,,,538 x 134,-224,,,,,trees without re
 L1,2026-12-21,9ec89d9,12,sign-off checks on the tree's database,62857,,538 x 134,,,,,,size equiv gatesim structure crossings placement macros pass; rtl fails (107 registers); grid fails (9940 supply pins)
 SO1,2026-12-21,9ec89d9,12,sign-off function checks,,,,,,,,,lock design bench coverage mutants goals pass; latency 6 cycles; rate 100%
 R1,2026-12-21,9ec89d9,12,global routing,,,538 x 134,-26.1,-3172,,0,,after its setup repair (-179 ps and 1112 endpoints before); overflow 0 after ten rounds (170 after five in a separate run); hold repair and detailed routing not finished
+R2,2026-12-21,9ec89d9,12,global and detailed routing,,,538 x 134,-26.1,-3172,-72.6,0,,R1 again from C2's database with c1acb78's hooks; hold repair visited all 1765 endpoints (TNS -1.01 ns left); detailed routing stopped at 60% of its first pass (memory for R3); no routed database
+S3,2026-12-21,0d65e08,12,synthesis,63219,30753,,,,,,,frozen RTL: packed counter array; rtl check passes on its placed database (792 s)
+P6,2026-12-21,0d65e08,12,detailed placement,,32263,538 x 134,,,,,,45% of the core (flow's report)
+C3,2026-12-21,afa361a,12,clock tree and repair,,,538 x 134,-63.3,-6476,,,,flow's view (placement parasitics); hold repair 1191 buffers and 9 chain cells; clk insertion 543 to 688 ps and skew 144 ps; SRAM lead -55 to +53 ps; SLVT 1.70%
