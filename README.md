@@ -22,45 +22,46 @@ registers is `doc/interface.rst`, and the review table is
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/runs.csv`
-lists them, `runs/*.rst` records each). The first pass has reached global
-routing without overflow (run R1), but not a routed database, so nothing is
-timed with extracted parasitics yet.
+lists them, `runs/*.rst` records each). The frozen RTL has gone through
+synthesis, placement, the clock tree and global routing without overflow
+(runs S3, P6, C3, R3); its detailed route had not finished when these
+figures were written, so nothing is timed with extracted parasitics yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | after the tree and repair: WNS -42.0 ps, TNS -3.03 ns (flow's view, placement parasitics); -26.1 ps, TNS -3.17 ns at global routing after its repair (-179 ps before) | C2, R1 |
-| hold, also at FF | no negative slack | +8.1 ps in the flow's view after the tree, both corners loaded; not signed off | C2 |
-| ring clock `ring_clk` | 100 MHz, asynchronous | crossings listed and found by `signoff` (`crossings` passes on the tree's netlist) | L1 |
-| scan shift | 100 MHz on every clock | met at placement (WNS 0); all 16 chains shift (`make scan_flush`) | P4, CI |
-| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; the early sign-off's `sdc`, `constrained` and `exceptions` pass | CI |
-| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | SO1 |
-| lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench_lookup_rate_pct`) | SO1 |
-| outline | about 4:1 | core 538 x 134 um, 4.0 | C2 |
-| starting utilization | 46% | 44.3% effective at the floorplan, 46.3% after the tree (`signoff` placement) | P4, C2 |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | after the tree and repair: WNS -63.3 ps, TNS -6.48 ns (flow's view, placement parasitics); at global routing -169.5 ps before repair, -45.1 ps and TNS -3.97 ns after it | C3, R3 |
+| hold, also at FF | no negative slack | at global routing, after repair and delay-cell chains, one scan input still negative (`u_bank_0.presence_word[9]/SI`, -94.5 ps before its six chain cells); not signed off | R3 |
+| ring clock `ring_clk` | 100 MHz, asynchronous | crossings listed and found by `signoff` (`crossings` passes on the first pass's tree netlist) | L1 |
+| scan shift | 100 MHz on every clock | all 16 chains shift on the frozen RTL's placed database (`make scan_flush`) | P6, CI |
+| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; the early sign-off's `sdc`, `constrained` and `exceptions` pass on the frozen RTL's placed database | P6, CI |
+| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | SO3 |
+| lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench_lookup_rate_pct`) | SO3 |
+| outline | about 4:1 | core 538 x 134 um, 4.0 | C3 |
+| starting utilization | 46% | 45% at placement (flow's report); 46.3% after the first pass's tree (`signoff` placement) | P6, C2 |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
-| signal layers | M1 to M7 | global routing on M2 to M7, no overflow; not detail-routed | R1 |
+| signal layers | M1 to M7 | global routing on M2 to M7, no overflow; detailed routing not finished | R3 |
 | static IR drop | 3% per rail at 3 mW per macro | not run: needs the routed database | open |
-| SLVT share | at most 28% of cells | 2.06% after the tree (`make check_vt`) | C2 |
-| cells | about 50,000 (12 to 16 ways) | 62,857 at 12 ways, synthesized; 70,255 logic cells after the tree | L1, C2 |
+| SLVT share | at most 28% of cells | 1.70% after the tree (`make check_vt`) | C3 |
+| cells | about 50,000 (12 to 16 ways) | 63,219 at 12 ways, synthesized | S3 |
 | I/O ECO revision | lookup at 50%, probe pins in the east fifth | not started | open |
 
-SO1 is `signoff run --only lock,design,bench,coverage,mutants,goals` on
-commit 9ec89d9's RTL: all twelve bench runs pass, 27 of 30 and 18 of 20
-mutants are caught, and 99.6% of lines and 99.0% of branches are covered;
-its figures are in `runs/signoff.csv`. L1 is three `signoff` runs of the
-committed configuration with `files.odb` pointed at the clock-tree database
-(`4_cts.odb`, with the net renaming of `flow/pre_final_report.tcl` applied):
-`size`, `equiv`, `gatesim`, `structure`, `crossings`, `placement` and
-`macros` pass there, and `rtl` fails (see `signoff/pending`). C1, C2 and R1
-are recorded in `runs/C1-clock-tree.rst` and `runs/R1-route.rst`.
+SO3 is `signoff run --only lock,design,bench,coverage,mutants,goals,faults,rebuilt,levels,record --record`
+on the frozen RTL: all bench runs pass, the same five mutants as before
+survive (27 of 30 and 18 of 20 caught, `runs/B1-bench.rst`), coverage
+passes its 90% bar, and its figures are in `runs/signoff.csv`. The `rtl`
+check passes on the frozen RTL's placed database (P6). L1 is the first
+pass's checks on its clock-tree database (`runs/R1-route.rst`). C1, C2,
+R1 and R2 are recorded in `runs/C1-clock-tree.rst` and
+`runs/R1-route.rst`; S3 to R3 in `runs/R3-route.rst`.
 
 The design is **not signed off**. No whole `signoff` run on a routed
 database has been made, and `signoff/pending` lists every check that has not
 passed on one, with its figure and cause. The project's own clock check fails
-too: 138 ps of register skew (limit 60 ps), 648 ps of insertion delay (limit
-400 ps), and 12 of 16 SRAMs outside the 25 to 55 ps lead that the plan asks
-for. The locked limits of the I/O ECO revision keep the lookup budget at
-40%, where the specification asks for 50% in that revision.
+too, on the frozen RTL's tree: 144 ps of register skew (limit 60 ps),
+688 ps of insertion delay (limit 400 ps), and 13 of 16 SRAMs outside the 25
+to 55 ps lead that the plan asks for. The locked limits of the I/O ECO
+revision keep the lookup budget at 40%, where the specification asks for 50%
+in that revision.
 
 ## RTL freeze
 
@@ -85,7 +86,7 @@ package) for `make model`.
 |---|---|
 | `make ci` | the landing checks (the test command that CI runs): lock, RTL bench with mutants and coverage, the flow through global placement with its checks, the early sign-off on the placed database, the floorplan and scan targets, the SLVT share, the scan shift and four-state reset simulations |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make place`, `make cts`, `make final` | the flow under `build/flow` to placement, to the clock tree, and to the routed database and GDS |
+| `make place`, `make cts`, `make final` | the flow under `build/flow` to placement, to the clock tree, and to the routed database and GDS; with `FLOW_ECO=1`, the timing ECO on the routed database (`flow/eco.tcl`) runs before the final stage |
 | `make scan_flush`, `make reset_xcheck` | shift through every scan chain of a database (`SCAN_ODB`), and the four-state reset simulation of the synthesized netlist; each with a `_case` target that must fail on a bad input |
 | `make check_vt`, `make check_clock` | SLVT share, and clock skew, insertion delay and SRAM lead of a database (`CHECK_ODB`, `CHECK_CORNER`); each with a `_case` target |
 | `make model` | the two Murphi models (outside CI, about 8 minutes) |
