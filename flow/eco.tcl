@@ -1,8 +1,8 @@
 # Timing ECO on the routed database (stage 5_4_eco).
 #
 # Reads 5_3_fillcell.odb, times it on extracted parasitics at both corners,
-# and mends the hold misses that the bounded repair at global routing left
-# (flow/pre_global_route.tcl): first repair_timing -hold, then chains of
+# and mends the hold misses that the repair at global routing and its chains
+# left (flow/pre_global_route.tcl): first repair_timing -hold, then chains of
 # delay cells put by insert_buffer ahead of each endpoint that is still
 # short, where its setup slack allows. Cells that the edits add, resize or
 # move lose their nets' wires, which the detailed router then draws again
@@ -106,7 +106,7 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# 1. The resizer's hold repair, bounded as at global routing.
+# 1. The resizer's hold repair, with the same limits as at global routing.
 unset_dont_use [get_lib_cells HB*]
 if { $eco_repair } {
   log_cmd repair_timing -hold -hold_margin $eco_hold_margin \
