@@ -86,12 +86,45 @@ visited 826 endpoints in 14 minutes and took hold TNS from -9.56 to
 put 22 delay cells ahead of six endpoints and left that one negative, at six
 cells, the most a chain takes. The global routing stage took 54 minutes.
 
+Why the resizer could not mend that endpoint was read afterwards on the
+global-routing database (global-routing parasitics, fast corner, ``scan_en``
+free). ``u_bank_0.presence_word[9]`` is the head of chain 8, so its scan
+input comes from the port ``scan_in[8]`` through an input buffer; the port's
+delay counts from the mean clock arrival (358 ps). The register's own clock
+arrives at 492 ps: the last buffer below the bank write gate
+(``clkbuf_1_1__f_u_bank_0.u_write_gate.gated_clk``) reaches its clock pin
+over a wire of 80 ps, with a slew of 241 ps, and the gate itself takes
+72.6 ps into its long output net. With the six chain cells the hold slack
+there read -14.4 ps, and the setup slack +416.8 ps::
+
+  clkbuf_leaf_0_clk/Y                          303.0
+  u_bank_0.u_write_gate.gate_cell/GCLK         375.6   (72.6 ps)
+  clkbuf_1_1__f_u_bank_0.u_write_gate...       412.3
+  u_bank_0.presence_word[9]/CLK                492.4   (slew 241.0, wire 80.0)
+
+A clock pin with a 241 ps slew is far over the 60 ps that the sign-off's
+``clocks`` check allows at ASAP7, and points at a register placed far from
+the clock gate's other loads, or moved after the tree. This was not traced
+further here.
+
 Detailed routing (R3)
 ---------------------
 
-The detailed route had run 88 minutes of its first pass, to 80% with 29,962
-violations open and 33 GB of memory, when this record was written; it had
-not finished.
+The first pass of the detailed route took 106 minutes of routing (126 with
+the pause), on 8 threads, with a peak of 35 GB, and ended with 46,482
+violations, most of them on M2 (end-of-line keep-out and shorts)::
+
+  Viol/Layer      M2     M3     M4     M5     M6
+  eolKeepOut   13821   2756   2154    198     21
+  Short         4332   1531    860    248    332
+  Recheck       4245   2820    950    399    151
+  EOL           2812    830    443     44      6
+  Metal Spacing 1245   3071    892    224     92
+
+Its progress slowed from about 11 minutes for each tenth of the die to 29
+for the last but one. The second pass had just started when this record was
+written, and the route did not finish before the stop, so no routed
+database exists from R3.
 
 Sign-off checks (SO3)
 ---------------------

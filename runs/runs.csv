@@ -15,4 +15,5 @@ R2,2026-12-21,9ec89d9,12,global and detailed routing,,,538 x 134,-26.1,-3172,-72
 S3,2026-12-21,0d65e08,12,synthesis,63219,30753,,,,,,,frozen RTL: packed counter array; rtl check passes on its placed database (792 s)
 P6,2026-12-21,0d65e08,12,detailed placement,,32263,538 x 134,,,,,,45% of the core (flow's report)
 C3,2026-12-21,afa361a,12,clock tree and repair,,,538 x 134,-63.3,-6476,,,,flow's view (placement parasitics); hold repair 1191 buffers and 9 chain cells; clk insertion 543 to 688 ps and skew 144 ps; SRAM lead -55 to +53 ps; SLVT 1.70%
+R3,2026-12-21,afa361a,12,global and detailed routing,,,538 x 134,-45.1,-3967,-94.5,0,46482,global routing: 0 overflow after ten rounds (352 gcells at the channel mouths after five); setup after its repair (-169.5 before); hold worst before chains; detailed route first pass 106 min with 46482 violations; not finished at the stop; no routed database
 SO3,2026-12-21,0d65e08,12,sign-off function checks and CI steps after placement,,,,,,,,,lock design bench coverage mutants goals pass (same five survivors); early sign-off check_place check_vt (0.13%) scan_flush reset_xcheck pass on P6's database
