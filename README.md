@@ -30,7 +30,7 @@ figures were written, so nothing is timed with extracted parasitics yet.
 | target | specification | measured | run |
 |---|---|---|---|
 | main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | after the tree and repair: WNS -63.3 ps, TNS -6.48 ns (flow's view, placement parasitics); at global routing -169.5 ps before repair, -45.1 ps and TNS -3.97 ns after it | C3, R3 |
-| hold, also at FF | no negative slack | at global routing, after repair and delay-cell chains, one scan input still negative (`u_bank_0.presence_word[9]/SI`, -94.5 ps before its six chain cells); not signed off | R3 |
+| hold, also at FF | no negative slack | at global routing, after repair and delay-cell chains, one scan input still negative: the head of chain 8, -14.4 ps with its six chain cells, whose clock pin hangs 80 ps down a wire with a 241 ps slew; not signed off | R3 |
 | ring clock `ring_clk` | 100 MHz, asynchronous | crossings listed and found by `signoff` (`crossings` passes on the first pass's tree netlist) | L1 |
 | scan shift | 100 MHz on every clock | all 16 chains shift on the frozen RTL's placed database (`make scan_flush`) | P6, CI |
 | port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; the early sign-off's `sdc`, `constrained` and `exceptions` pass on the frozen RTL's placed database | P6, CI |
@@ -39,7 +39,7 @@ figures were written, so nothing is timed with extracted parasitics yet.
 | outline | about 4:1 | core 538 x 134 um, 4.0 | C3 |
 | starting utilization | 46% | 45% at placement (flow's report); 46.3% after the first pass's tree (`signoff` placement) | P6, C2 |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
-| signal layers | M1 to M7 | global routing on M2 to M7, no overflow; detailed routing not finished | R3 |
+| signal layers | M1 to M7 | global routing on M2 to M7, no overflow; detailed routing's first pass left 46,482 violations, mostly on M2, and the route did not finish | R3 |
 | static IR drop | 3% per rail at 3 mW per macro | not run: needs the routed database | open |
 | SLVT share | at most 28% of cells | 1.70% after the tree (`make check_vt`) | C3 |
 | cells | about 50,000 (12 to 16 ways) | 63,219 at 12 ways, synthesized | S3 |
