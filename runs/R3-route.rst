@@ -103,9 +103,13 @@ there read -14.4 ps, and the setup slack +416.8 ps::
   u_bank_0.presence_word[9]/CLK                492.4   (slew 241.0, wire 80.0)
 
 A clock pin with a 241 ps slew is far over the 60 ps that the sign-off's
-``clocks`` check allows at ASAP7, and points at a register placed far from
-the clock gate's other loads, or moved after the tree. This was not traced
-further here.
+``clocks`` check allows at ASAP7 (at the typical corner). Read over every
+clock pin on the same database (the worst of both corners, global-routing
+parasitics), 116 of 10,889 are over 60 ps and 31 over 150 ps: presence-word
+registers of banks 0 and 2 (28 and 22 over 60 ps, up to 247 ps), the ring
+node's output registers on ``ring_clk`` (17, about 195 ps), and a few update
+queue, bank write-address and tag-word registers and clock gate clones. The
+tree's leaf nets reach them over long wires. This was not traced further.
 
 Detailed routing (R3)
 ---------------------
