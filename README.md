@@ -101,7 +101,7 @@ package) for `make model`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, reference model, harnesses of the scan and reset simulations, simulation models of the kit's macro and clock gate |
 | `model/` | Murphi models of the probe protocol and of the pipeline |
-| `flow/` | ORFS configuration, SDC by mode, floorplan, pin, power-grid and scan scripts |
+| `flow/` | ORFS configuration, SDC by mode, floorplan, pin, power-grid and scan scripts, the clock-tree and routing hooks with their hold chains, and the ECO stage on the routed database |
 | `scripts/` | the project's own checks: placement, floorplan and scan targets, scan shift, four-state reset, SLVT share, clock tree, and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, review table |
