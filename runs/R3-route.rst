@@ -109,7 +109,11 @@ parasitics), 116 of 10,889 are over 60 ps and 31 over 150 ps: presence-word
 registers of banks 0 and 2 (28 and 22 over 60 ps, up to 247 ps), the ring
 node's output registers on ``ring_clk`` (17, about 195 ps), and a few update
 queue, bank write-address and tag-word registers and clock gate clones. The
-tree's leaf nets reach them over long wires. This was not traced further.
+tree's leaf nets reach them over long wires. On the tree's database
+(placement parasitics) the same groups stand out, 52 pins over 60 ps and 19
+over 100 ps, none over 150 ps: the long leaf nets come from the tree
+itself, and global routing's wires make them worse. Why the tree leaves
+them (its clustering, or the registers' placement) was not traced further.
 
 Detailed routing (R3)
 ---------------------
