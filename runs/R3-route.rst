@@ -112,8 +112,13 @@ queue, bank write-address and tag-word registers and clock gate clones. The
 tree's leaf nets reach them over long wires. On the tree's database
 (placement parasitics) the same groups stand out, 52 pins over 60 ps and 19
 over 100 ps, none over 150 ps: the long leaf nets come from the tree
-itself, and global routing's wires make them worse. Why the tree leaves
-them (its clustering, or the registers' placement) was not traced further.
+itself, and global routing's wires make them worse. On one of them, the
+leaf net of bank 0's write gate that holds ``presence_word[9]``, the leaf
+buffer stands at x 128.8, y 98.8 um beside a dummy load, and its 11
+registers at x 166 to 173, y 78 to 96 um, about 40 um away, beside the
+mouth of bank 0's channel, where placement is densest. The buffer was
+likely legalized away from its cluster there; the other slow nets were not
+read.
 
 Detailed routing (R3)
 ---------------------
