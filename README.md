@@ -32,8 +32,8 @@ figures were written, so nothing is timed with extracted parasitics yet.
 | main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | after the tree and repair: WNS -63.3 ps, TNS -6.48 ns (flow's view, placement parasitics); at global routing -169.5 ps before repair, -45.1 ps and TNS -3.97 ns after it | C3, R3 |
 | hold, also at FF | no negative slack | at global routing, after repair and delay-cell chains, one scan input still negative: the head of chain 8, -14.4 ps with its six chain cells, whose clock pin hangs 80 ps down a wire with a 241 ps slew; not signed off | R3 |
 | ring clock `ring_clk` | 100 MHz, asynchronous | crossings listed and found by `signoff` (`crossings` passes on the first pass's tree netlist) | L1 |
-| scan shift | 100 MHz on every clock | all 16 chains shift on the frozen RTL's placed database (`make scan_flush`) | P6, CI |
-| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; the early sign-off's `sdc`, `constrained` and `exceptions` pass on the frozen RTL's placed database | P6, CI |
+| scan shift | 100 MHz on every clock | all 16 chains shift on the frozen RTL's placed database (`make scan_flush`) | P6 |
+| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; the early sign-off's `sdc`, `constrained` and `exceptions` pass on the frozen RTL's placed database | P6 |
 | lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | SO3 |
 | lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench_lookup_rate_pct`) | SO3 |
 | outline | about 4:1 | core 538 x 134 um, 4.0 | C3 |
