@@ -85,3 +85,12 @@ min = 99.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 7
+
+# outline at the starting utilization of 46%: the frozen RTL's synthesized
+# cells with scan flops (about 9,060 um2), taps (about 460 um2) and sixteen
+# SRAMs (22,472 um2) over 0.46 give 69,550 um2 of core; at 4:1 with the
+# 2.16 um margin that is a die of about 72,400 um2, rounded up for rows and
+# tracks
+[[goal]]
+figure = "die_area_um2"
+max = 73000
