@@ -1,7 +1,10 @@
 // One set bank with its bank request register (R1), its write data register
 // and its macros. A cycle goes to the reset sweep, else to a pipeline or scan
 // read, else to the write loaded for it. The centre never loads a read and a
-// write for the same cycle.
+// write for the same cycle. The bank drives its set onto the pipeline word
+// or the scan word only in the cycle after its own read of that kind, and
+// both words are zero otherwise, so the two banks of a side can share one
+// bus to the centre by an OR.
 module sf_bank #(
   parameter int WAYS = 16
 ) (
@@ -21,13 +24,18 @@ module sf_bank #(
   input  logic [1:0]                 write_tag_macro,
   input  logic [127:0]               write_presence_word,
   input  logic [127:0]               write_tag_word,
-  output logic [(WAYS/4+1)*128-1:0]  read_data
+  output logic [(WAYS/4+1)*128-1:0]  read_data,
+  output logic [(WAYS/4+1)*128-1:0]  scan_data
 );
 
   localparam int MACROS = WAYS / 4;
 
   logic              request_read;
+  logic              request_pipeline;
   logic [7:0]        request_set;
+  logic              read_select;
+  logic              scan_select;
+  logic [(MACROS+1)*128-1:0] macro_data;
   logic              presence_write_enable;
   logic [MACROS-1:0] tag_write_enable;
   logic              write_clk;
@@ -40,8 +48,10 @@ module sf_bank #(
   always_ff @(posedge clk) begin
     if (rst) begin
       request_read <= 1'b0;
+      request_pipeline <= 1'b0;
     end else begin
       request_read <= read_load | scan_load;
+      request_pipeline <= read_load;
     end
   end
 
@@ -88,7 +98,7 @@ module sf_bank #(
       .write      (sweep_active | tag_write_enable[m]),
       .address    (macro_address),
       .write_data (tag_word),
-      .read_data  (read_data[m*128 +: 128])
+      .read_data  (macro_data[m*128 +: 128])
     );
   end
 
@@ -99,8 +109,22 @@ module sf_bank #(
     .write      (sweep_active | presence_write_enable),
     .address    (macro_address),
     .write_data (presence_word),
-    .read_data  (read_data[MACROS*128 +: 128])
+    .read_data  (macro_data[MACROS*128 +: 128])
   );
+
+  // read word selects, registered beside the macros
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_select <= 1'b0;
+      scan_select <= 1'b0;
+    end else begin
+      read_select <= request_pipeline;
+      scan_select <= request_read & ~request_pipeline;
+    end
+  end
+
+  assign read_data = {((MACROS+1)*128){read_select}} & macro_data;
+  assign scan_data = {((MACROS+1)*128){scan_select}} & macro_data;
 
   // reads and writes never share a cycle
   always_ff @(posedge clk) begin

@@ -56,6 +56,9 @@ module sf_slice
   logic [7:0]                  sweep_set;
   logic                        init_done;
   logic [3:0][SET_BITS-1:0]    bank_read_data;
+  logic [3:0][SET_BITS-1:0]    bank_scan_data;
+  logic [1:0][SET_BITS-1:0]    side_read_data;
+  logic [1:0][SET_BITS-1:0]    side_scan_data;
 
   // update queue
   logic                        push_presence_write;
@@ -222,7 +225,8 @@ module sf_slice
     .write_tag_macro     (write_tag_macro[0]),
     .write_presence_word (write_presence_word[0]),
     .write_tag_word      (write_tag_word[0]),
-    .read_data           (bank_read_data[0])
+    .read_data           (bank_read_data[0]),
+    .scan_data           (bank_scan_data[0])
   );
 
   sf_bank #(
@@ -244,7 +248,8 @@ module sf_slice
     .write_tag_macro     (write_tag_macro[1]),
     .write_presence_word (write_presence_word[1]),
     .write_tag_word      (write_tag_word[1]),
-    .read_data           (bank_read_data[1])
+    .read_data           (bank_read_data[1]),
+    .scan_data           (bank_scan_data[1])
   );
 
   sf_bank #(
@@ -266,7 +271,8 @@ module sf_slice
     .write_tag_macro     (write_tag_macro[2]),
     .write_presence_word (write_presence_word[2]),
     .write_tag_word      (write_tag_word[2]),
-    .read_data           (bank_read_data[2])
+    .read_data           (bank_read_data[2]),
+    .scan_data           (bank_scan_data[2])
   );
 
   sf_bank #(
@@ -288,8 +294,17 @@ module sf_slice
     .write_tag_macro     (write_tag_macro[3]),
     .write_presence_word (write_presence_word[3]),
     .write_tag_word      (write_tag_word[3]),
-    .read_data           (bank_read_data[3])
+    .read_data           (bank_read_data[3]),
+    .scan_data           (bank_scan_data[3])
   );
+
+  // Read buses, one for each side of the gap. At most one bank of the four
+  // drives each word in a cycle, so the words merge by OR beside the inner
+  // banks and only two of each reach the centre.
+  assign side_read_data[0] = bank_read_data[0] | bank_read_data[1];
+  assign side_read_data[1] = bank_read_data[2] | bank_read_data[3];
+  assign side_scan_data[0] = bank_scan_data[0] | bank_scan_data[1];
+  assign side_scan_data[1] = bank_scan_data[2] | bank_scan_data[3];
 
   // way-check
   sf_waycheck #(
@@ -300,7 +315,7 @@ module sf_slice
     .scan_en              (scan_en),
     .r2_valid             (r2_valid),
     .r2_operation         (r2_operation),
-    .bank_read_data       (bank_read_data),
+    .side_read_data       (side_read_data),
     .bypass_presence_hit  (bypass_presence_hit),
     .bypass_presence_word (bypass_presence_word),
     .bypass_tag_hit       (bypass_tag_hit),
@@ -403,7 +418,7 @@ module sf_slice
     .write_load           (write_load),
     .scan_load            (scan_load),
     .scan_set             (scan_set),
-    .bank_read_data       (bank_read_data),
+    .side_scan_data       (side_scan_data),
     .walker_valid         (walker_valid),
     .walker_operation     (walker_operation),
     .walker_enter         (walker_enter),

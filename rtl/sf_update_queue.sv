@@ -3,7 +3,9 @@
 // its own entries oldest first into cycles without a read, and every entry
 // stays visible to the R4 bypass until two cycles after it was loaded for the
 // bank. A newer entry for the same word marks the older one superseded, so at
-// most one entry answers for each word.
+// most one entry answers for each word. Each bank's oldest entry is worked
+// out a cycle ahead and held in a register, so that the drain select starts
+// from a flop on its long way to the bank.
 module sf_update_queue
   import sf_pkg::*;
 #(
@@ -90,6 +92,9 @@ module sf_update_queue
   logic [127:0]                    presence_flip;
 
   logic [3:0][ENTRIES-1:0]         oldest;
+  logic [3:0][ENTRIES-1:0]         oldest_next;
+  logic [ENTRIES-1:0][1:0]         entry_bank_next;
+  logic [ENTRIES-1:0][3:0]         entry_ahead_next;
   logic [ENTRIES-1:0]              issued;
   logic [ENTRIES-1:0]              drained;
   logic [127:0]                    presence_word_next;
@@ -167,7 +172,15 @@ module sf_update_queue
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
         bank_waiting_entries[e] = entry_waiting[e] & (entry_bank[e] == 2'(b));
-        bank_oldest[e] = bank_waiting_entries[e] & (entry_ahead[e] == 4'd0);
+        oldest_next[b][e] = entry_waiting_next[e] & (entry_bank_next[e] == 2'(b)) & (entry_ahead_next[e] == 4'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bank_oldest <= '0;
+      end else begin
+        bank_oldest <= oldest_next[b];
       end
     end
 
@@ -199,10 +212,14 @@ module sf_update_queue
     assign write_presence_word[b] = presence_word;
     assign write_tag_word[b] = tag_word;
 
-    // the bank's count matches its waiting entries
+    // the bank's count matches its waiting entries, and the registered
+    // oldest entry is the one that waits with none ahead
     always_ff @(posedge clk) begin
       if (!rst) begin
         assert (bank_waiting[b] == count_ones(bank_waiting_entries));
+        for (int e = 0; e < ENTRIES; e++) begin
+          assert (bank_oldest[e] == (bank_waiting_entries[e] & (entry_ahead[e] == 4'd0)));
+        end
       end
     end
   end
@@ -250,16 +267,31 @@ module sf_update_queue
     end
   end
 
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_bank_next[e] = push_load[e] ? push_bank : entry_bank[e];
+      if (push_load[e]) begin
+        entry_ahead_next[e] = push_ahead;
+      end else if (drained[e]) begin
+        entry_ahead_next[e] = entry_ahead[e] - 4'd1;
+      end else begin
+        entry_ahead_next[e] = entry_ahead[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_ahead[e] <= entry_ahead_next[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (push_load[e]) begin
-        entry_ahead[e] <= push_ahead;
         presence_superseded[e] <= 1'b0;
         tag_superseded[e] <= 1'b0;
       end else begin
-        if (drained[e]) begin
-          entry_ahead[e] <= entry_ahead[e] - 4'd1;
-        end
         if (push_same_set[e] & push_presence_write) begin
           presence_superseded[e] <= 1'b1;
         end

@@ -22,7 +22,7 @@ module sf_walker
   input  logic [3:0]                       write_load,
   output logic [3:0]                       scan_load,
   output logic [7:0]                       scan_set,
-  input  logic [3:0][(WAYS/4+1)*128-1:0]   bank_read_data,
+  input  logic [1:0][(WAYS/4+1)*128-1:0]   side_scan_data,
   output logic                             walker_valid,
   output operation_t                       walker_operation,
   input  logic                             walker_enter,
@@ -111,10 +111,10 @@ module sf_walker
     end
   end
 
-  // Candidates are taken straight off the bank bus, as ways with the stored
+  // Candidates are taken straight off the scan buses, as ways with the stored
   // valid bit, some sharer and no probe pending. Whether any was found is looked at a cycle
   // later, to keep that decision off the bus timing.
-  assign scan_word = bank_read_data[scan_bank];
+  assign scan_word = side_scan_data[0] | side_scan_data[1];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin

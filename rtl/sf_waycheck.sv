@@ -1,4 +1,4 @@
-// The way-check holds R3 to R5. R3 takes the set from its bank's bus, R4
+// The way-check holds R3 to R5. R3 takes the set from the two side buses, R4
 // applies the queue bypass, takes in the update two ahead and decodes every
 // word, and R5 merges the update one ahead, compares the tag and decides the
 // result, the new words and the probe-table changes. The R5 register drives
@@ -13,7 +13,7 @@ module sf_waycheck
   input  logic                              scan_en,
   input  logic                              r2_valid,
   input  operation_t                        r2_operation,
-  input  logic [3:0][(WAYS/4+1)*128-1:0]    bank_read_data,
+  input  logic [1:0][(WAYS/4+1)*128-1:0]    side_read_data,
   input  logic                              bypass_presence_hit,
   input  logic [127:0]                      bypass_presence_word,
   input  logic [WAYS/4-1:0]                 bypass_tag_hit,
@@ -205,7 +205,7 @@ module sf_waycheck
   );
 
   always_ff @(posedge r3_clk) begin
-    r3_set_data <= bank_read_data[r2_operation.bank];
+    r3_set_data <= side_read_data[0] | side_read_data[1];
   end
 
   // R4 queue bypass and decode
