@@ -13,7 +13,7 @@ CHECK_LIBS = $(if $(filter slow,$(CHECK_CORNER)),SLOW,$(if $(filter fast,$(CHECK
 CHECK_LIB_FILES = LIB_FILES="$$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=build/flow FLOW_HOME=$(FLOW_HOME) print-$(CHECK_LIBS) | sed 's/^$(CHECK_LIBS): //')"
 
-.PHONY: check_vt check_vt_case check_clock check_clock_case
+.PHONY: check_vt check_vt_case check_clock check_clock_case gap_crossings gap_crossings_case
 
 $(CHECK_DIR):
 	mkdir -p $@
@@ -84,3 +84,16 @@ check_clock_case: | $(CHECK_DIR)
 	log=$(CHECK_DIR)/check_clock_case.$(CHECK_CORNER).log; \
 	sram=$$(sed -n 's|^case: moved \(.*\)/clk onto net .*|\1|p' $$log); \
 	test -n "$$sram" && grep -qF "FAIL SRAM lead $$sram " $$log
+
+# Nets across the central gap's edges by bus, and cells in the gap by unit
+GAP_ODB ?= build/flow/results/asap7/sf_slice/base/3_place.odb
+
+gap_crossings: | $(CHECK_DIR)
+	set -o pipefail; GAP_ODB=$(GAP_ODB) GAP_OUT=$(CHECK_DIR)/gap_crossings.txt \
+	  openroad -threads 2 -no_init -no_splash -exit scripts/gap_crossings.tcl 2>&1 | tee $(CHECK_DIR)/gap_crossings.log
+
+# The measurement must fail on a database that does not exist
+gap_crossings_case: | $(CHECK_DIR)
+	set -o pipefail; ! GAP_ODB=$(CHECK_DIR)/missing.odb openroad -no_init -no_splash -exit scripts/gap_crossings.tcl 2>&1 \
+	  | tee $(CHECK_DIR)/gap_crossings_case.log
+	grep -q '^FAIL no readable database' $(CHECK_DIR)/gap_crossings_case.log
