@@ -38,15 +38,17 @@ export SYNTH_ARGS     = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# The core holds cells and macros at 46%, in a 4:1 outline. FLOOR_CELL_AREA
-# is the cell area with scan flops plus 15% for the tree and repair, in um2,
-# and FLOOR_MACRO_COUNT the number of 16.72 x 84.0 um SRAMs; reset both after
-# a synthesis that moves them. The synthesis with 12 ways gave 8,551 um2 of
-# cells, 9,296 with SDFH for its 10,171 flops, and 16 SRAMs. The height is a
-# multiple of 2.16 um (eight rows, and 45 M4 tracks), so SRAMs flush with the
-# north edge keep their pins on M4 tracks; the width is a multiple of 0.432 um
-# (sites and M5 tracks).
-export FLOOR_CELL_AREA   ?= 10700
+# The core holds the netlist at the floorplan (cells with scan flops, and
+# taps) and the macros at 46%, in a 4:1 outline; the tree and the repairs
+# come out of what is left. FLOOR_CELL_AREA is that cell area in um2, and
+# FLOOR_MACRO_COUNT the number of 16.72 x 84.0 um SRAMs; reset both after a
+# synthesis that moves them. The frozen RTL's synthesis gave 8,281 um2 of
+# cells (run S3), about 9,060 with SDFH for its flops, and the taps take
+# about 460. The merged read buses and the registered drain choice moved
+# the synthesized area by 7 um2 (8,288, run S4). The height is a multiple of 2.16 um (eight rows, and 45 M4
+# tracks), so SRAMs flush with the north edge keep their pins on M4 tracks;
+# the width is a multiple of 0.432 um (sites and M5 tracks).
+export FLOOR_CELL_AREA   ?= 9530
 export FLOOR_MACRO_COUNT ?= 16
 export FLOOR_UTILIZATION  = 0.46
 export FLOOR_MARGIN       = 2.16
@@ -65,7 +67,9 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = flow/pdn.tcl
 
 # Placement
-export PLACE_DENSITY         = 0.60
+# At 0.45 the central gap's cells spread into the south band, and setup
+# after the tree read -32.6 ps, against -53.6 ps at 0.60 (runs P8, C5).
+export PLACE_DENSITY         = 0.45
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = flow/pre_detail_place.tcl
 
