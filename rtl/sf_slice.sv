@@ -300,7 +300,8 @@ module sf_slice
 
   // Read buses, one for each side of the gap. At most one bank of the four
   // drives each word in a cycle, so the words merge by OR beside the inner
-  // banks and only two of each reach the centre.
+  // banks and only two of each reach the centre, where R3 registers each
+  // side apart.
   assign side_read_data[0] = bank_read_data[0] | bank_read_data[1];
   assign side_read_data[1] = bank_read_data[2] | bank_read_data[3];
   assign side_scan_data[0] = bank_scan_data[0] | bank_scan_data[1];

@@ -67,6 +67,8 @@ module sf_waycheck
   operation_t               r3_operation;
   logic                     r2_reads;
   logic                     r3_clk;
+  logic [SET_BITS-1:0]      r3_west_data;
+  logic [SET_BITS-1:0]      r3_east_data;
   logic [SET_BITS-1:0]      r3_set_data;
   logic                     same_set_r3_r5;
 
@@ -204,9 +206,16 @@ module sf_waycheck
     .gated_clk   (r3_clk)
   );
 
+  // Each side's word has its own R3 register, so that no gate merges the two
+  // sides ahead of it and each half stays beside its side of the gap. The
+  // side that was not read carries zero, so the OR after the registers gives
+  // the set.
   always_ff @(posedge r3_clk) begin
-    r3_set_data <= side_read_data[0] | side_read_data[1];
+    r3_west_data <= side_read_data[0];
+    r3_east_data <= side_read_data[1];
   end
+
+  assign r3_set_data = r3_west_data | r3_east_data;
 
   // R4 queue bypass and decode
   always_comb begin
