@@ -135,3 +135,74 @@ a lookup path at 50%, about 200 ps of 356 ps free for the moved probe pins),
 the latency, the pins per edge and the macro power. Static IR drop and the
 SLVT share could not be recomputed from the plan and are left to the power
 grid and repair runs.
+
+Change after the first routed run
+---------------------------------
+
+The change that followed run R6 (read words merged per side, the queue's
+drain choice registered a cycle ahead, the smaller die with graded channels,
+and ``scan_en`` as a clocked input in shift) was reviewed the same way, by
+a reviewer who had no part in it, from the requirements and the changed
+specification, with the RTL and the first synthesis of the change at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The synthesized netlist had no east-side merge: every R3 bit was an
+       AO221 of banks 3 and 2 and an AO22 of banks 1 and 0, and the scan
+       merges paired bank 0 with bank 2. A placement probe then put 248 of
+       the 480 kept R3 bits under bank 2, 426 um from bank 0's pins, which
+       leaves about 35 ps of the R2 to R3 budget.
+     - serious
+     - R3 has one register for each side's word, and the two are ORed
+       after the registers. (A ``keep`` on the side buses was tried first:
+       synthesis kept the wires and still built R3 from the bank words.)
+     - the netlist of run S5; R2 to R3 setup at SS after placement (P10)
+   * - C2
+     - The cycle budget still named a 4:1 select and 1,150 read wires a
+       side.
+     - minor
+     - The Cycle budget is restated for the merged buses from the placed
+       design.
+     - P10's R2 to R3 paths
+   * - C3
+     - The specification said that a scan never waits for the pipeline,
+       but a scan of bank b still waits while b has an R1 read or a write,
+       and the walker section still named the bank's read bus.
+     - minor
+     - Text corrected: the scan has its own word, and still waits for its
+       own bank.
+     - text only
+   * - C4
+     - The area figures did not match the floorplan's report: 9,809 um2 of
+       cells and taps, not 9,520, so exactly 46% would need a die of
+       73,065 um2, over the 73,000 um2 limit.
+     - minor
+     - The core is the widest that the die limit allows (46.1%), and the
+       specification says that the netlist cannot grow without raising the
+       starting utilization.
+     - ``make check_floorplan``; the ``goals`` check (``die_area_um2``)
+   * - C5
+     - With ``-add_delay`` against ``ring_clk`` as well, every ``clk``
+       register's ``scan_en`` hold check in shift was referred to
+       ``ring_clk``'s latency, about 370 ps earlier than ``clk``'s at SS.
+     - minor
+     - ``scan_en`` takes one delay, against ``clk``. Both clocks run at
+       10 ns in shift with no group between them, so the ``ring_clk``
+       registers time it against their own edge.
+     - the ``slack`` check in shift at SS and FF
+
+The reviewer found holding: one pipeline read and one scan read at most in a
+cycle, never on one bank; the select registers line up with the macro data
+in the cycle after the read; the reset sweep, a read after a write, and an
+error lookup (no read); zero on both buses in every cycle without a read;
+the registered drain choice equal to the combinational one a cycle later;
+none of the pipeline model's stalls or bypasses touched; the macro row,
+channels and gap on the new core; no crossing losing its bound.

@@ -85,14 +85,32 @@ stage    where           register contents and the logic that feeds it
 R0       centre, south   request taken at the port (the port register), or empty
 R1       bank            bank request register, steered from R0 or from the walker, drives the macros
 R2       bank            the macros' own output register (218 ps clock to output)
-R3       centre          the 640-bit set from the bank bus, through a 4:1 bank select
+R3       centre          the set from the two side buses, one register each, merged by OR after them
 R4       centre          queue bypass, then 16 SEC-DED decoders: the corrected set
 R5       centre          bypass from the two operations ahead, compare, hit, victim, walker decision, new words
 (R6)     centre, south   R5 drives ``lookup_rsp`` and pushes its update into the queue
 =======  ==============  =======================================================================
 
 A request taken in cycle *t* is in R0 in *t* + 1 and in R5 in *t* + 6, when
-its result is on ``lookup_rsp``. The architecture's budget was 7 cycles; one
+its result is on ``lookup_rsp``.
+
+Each bank registers which kind of read it served (``read_select`` for the
+pipeline, ``scan_select`` for the walker's scan) and drives the macros'
+output onto the matching word only in the cycle that follows, so both words
+are zero otherwise. The two banks of a side share one pipeline word and one
+scan word by an OR beside the inner bank, and R3 and the walker OR the two
+sides. Only one pipeline read and one scan read happen in a cycle, never on
+the same bank, so no select is needed at the centre. R3 has one register
+for each side's word, and the OR of the two comes after them, ahead of the
+R4 bypass. With one register, synthesis built each bit as one AO221 of
+banks 3 and 2 and an AO22 of banks 1 and 0, and the placer pulled half of
+R3 under bank 2 (design review, C1); registers are a boundary that
+synthesis keeps. Compared with a 4:1
+bank select in the centre, this halves the read wires that reach the
+central gap (two sides of 512 bits instead of four banks). The scan word
+has its own bus, 96 bits a side (valid, six presence bits and the pending
+bit of each way), so a scan read and a pipeline read of the other bank of a
+side can share a cycle. The architecture's budget was 7 cycles; one
 cycle is spare for a repeater stage on the bank buses should the layout need
 it.
 
@@ -126,7 +144,12 @@ cycle, into a bank's write data register in a cycle in which that bank gets no
 R1 read in the next cycle. The write reaches the macro one cycle later. The
 entry that the next push will take (the lowest free one) is chosen a cycle
 ahead and held in a register, so that each entry's clock gate enable is only
-that register and the push flags.
+that register and the push flags. In the same way, each bank's oldest waiting
+entry is worked out from the queue as it will stand after the edge and held
+in a one-hot register of 16 bits a bank, so that the 16:1 drain select
+starts from a flop on its way across up to 250 um to the bank's write data
+register. (Computed from the entry counters in the same cycle, the select
+was the worst setup path of the first routed run, R6: -110 ps at SS.)
 
 Three sources bypass the macros:
 
@@ -206,9 +229,9 @@ Sweep and scan
 
 The walker holds a 10-bit sweep pointer (bank in the low two bits, set
 above). It scans a set by asking for a read of that bank in a cycle when the
-bank has neither an R1 read nor a write. The scan read uses the bank's read
-bus, outside the pipeline, and the walker captures the valid bits and the
-presence word from it. Without a decoder a scan can be wrong, so it only picks
+bank has neither an R1 read nor a write. The scan read drives the bank's scan
+word, outside the pipeline, and the walker captures the valid bits and the
+presence word from the two sides' scan words. Without a decoder a scan can be wrong, so it only picks
 candidates: ways whose stored valid bit is set, with some sharer and no probe
 pending. The walker then sends one mark for each candidate, lowest way first,
 and scans the next set, ``WALK_GAP`` cycles later, when all of them have been
@@ -320,17 +343,19 @@ kit's scan flops have no asynchronous one.
 Both modes use 28 ps setup and 8 ps hold uncertainty on every clock. In
 ``func``, ``scan_en`` is held at 0. In ``shift``, every clock runs at 10 ns
 and ``scan_en`` is timed rather than held, so the clock gates pass edges in
-the timer and the shift-to-capture transition is timed. It reaches the
-registers of both asynchronous clocks, and a delay against one clock makes
-the other domain's paths a crossing, so the shift SDC bounds it like the
-crossings, to one ``clk`` period (943 ps, the longest bound that the locked
-limits allow an asynchronous input) with no hold check. That is stricter
-than the 50% of the 10 ns shift period that the plan gave it. Its input
-delay, like the resets', names the clock alone. (Referred to the
-registers' mean clock arrival, as it first was, it put 500 ps of clock
-latency in front of the scan-enable tree's 890 ps, which failed by 555 ps
-at SS in run R6.) There
-are 16 scan chains, stitched by location, each inside one clock domain, so no
+the timer and the shift-to-capture transition is timed. The tester drives
+``scan_en`` in step with the shift clocks, as it drives ``scan_in``, so it
+is a clocked input with 50% of the shift period, its delay given against
+``clk``. The bounds of the register ring crossing start at the registers
+of each domain, so they do not reach ``scan_en``, and since both clocks run
+at 10 ns in shift with no group between them, the ``ring_clk`` registers
+time it against their own edge, with a hold check. A second delay against
+``ring_clk`` (with ``-add_delay``) would also hold every ``clk`` register to
+an arrival referred to ``ring_clk``'s much smaller latency, so there is
+none. (Run SO6b timed ``scan_en`` instead as an asynchronous input, bounded
+to one ``clk`` period, 943 ps, and the scan-enable tree's 888 ps missed that
+by 56 ps at SS on 46 clock gates.)
+There are 16 scan chains, stitched by location, each inside one clock domain, so no
 lockup latch is needed. The clock gates' test enable is ``scan_en``.
 
 The ``clk`` tree enters from the west edge. The tool builds it from LVT
@@ -356,13 +381,22 @@ the mean arrival at the registers that drive its inputs, at SS (run C4).
 At FF the lead is smaller, since the branches carry more wire than the
 tree. Hold repair may use the kit's HB delay cells.
 
+The lead is a means, not a requirement. From SS to FF each lead falls by 22
+to 37 ps (run R6), so no single window holds at both corners with these
+branches. The branches are judged instead by what they protect: hold at
+every SRAM input at FF, and setup into the SRAMs (address, enables and
+write data from the bank registers) and out of them (R2 to R3) at SS.
+``make check_clock`` fails on a negative slack in any of the three and
+reports the leads alongside.
+
 Floorplan
 ---------
 
-The core is 538 x 134 um (die 543 x 138 um), sized from the synthesized cell
-area plus 15% and the macros at 46% utilization in a 4:1 outline. The
-sixteen macros stand upright in one row against the north core edge, banks 0
-and 1 west of a 60 um central gap, banks 3 and 2 east of it, mirrored.
+The core is 532 x 132 um (die 536 x 136 um, 72,954 um2), sized from the
+netlist at the floorplan and the macros at 46% utilization in a 4:1 outline
+(see Area below). The sixteen macros stand upright in one row against the
+north core edge, banks 0 and 1 west of the central gap, banks 3 and 2 east
+of it, mirrored.
 Neighbouring macros stand back to back or face each other across a channel
 (N has its pins on the west edge, FN on the east), so every pin faces a
 channel. With four macros per bank, the first macro of each half faces into
@@ -422,12 +456,27 @@ Area
 
 The plan counted twenty macros (28,090 um2) and about 7,800 um2 of cells, so
 78,000 um2 of core at 46%. With 12 ways there are sixteen macros,
-16 x 16.72 x 84.0 = 22,472 um2. Synthesis gives about 8,550 um2 of cells,
-9,300 um2 once the flops are scan flops (run S2), and the core is sized for
-10,700 um2 with the tree and repair: (22,472 + 10,700) / 0.46 = 72,100 um2,
-so 538 x 134 um. The macro row is
-8 x 16.72 = 134 um of macros and four channels of about 25 um on each side,
-twice, plus the 60 um gap.
+16 x 16.72 x 84.0 = 22,472 um2. The RTL synthesizes to 8,288 um2 of cells
+(run S4). At the floorplan, with scan flops, the floorplan's repair and the
+taps, the netlist holds 9,809 um2 of cells, 32,281 um2 with the SRAMs.
+Starting utilization is counted on that netlist. At exactly 46% it would
+need 70,176 um2 of core, and a die of 73,065 um2 at the 131.76 um height,
+over the specification's 73,000 um2. So the core is the widest that the die
+limit allows: 531.8 x 131.8 um, a die of 72,954 um2, and 46.1%. The clock
+tree and the repairs come out of the 54% that is left. (The first routed
+run, R6, sized the core for the cells plus 15% and had a die of 75,008 um2.)
+Any growth of the netlist at the floorplan now raises the starting
+utilization above 46.1%, since the die cannot grow.
+
+The macro row takes 16 x 16.74 = 268 um (the SRAMs on the site grid). The
+channels are graded by the vertical track use that run R6 measured at their
+mouths (``make channel_usage``): the two outer channels of each half used
+18 to 29% of M5 and take 12 um, the third 53 to 56% and takes 15 um, and
+the one beside the gap 61 to 63% and takes 18 um, since it also carries its
+side's merged read bus. That is 57 um a side, and the central gap takes the
+rest, 150 um. The SRAM beside the gap on each side (the inner bank's
+presence SRAM) is turned to face it, so that its buses reach the gap's
+logic without crossing it (run P9).
 
 Hold
 ~~~~
