@@ -42,13 +42,15 @@ export SYNTH_HIERARCHICAL = 0
 # taps) and the macros at 46%, in a 4:1 outline; the tree and the repairs
 # come out of what is left. FLOOR_CELL_AREA is that cell area in um2, and
 # FLOOR_MACRO_COUNT the number of 16.72 x 84.0 um SRAMs; reset both after a
-# synthesis that moves them. The frozen RTL's synthesis gave 8,281 um2 of
-# cells (run S3), about 9,060 with SDFH for its flops, and the taps take
-# about 460. The merged read buses and the registered drain choice moved
-# the synthesized area by 7 um2 (8,288, run S4). The height is a multiple of 2.16 um (eight rows, and 45 M4
-# tracks), so SRAMs flush with the north edge keep their pins on M4 tracks;
-# the width is a multiple of 0.432 um (sites and M5 tracks).
-export FLOOR_CELL_AREA   ?= 9530
+# synthesis that moves them. The netlist at the floorplan held 9,809 um2 of
+# cells and taps (32,281 um2 with the SRAMs, run S4's floorplan report). At
+# exactly 46% that needs a die of 73,065 um2, over the specification's
+# 73,000 um2, so the core is the widest that the die limit allows, with
+# 9,760 um2 here: 46.1% starting utilization. The height is a multiple of
+# 2.16 um (eight rows, and 45 M4 tracks), so SRAMs flush with the north edge
+# keep their pins on M4 tracks; the width is a multiple of 0.432 um (sites
+# and M5 tracks).
+export FLOOR_CELL_AREA   ?= 9760
 export FLOOR_MACRO_COUNT ?= 16
 export FLOOR_UTILIZATION  = 0.46
 export FLOOR_MARGIN       = 2.16
