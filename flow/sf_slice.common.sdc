@@ -23,12 +23,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Register ring crossing
 # The request and acknowledge toggles pass through sync_cell, and the address
 # and data they qualify are held until acknowledged. The two clocks are
-# asynchronous, so each path is only bounded to one clk period from launch,
-# and no hold check applies.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# asynchronous, so each path from a register of one domain to the other is
+# only bounded to one clk period from launch, and no hold check applies.
+# The bounds start at the registers, so that an input timed against both
+# clocks (scan_en in shift) keeps its own budget in each domain.
+set main_registers [all_registers -clock clk]
+set ring_registers [all_registers -clock ring_clk]
+set_max_delay 943 -ignore_clock_latency -from $main_registers -to [get_clocks ring_clk]
+set_max_delay 943 -ignore_clock_latency -from $ring_registers -to [get_clocks clk]
+set_false_path -hold -from $main_registers -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks clk]
 
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

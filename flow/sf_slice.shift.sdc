@@ -16,14 +16,13 @@ port_budget clk 50 [scan_ports scan_in] [scan_ports scan_out]
 
 # Scan enable
 # It is timed rather than held, so clock gates pass edges and the change from
-# shift to capture is checked. It reaches the registers of both asynchronous
-# clocks, and a delay against either clock would make the other domain's
-# paths a crossing, so it is an asynchronous input here: bounded like the
-# crossings to one clk period (the locked longest bound on an asynchronous
-# input), with no hold check. Its input delay only names the clock for
-# check_setup, so it has no reference pin: one at the registers' mean clock
-# arrival put that arrival, about 500 ps at SS, in front of every scan_en
-# path (run R6's whole sign-off run).
-set_input_delay -clock clk 0 [get_ports scan_en]
-set_max_delay 943 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+# shift to capture is checked. The tester drives it in step with the shift
+# clocks, like scan_in, so it is a clocked input at 50% of the shift clock.
+# Its delay names clk alone. Both clocks run at 10 ns here, and the ring
+# crossing's bounds start at registers, so the ring_clk registers time it
+# against their own edge. A second delay against ring_clk would also check
+# hold at the clk registers from ring_clk's earlier latency.
+set scan_enable [get_ports scan_en]
+set scan_budget [expr {$clk_period * 0.5}]
+set_input_delay {*}[at_mean_arrival clk] -max $scan_budget $scan_enable
+set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_enable
