@@ -1,4 +1,5 @@
-# Clock tree skew, insertion delay and SRAM clock lead
+# Clock tree skew, insertion delay, and the SRAM paths that the SRAM clock
+# branches protect
 
 # Limits in ps
 # clk skew: about 6% of the 943 ps period, which the 28 ps setup uncertainty and repair margin absorb
@@ -7,9 +8,10 @@ set clk_skew_limit 60.0
 set clk_insertion_limit 400.0
 # ring_clk skew: the 10 ns ring clock has setup slack to spare, and hold repair covers the rest
 set ring_clk_skew_limit 150.0
-# SRAM lead: every SRAM is clocked about 40 ps ahead of its input registers for the macro hold
-set sram_lead_min 25.0
-set sram_lead_max 55.0
+# SRAM paths: the branches' lead is a means, so what is judged is what it
+# protects, hold at every SRAM input and setup into the SRAMs and out of
+# them to R3, none below 0 ps at the corner run
+set sram_slack_min 0.0
 
 set failures 0
 proc fail {text} {
@@ -205,23 +207,37 @@ foreach inst [[ord::get_db_block] getInsts] {
   puts [format "%-40s %8.1f %10.1f %8d %7.1f" $label $arrival [mean $drivers] [llength $drivers] $lead]
 }
 
-# Hold at the SRAM inputs and the hold cells, reported for the run records;
-# the sign-off's slack check is what judges hold
+# Hold at the SRAM inputs, setup into them (the bank registers' writes and
+# addresses) and setup from their outputs (R2 to R3), worst of each
 set sram_inputs {}
+set sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set name [$inst getName]
     foreach pin [get_pins -quiet "$name/addr_in* $name/wd_in* $name/we_in $name/ce_in"] {
       lappend sram_inputs $pin
     }
+    lappend sram_clocks {*}[get_pins -quiet $name/clk]
   }
 }
-set path [expr {[llength $sram_inputs] ? [lindex [find_timing_paths -path_delay min -to $sram_inputs] 0] : ""}]
 puts ""
-if {$path eq ""} {
-  fail "SRAM input hold: no timed path to an SRAM input"
-} else {
-  puts [format "SRAM input hold at %s: worst %.1f ps at %s" $corner [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+set sram_checks [list \
+  "SRAM input hold" min [list -to $sram_inputs] \
+  "SRAM input setup" max [list -to $sram_inputs] \
+  "SRAM output setup" max [list -from $sram_clocks]]
+foreach {what delay selection} $sram_checks {
+  set path [expr {[llength $sram_inputs] ? [lindex [find_timing_paths -path_delay $delay {*}$selection] 0] : ""}]
+  if {$path eq ""} {
+    fail "$what: no timed path"
+    continue
+  }
+  set slack [expr {[$path slack] * 1e12}]
+  set text [format "%s at %s: worst %.1f ps at %s" $what $corner $slack [get_full_name [$path pin]]]
+  if {$slack < $sram_slack_min} {
+    fail $text
+  } else {
+    puts "pass $text"
+  }
 }
 set hold_cells 0
 set chain_cells 0
@@ -256,17 +272,9 @@ foreach {clock measure limit} $limits {
 }
 if {![dict size $leads]} {
   fail "SRAM lead: no SRAM lead could be measured"
-}
-set outside 0
-dict for {name lead} $leads {
-  if {$lead < $sram_lead_min || $lead > $sram_lead_max} {
-    fail [format "SRAM lead %s %.1f ps is outside %.0f to %.0f ps" $name $lead $sram_lead_min $sram_lead_max]
-    incr outside
-  }
-}
-if {[dict size $leads] && !$outside} {
-  puts [format "pass SRAM lead %d SRAMs from %.1f to %.1f ps, within %.0f to %.0f ps" [dict size $leads] \
-    [tcl::mathfunc::min {*}[dict values $leads]] [tcl::mathfunc::max {*}[dict values $leads]] $sram_lead_min $sram_lead_max]
+} else {
+  puts [format "SRAM lead %d SRAMs from %.1f to %.1f ps (reported, not judged)" [dict size $leads] \
+    [tcl::mathfunc::min {*}[dict values $leads]] [tcl::mathfunc::max {*}[dict values $leads]]]
 }
 
 finish

@@ -46,11 +46,11 @@ puts "case: $$swapped of [llength $$logic] logic cells swapped to SLVT"
 source scripts/check_vt.tcl
 endef
 
-# Bad case for check_clock: one SRAM clock pin moved onto the clock root net
+# Bad case for check_clock: one SRAM's clock delayed by four delay cells in
+# series, so that it captures its inputs late
 define check_clock_case_tcl
 read_db $$::env(CHECK_ODB)
 set block [ord::get_db_block]
-set root [[$$block findBTerm clk] getNet]
 foreach inst [$$block getInsts] {
   if {[[$$inst getMaster] isBlock]} {
     set sram $$inst
@@ -58,9 +58,20 @@ foreach inst [$$block getInsts] {
   }
 }
 set pin [$$sram findITerm clk]
+set net [$$pin getNet]
+set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+lassign [$$sram getLocation] x y
 $$pin disconnect
-$$pin connect $$root
-puts "case: moved [string map {\\ {}} [$$sram getName]]/clk onto net [$$root getName]"
+for {set index 0} {$$index < 4} {incr index} {
+  set delay [odb::dbInst_create $$block $$master case_clock_delay_$$index]
+  $$delay setLocation $$x $$y
+  $$delay setPlacementStatus PLACED
+  [$$delay findITerm A] connect $$net
+  set net [odb::dbNet_create $$block case_clock_delay_$$index]
+  [$$delay findITerm Y] connect $$net
+}
+$$pin connect $$net
+puts "case: delayed [string map {\\ {}} [$$sram getName]]/clk by four HB4xp67 cells"
 source scripts/check_clock.tcl
 endef
 
@@ -76,14 +87,14 @@ check_clock: | $(CHECK_DIR)
 	set -o pipefail; $(CHECK_LIB_FILES) $(CHECK_OPENROAD) scripts/check_clock.tcl 2>&1 \
 	  | grep -v STA-1212 | tee $(CHECK_DIR)/check_clock.$(CHECK_CORNER).log
 
-# The case must fail on the lead of the SRAM that was moved.
+# The case must fail on hold at the inputs of the SRAM that was delayed.
 check_clock_case: | $(CHECK_DIR)
 	$(file >$(CHECK_DIR)/check_clock_case.tcl,$(check_clock_case_tcl))
 	set -o pipefail; ! $(CHECK_LIB_FILES) $(CHECK_OPENROAD) $(CHECK_DIR)/check_clock_case.tcl 2>&1 \
 	  | grep -v STA-1212 | tee $(CHECK_DIR)/check_clock_case.$(CHECK_CORNER).log
 	log=$(CHECK_DIR)/check_clock_case.$(CHECK_CORNER).log; \
-	sram=$$(sed -n 's|^case: moved \(.*\)/clk onto net .*|\1|p' $$log); \
-	test -n "$$sram" && grep -qF "FAIL SRAM lead $$sram " $$log
+	sram=$$(sed -n 's|^case: delayed \(.*\)/clk by .*|\1|p' $$log); \
+	test -n "$$sram" && grep '^FAIL SRAM input hold at .*: worst -[0-9.]* ps at ' $$log | grep -qF " ps at $$sram/"
 
 # Nets across the central gap's edges by bus, and cells in the gap by unit
 GAP_ODB ?= build/flow/results/asap7/sf_slice/base/3_place.odb
