@@ -146,8 +146,13 @@ foreach inst $scan_flops {
 }
 
 # Split a domain's units into bands of equal flop count, south to north.
-# Each chain starts at the west edge, runs east along the upper half of its
-# band and back west along the lower half, so both of its ports are short.
+# Each chain starts and ends at the middle of the die, where the clock tree's
+# root is: it runs west along the upper half of its band, back east along the
+# lower half, and west again along the upper half to the middle. Its first and
+# last flops face ports, and the sign-off holds port registers to a clock
+# arrival near the mean; chains that ended at the west edge put three of
+# them 69 ps out (run R6). The port wires to the middle, about 270 um, fit
+# well inside the scan ports' budgets.
 proc order_chains {units count} {
   set total 0
   foreach unit $units {
@@ -177,8 +182,18 @@ proc order_chains {units count} {
         lappend lower $unit
       }
     }
+    set upper_west {}
+    set upper_east {}
+    foreach unit $upper {
+      if {[lindex $unit 0] < $::scan_middle_x} {
+        lappend upper_west $unit
+      } else {
+        lappend upper_east $unit
+      }
+    }
     set flops {}
-    foreach unit [concat [lsort -real -index 0 $upper] [lsort -real -decreasing -index 0 $lower]] {
+    foreach unit [concat [lsort -real -decreasing -index 0 $upper_west] [lsort -real -index 0 $lower] \
+                    [lsort -real -decreasing -index 0 $upper_east]] {
       lappend flops {*}[lindex $unit 2]
     }
     lappend ordered $flops
@@ -186,6 +201,8 @@ proc order_chains {units count} {
   return $ordered
 }
 
+set die [$block getDieArea]
+set ::scan_middle_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 set chains [concat \
   [order_chains [dict get $units ring_clk] 1] \
   [order_chains [dict get $units clk] 15]]
@@ -199,6 +216,35 @@ proc output_net {iterm} {
     $iterm connect $net
   }
   return $net
+}
+
+# Port buffer at a scan port that the chain reaches directly. The port
+# buffering of global placement passes over scan_in, which the RTL leaves
+# unread, and over the tied scan_out, so without this the chain's first and
+# last flops would face the tester's load and the hold repair would have no
+# place at the port.
+proc port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "${name}_port_buffer"]
+  set port_net [$bterm getNet]
+  set inner_net [odb::dbNet_create $block "${name}_port"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    $bterm disconnect
+    $bterm connect $inner_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
 }
 
 # Stitch: scan_in[i], SI to QN flop by flop, scan_out[i]. The RTL ties
@@ -243,6 +289,12 @@ foreach flops $chains {
     }
   }
   $sink connect $net
+  if {$sink eq $scan_out} {
+    port_buffer $scan_out
+  }
+  if {[llength [[$scan_in getNet] getITerms]] == 1 && [[lindex [[$scan_in getNet] getITerms] 0] getInst] eq [lindex $flops 0]} {
+    port_buffer $scan_in
+  }
   puts "Scan chain $index: [llength $flops] flops"
   incr index
 }
