@@ -20,7 +20,7 @@ FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_L *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: synth floorplan place cts grt route eco final place_image cts_image route_image channel_usage check_floorplan check_floorplan_case check_place check_place_case
+.PHONY: synth floorplan place place_ci cts grt route eco final place_image cts_image route_image channel_usage check_floorplan check_floorplan_case check_place check_place_case
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -37,6 +37,24 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/scan_swap.tcl 
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pre_detail_place.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+
+# CI's placement: the same synthesis, floorplan and scan stitch in a variant
+# of its own, through global placement only, and without the placer's
+# timing- and routability-driven passes, which took 29 of the 44 minutes
+# that CI's placement step ran at commit e3810fb. What CI checks on it
+# (constraints, supplies, macros, pins, keep-outs, taps and chains) does not
+# depend on those passes.
+CI_RESULTS = $(FLOW_WORK)/results/asap7/sf_slice/ci
+CI_ORFS = $(ORFS) FLOW_VARIANT=ci
+
+place_ci: $(CI_RESULTS)/3_3_place_gp.odb
+
+$(CI_RESULTS)/3_3_place_gp.odb: design.json $(wildcard rtl/*.sv) flow/config.mk flow/sf_slice.func.sdc flow/sf_slice.common.sdc \
+  flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl flow/scan_stitch.tcl
+	$(CI_ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" synth
+	$(CI_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
+	$(CI_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -110,20 +128,24 @@ channel_usage: final
 	  $(FLOW_RESULTS)/6_final.def $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  | tee $(FLOW_REPORTS)/channel_usage.txt
 
-check_floorplan: place
+# CHECK_RESULTS and CHECK_PLACED name another results folder and placed
+# database (CI's)
+check_floorplan:
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a pin-side table with one wrong entry
-check_floorplan_case: place
+check_floorplan_case:
 	! CHECK_PIN_SIDES=tests/cases/pin_sides_wrong.tsv \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Constraints, macros and supplies of the placed database, in both modes
-check_place: place
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+check_place:
 	LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
-	  scripts/check_place.sh $(FLOW_RESULTS)/3_place.odb
+	  scripts/check_place.sh $(PLACED_ODB)
 
 # The check must fail on an SDC with a constraint that matches nothing
-check_place_case: place
+check_place_case:
 	! LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
-	  scripts/check_place.sh $(FLOW_RESULTS)/3_place.odb tests/cases/unmatched_port.sdc
+	  scripts/check_place.sh $(PLACED_ODB) tests/cases/unmatched_port.sdc

@@ -1,8 +1,9 @@
 # Holds the placed design and the flow's settings to the floorplan and scan
 # targets. Run from the repository root:
 #   openroad -no_init -exit scripts/check_floorplan.tcl
-# CHECK_RESULTS (the flow's results folder), CHECK_CONFIG (flow settings) and
-# CHECK_PIN_SIDES (a table of port patterns and edges) override the inputs.
+# CHECK_RESULTS (the flow's results folder), CHECK_PLACED (the placed
+# database), CHECK_CONFIG (flow settings) and CHECK_PIN_SIDES (a table of
+# port patterns and edges) override the inputs.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -86,7 +87,7 @@ proc blockage_counts {block} {
 set floorplan_counts [blockage_counts $block]
 
 # The placed database from here on
-read_db $results/3_place.odb
+read_db [setting CHECK_PLACED $results/3_place.odb]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
