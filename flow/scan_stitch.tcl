@@ -366,6 +366,9 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# The port and scan-enable buffers made here join the supply nets
+global_connect
+
 # Every scan flop and clock gate must have its SE on scan_en
 proc reaches_port {iterm port} {
   set net [$iterm getNet]
