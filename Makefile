@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include scripts/sim.mk
 include scripts/layout.mk
+-include scripts/handoff.mk
 -include model/model.mk
 
 # RTL and testbench through the sign-off command
@@ -45,3 +46,4 @@ own_checks: final
 
 clean:
 	rm -rf build/flow build/signoff
+-include eco/eco.mk
