@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=pipeline",
-      "+test=one_bank",
+      "+test=one_bank+reuse",
       "+test=opcodes",
       "+test=walker",
       "+test=credits",

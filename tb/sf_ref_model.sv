@@ -722,6 +722,10 @@ package sf_ref_model_pkg;
     probe_record_t records[$];
     int unanswered;
 
+    // last sequence number sent by each probe-table entry since rst_n
+    bit [4:0] entry_sequence[16];
+    bit entry_sequence_seen[16];
+
     // cycles with no lookup taken, as a running count
     int untaken_prefix[];
     longint last_noted;
@@ -812,6 +816,10 @@ package sf_ref_model_pkg;
       records.delete();
       lost_keys.delete();
       unanswered = 0;
+      foreach (entry_sequence[e]) begin
+        entry_sequence[e] = 0;
+        entry_sequence_seen[e] = 0;
+      end
       walker_may_mark = 0;
       walker_since = MAX_CYCLES;
       walk_enable = 0;
@@ -1366,6 +1374,15 @@ package sf_ref_model_pkg;
       end
       if (unanswered >= 16)
         return "more than 16 probes outstanding";
+
+      // Every allocation of an entry increments its sequence number and sends exactly one probe, so
+      // the next probe of an entry carries the last one's number plus 1. The value after rst_n is not
+      // given, so the first probe of each entry only sets the start.
+      if (entry_sequence_seen[p.probe_id] && p.sequence_number != entry_sequence[p.probe_id] + 5'd1)
+        return $sformatf("probe id %0d carries sequence %0d, but the entry's last probe carried %0d",
+                         p.probe_id, p.sequence_number, entry_sequence[p.probe_id]);
+      entry_sequence[p.probe_id] = p.sequence_number;
+      entry_sequence_seen[p.probe_id] = 1;
 
       // a round that starts again at a lower agent follows a finished clear
       foreach (records[i])

@@ -2401,6 +2401,114 @@ module sf_slice_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // probe-table entries and update-queue entries reused
+
+  task automatic test_reuse();
+    bit [35:0] lines[$];
+    int uses[16];
+    int start;
+    longint start_wait;
+    configure(2'd1, 16'd600);
+    wait_drain();
+
+    note("every probe-table entry reused, with answers that come late");
+    for (int s = 0; s < 16; s++)
+      for (int b = 0; b < 4; b++) begin
+        bit [35:0] line = make_line(b, s, 24'h900000 + 24'(s * 4 + b));
+        lines.push_back(line);
+        for (int k = 0; k < 3; k++)
+          send(OP_READ_SHARED, (s + b + k) % 6, line);
+      end
+    settle_lookups();
+    network.answer_min = 200;
+    network.answer_max = 440;
+    start = probe_log.size();
+    walker_on();
+    start_wait = cycle;
+    while (1) begin
+      bit enough = 1;
+      idle(200);
+      foreach (uses[e])
+        uses[e] = 0;
+      for (int i = start; i < probe_log.size(); i++)
+        uses[probe_log[i].probe_id]++;
+      foreach (uses[e])
+        if (uses[e] < 4)
+          enough = 0;
+      if (enough)
+        break;
+      if (cycle - start_wait > 60000)
+        fail($sformatf("probe-table entries used too rarely, entry 0 %0d times and entry 15 %0d times", uses[0],
+                       uses[15]));
+    end
+    walker_off();
+    network.answer_min = 2;
+    network.answer_max = 60;
+    query_lines(lines);
+    evict_lines(lines);
+    check_registers("probe-table entries reused", 0);
+
+    // Reads of the bank hold every update of the iteration in the queue, so the tag-only update
+    // lands deeper in it each time.
+    note("a tag-only update right behind the update that takes a presence flip, at each queue depth");
+    for (int gap = 1; gap <= 2; gap++)
+      for (int depth = 0; depth <= 13; depth++) begin
+        int bank = 2;
+        int set = 20 + 14 * (gap - 1) + depth;
+        bit [35:0] x = make_line(bank, set, 24'h910000 + 24'(set));
+        bit [35:0] y = make_line(bank, set, 24'h910100 + 24'(set));
+        bit [35:0] fillers[$];
+        bit [15:0] inject_word;
+        longint base;
+
+        fillers.delete();
+        for (int j = 0; j < depth; j++)
+          fillers.push_back(make_line(bank, 60 + j, 24'h920000 + 24'(set * 16 + j)));
+        send(OP_READ_SHARED, 0, x);
+        send(OP_READ_SHARED, 2, y);
+        foreach (fillers[j])
+          send(OP_READ_SHARED, j % 6, fillers[j]);
+        settle_lookups();
+        idle(10);
+
+        // The upgrades of sole sharers change only tag words, so the read of X that adds agent 1
+        // is the first presence write after the arm and takes the flip of agent 1's bit.
+        inject_word = 16'h8000 | 16'h4000 | 16'(model.find_way(x) << 9) | (16'd1 << 4);
+        reg_write(REG_ERR_INJECT, inject_word);
+        base = cycle + 4;
+        foreach (fillers[j])
+          send(OP_READ_UNIQUE, j % 6, fillers[j], 0, INJECT_NONE, base + j);
+        send(OP_READ_SHARED, 1, x, 60, INJECT_PRESENCE, base + depth);
+        if (gap == 2)
+          send(OP_QUERY, 3, make_line(bank, 80, 24'h930000), 0, INJECT_NONE, base + depth + 1);
+        send(OP_READ_UNIQUE, 2, y, 61, INJECT_NONE, base + depth + gap);
+        for (int k = 0; k < 8; k++)
+          send(OP_QUERY, k % 6, make_line(bank, 81 + k, 24'h930000), 0, INJECT_NONE, base + depth + gap + 1 + k);
+        settle_lookups();
+        if (captured_take[61] - captured_take[60] != gap)
+          fail($sformatf("upgrade of Y taken %0d cycles after the read of X, the case needs %0d",
+                         captured_take[61] - captured_take[60], gap));
+        idle(20);
+        reg_expect(REG_ERR_INJECT, {1'b0, inject_word[14:0]}, "the read of X takes the flip");
+
+        // Y's upgrade read the set before the flipped byte reached the macro and writes no
+        // presence word, so the flip stays for the next reader of X.
+        send(OP_QUERY, 4, x, 62);
+        send(OP_QUERY, 5, y, 63);
+        settle_lookups();
+        expect_status(62, ST_HIT, 6'h3f, $sformatf("X after a tag-only update %0d behind its flip, %0d updates ahead",
+                                                   gap, depth));
+        expect_status(63, ST_HIT, 6'b000100, "Y after its upgrade");
+        if (!captured[63].unique_line)
+          fail("Y is not unique after its upgrade");
+        fillers.push_back(x);
+        fillers.push_back(y);
+        evict_lines(fillers);
+      end
+    check_registers("tag-only updates behind a presence flip", 0);
+  endtask
+
+  // ----------------------------------------------------------------------
   // run
 
   initial begin
@@ -2493,20 +2601,38 @@ module sf_slice_tb;
     while (!checking || sweep_running || !ring_checking)
       @(posedge clk);
 
-    case (test_name)
-      "workload": test_workload();
-      "pipeline": test_pipeline();
-      "one_bank": test_one_bank();
-      "opcodes": test_opcodes();
-      "walker": test_walker();
-      "credits": test_credits();
-      "errors": test_errors();
-      "reset_main": test_reset_main();
-      "reset_ring": test_reset_ring();
-      "ring": test_ring();
-      "mixed": test_mixed();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // tests chained with '+', each after an rst_n pulse
+    begin
+      string tests[$];
+      int first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == "+") begin
+          tests.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      foreach (tests[i]) begin
+        if (i > 0) begin
+          pulse_rst_n(4);
+          wait_sweep_end();
+        end
+        test_name = tests[i];
+        case (test_name)
+          "workload": test_workload();
+          "pipeline": test_pipeline();
+          "one_bank": test_one_bank();
+          "opcodes": test_opcodes();
+          "walker": test_walker();
+          "credits": test_credits();
+          "errors": test_errors();
+          "reset_main": test_reset_main();
+          "reset_ring": test_reset_ring();
+          "ring": test_ring();
+          "mixed": test_mixed();
+          "reuse": test_reuse();
+          default: fail($sformatf("unknown test %s", test_name));
+        endcase
+      end
+    end
 
     report_model();
     if (!failed)
