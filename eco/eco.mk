@@ -1,0 +1,70 @@
+# I/O ECO revision sf_slice_eco on the frozen revision's routed database
+
+# ECO_WORK is the work folder whose base variant holds the frozen
+# 6_final.odb with its SPEF, and the ECO is written as variant eco beside
+# it. With the default, make builds the frozen revision first.
+ECO_WORK ?= $(FLOW_WORK)
+ECO_FROZEN = $(ECO_WORK)/results/asap7/sf_slice/base
+ECO_RESULTS = $(ECO_WORK)/results/asap7/sf_slice/eco
+ECO_ODB = $(ECO_RESULTS)/6_final.odb
+
+# The router visits the whole die even when it routes only the ECO's nets,
+# and needs the memory of a whole pass: a first pass of this floorplan took
+# 37 GB on eight threads (run R6), and on four threads the ECO's first pass
+# on R6's database went past 20 GB before a fifth of it was done.
+# ECO_ROUTE_PASSES bounds the passes as FLOW_ROUTE_PASSES does.
+ECO_CORES ?= 4
+ECO_ROUTE_PASSES ?=
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(ECO_WORK) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: eco_io eco_ports eco_signoff eco_checks check_eco_share check_eco_share_case \
+  check_probe_pins check_probe_pins_case
+
+eco_io: $(ECO_RESULTS)/6_final.gds
+
+# The ECO script writes the routed, filled database, and the stock final
+# stage and GDS of the variant take it from there.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROZEN)/6_final.odb flow/eco_io.tcl eco/port_paths.tcl \
+    eco/sf_slice_eco.func.sdc flow/sf_slice.common.sdc
+	ECO_FROZEN_ODB=$< $(if $(ECO_ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(shell expr $(ECO_ROUTE_PASSES) - 1)) \
+	  $(ECO_ORFS) RUN_SCRIPT=flow/eco_io.tcl RUN_LOG_NAME_STEM=6_0_eco_io run
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/pre_final_report.tcl
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# Slack and pin-to-register distance of the lookup and probe ports, on the
+# frozen database and on the ECO's, both with the ECO's constraints
+eco_ports:
+	PORT_ODB=$(ECO_FROZEN)/6_final.odb PORT_SDC=eco/sf_slice_eco.func.sdc \
+	  $(ECO_ORFS) RUN_SCRIPT=eco/report_ports.tcl RUN_LOG_NAME_STEM=ports_frozen run
+	PORT_ODB=$(ECO_ODB) PORT_SDC=eco/sf_slice_eco.func.sdc \
+	  $(ECO_ORFS) RUN_SCRIPT=eco/report_ports.tcl RUN_LOG_NAME_STEM=ports_eco run
+
+eco_signoff: eco_io
+	signoff run signoff/sf_slice_eco.toml -D work=$(ECO_WORK) --out build/signoff/sf_slice_eco
+
+# Own checks of the ECO database, each with a case that must fail
+ECO_CHECK = CHECK_ODB=$(ECO_ODB) CHECK_FROZEN_ODB=$(ECO_FROZEN)/6_final.odb \
+  openroad -threads 2 -no_init -no_splash -exit
+
+eco_checks:
+	$(MAKE) check_eco_share check_eco_share_case check_probe_pins check_probe_pins_case
+	$(MAKE) check_vt check_vt_case CHECK_ODB=$(ECO_ODB)
+
+check_eco_share: | $(CHECK_DIR)
+	set -o pipefail; $(ECO_CHECK) scripts/check_eco_share.tcl 2>&1 | tee $(CHECK_DIR)/check_eco_share.log
+
+check_eco_share_case: | $(CHECK_DIR)
+	set -o pipefail; ! $(ECO_CHECK) tests/cases/eco_share_moved.tcl 2>&1 | tee $(CHECK_DIR)/check_eco_share_case.log
+	grep -q '^FAIL .* over the 3% limit' $(CHECK_DIR)/check_eco_share_case.log
+
+check_probe_pins: | $(CHECK_DIR)
+	set -o pipefail; $(ECO_CHECK) scripts/check_probe_pins.tcl 2>&1 | tee $(CHECK_DIR)/check_probe_pins.log
+
+check_probe_pins_case: | $(CHECK_DIR)
+	set -o pipefail; ! $(ECO_CHECK) tests/cases/eco_probe_pin_west.tcl 2>&1 | tee $(CHECK_DIR)/check_probe_pins_case.log
+	grep -q '^FAIL probe_req_data\[0\] starts at' $(CHECK_DIR)/check_probe_pins_case.log

@@ -1,0 +1,260 @@
+# I/O ECO on the frozen revision's routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_thread_count $::env(NUM_CORES)
+source eco/port_paths.tcl
+
+# Frozen database and its parasitics
+set frozen_odb [expr {[info exists ::env(ECO_FROZEN_ODB)] ? $::env(ECO_FROZEN_ODB) : "build/flow/results/asap7/sf_slice/base/6_final.odb"}]
+log_cmd read_db $frozen_odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {slow fast} {
+  log_cmd read_spef -corner $corner [file rootname $frozen_odb].spef
+}
+
+set ::clock_tree_built 1
+source eco/sf_slice_eco.func.sdc
+set_propagated_clock [all_clocks]
+port_paths_report "frozen database, extracted"
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+port_paths_report "frozen database, global-routing estimates"
+
+# Probe pins
+# The row keeps the frozen bus order and is centred over the westmost
+# channel top that the floorplan left free in the east fifth.
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set east_fifth [expr {0.8 * $die_width}]
+set core_top [[$block getCoreArea] yMax]
+set channel_tops {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [$box yMax] == $core_top && [ord::dbu_to_microns [$box xMin]] > $east_fifth} {
+    lappend channel_tops [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+}
+if {![llength $channel_tops]} {
+  utl::error FLW 950 "No free channel top in the east fifth"
+}
+lassign [lindex [lsort -real -index 0 $channel_tops] 0] channel_west channel_east
+set center [expr {($channel_west + $channel_east) / 2}]
+
+set probe_pins {}
+foreach pattern {probe_req_valid probe_req_data* probe_req_credit probe_rsp_valid probe_rsp_data*} {
+  set matched {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend matched [$bterm getName]
+    }
+  }
+  lappend probe_pins {*}[lsort -dictionary $matched]
+}
+
+set pitch 0.576
+set start [expr {$center - ([llength $probe_pins] - 1) * $pitch / 2.0}]
+set index 0
+foreach name $probe_pins {
+  set position [expr {$start + $index * $pitch}]
+  set position [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+  place_pin -pin_name $name -layer M5 -location [list $position [expr {$die_height - 0.096}]] \
+    -pin_size {0.024 0.192} -force_to_die_boundary
+  incr index
+}
+
+set order_file $::env(RESULTS_DIR)/probe_pin_order.tsv
+set order [open $order_file w]
+puts $order "# order\tport\tdirection\tx_um\ty_um\tlayer"
+puts "Probe pin order, west to east"
+set index 0
+foreach name $probe_pins {
+  set bterm [$block findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[ord::dbu_to_microns [$box xMin]] <= $east_fifth || [$box yMax] != [$die yMax]} {
+    utl::error FLW 951 "Pin $name at $x $y is outside the east fifth of the north edge"
+  }
+  set line [format "%d\t%s\t%s\t%.3f\t%.3f\tM5" $index $name [string tolower [$bterm getIoType]] $x $y]
+  puts $order $line
+  puts $line
+  incr index
+}
+close $order
+
+# Repair scope
+# Only the probe nets and the cells and nets of the lookup and probe port
+# paths may change. The port registers are in the scope, since the resizer
+# will not put a buffer ahead of a pin of a dont_touch cell, but every
+# register and clock gate master is barred, so that no sink of the frozen
+# clock tree is resized.
+set editable_cells {}
+set editable_nets {}
+foreach {interface direction patterns} $port_groups {
+  foreach port [get_ports $patterns] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set cone [port_cone [$bterm getNet] $direction 3]
+    lappend editable_cells {*}[dict get $cone cells] {*}[dict get $cone registers]
+    lappend editable_nets {*}[dict get $cone nets]
+  }
+}
+set editable_cells [lsort -unique $editable_cells]
+set editable_nets [lsort -unique $editable_nets]
+utl::info FLW 952 "Repair scope: [llength $editable_cells] cells, [llength $editable_nets] nets"
+
+# The flags are set in the database, where the resizer reads them, and the
+# frozen ones come back after the repair.
+set frozen_dont_touch {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[$object isDoNotTouch]} {
+    lappend frozen_dont_touch $object
+  }
+  $object setDoNotTouch 1
+}
+foreach object [concat $editable_cells $editable_nets] {
+  $object setDoNotTouch 0
+}
+
+# Buffers and sizing on placement estimates
+# The moved pins' nets have no extracted wires any more, so the repair
+# works on estimates. The slack is read again after global routing, and on
+# extracted wires after the final stage (eco_ports).
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells {*DFF* SDF* DHL* DLL* ICG*}]
+estimate_parasitics -placement
+port_paths_report "pins moved, placement estimates"
+
+log_cmd repair_design -max_wire_length 100 -verbose
+log_cmd repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
+port_paths_report "after repair, placement estimates"
+
+foreach object [concat [$block getInsts] [$block getNets]] {
+  $object setDoNotTouch 0
+}
+foreach object $frozen_dont_touch {
+  $object setDoNotTouch 1
+}
+
+# Legalization of new and resized cells
+# Every other cell is LOCKED while the placer runs, so only what the repair
+# added or resized can move, and PLACED again afterwards.
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 953 "Repair added $added cells and resized $resized"
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Changed cells and their nets
+set changed 0
+set moved 0
+set touched [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $probe_pins} {
+    dict set touched [[$bterm getNet] getName] [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {$was eq $now} {
+      continue
+    }
+    if {[lrange $was 0 1] ne [lrange $now 0 1]} {
+      incr moved
+    }
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set frozen_count [dict size $before]
+utl::info FLW 954 [format "Cells added or changed: %d (%d of them moved) of %d frozen cells besides fill, %.2f%%" \
+  $changed $moved $frozen_count [expr {100.0 * $changed / $frozen_count}]]
+
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 955 "Nets rerouted: [dict size $touched], wires removed: $destroyed"
+
+# Routing
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_io_congestion.rpt
+global_connect
+estimate_parasitics -global_routing
+port_paths_report "after global routing, global-routing estimates"
+
+# The edits are kept apart from the router's result, which on this
+# floorplan may be stopped for time or memory.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_io_grt.odb
+
+# The router's settings are the flow's (scripts/detail_route.tcl), and
+# DETAILED_ROUTE_END_ITERATION bounds its passes as in the frozen flow.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_io_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/6_0_eco_io_maze.log -verbose 1 {*}$route_args
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_io_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 956 "Unrouted nets after the ECO"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
