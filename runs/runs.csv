@@ -29,3 +29,9 @@ P7,2026-12-21,01f5e82,12,placement with one site of padding; tree; global routin
 SO6b,2026-12-21,794a61e,12,sign-off timing and constraint checks on R6's final database,,,538 x 134,-110.3,-21690,-9.6,,,slack sdc constrained exceptions crossings clocks electrical; shift SDC without the reference pin on scan_en: shift setup -56.3 ps at SS on 46 endpoints; sdc constrained exceptions crossings pass
 P8,2026-12-21,b06fc13,12,placement at density 0.45; tree; global routing (failed),,,538 x 134,-32.6,,,16,,HPWL +10.3%; fullest 10 um square 48% (P6: 62%); 2590 hold buffers after the tree; global routing 16 gcells over after three restarts over the two presence SRAMs beside the central gap; GRT-0116 after repair_design; no detailed route
 P9,2026-12-21,b06fc13,12,placement at density 0.45 with the presence SRAMs beside the gap turned to face it; global-routing probe,,,538 x 134,,,,9,,probe: macro orientation changed outside the repository; GRT probe without tree or repair: 312 gcells over after five rounds (P8's placement: 246) and 9 after ten (2); overflow moved from bank 1's side to bank 2's
+G1,2026-12-22,b06fc13,12,gap traffic measured on R6's P8's and P9's placements,,,538 x 134,,,,,,make gap_crossings: 1193 and 1085 nets across the gap's west and east edges in R6; read at half width and write at full width; gap 46.2% full and south bands under 2%; P9's east overflow from queue registers spilled into the channel behind bank 2's presence SRAM
+S4,2026-12-22,9349025,12,synthesis,62059,30760,,,,,,,read words merged per side with registered selects; registered drain choice; one R3 register for both sides; design review C1 found the east side unmerged in the netlist
+B2,2026-12-22,7d9a22f,12,bench coverage and mutants,,,,,,,,,bench passes (latency 6; rate 100%); mutants 28 of 30 and 20 of 20 caught with the sequence check and the reuse test; 9 and 11 survive (unreachable)
+S5,2026-12-22,7d9a22f,12,synthesis,62535,30891,,,,,,,one R3 register a side: every R3 bit an AO22 of its side's two banks
+P10,2026-12-22,23bd4c8,12,placement,,,531.8 x 131.8,,,,,,die 72954 um2 at 46.3% starting utilization; channels 12/12/15/18 um; gap 150 um with its SRAMs turned to it; density 0.45; gap 42.6% full; south bands 10.5% and 5.6%; scan chains start and end at the middle
+G10,2026-12-22,23bd4c8,12,global-routing probe on P10's placement,,,531.8 x 131.8,,,,1,,probe without tree or repair: 126 gcells over after five rounds (G8 246 and G9 312) and 31 after ten; total overflow 1 at the end; 93 of the 126 east of the gap over bank 2's SRAMs at their write rows
