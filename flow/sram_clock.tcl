@@ -131,15 +131,12 @@ proc sf_branch_from {branch tap extra} {
   return [sf_branch_build $branch $count $extra]
 }
 
-# Taps: clock nets driven by a tree or trunk buffer that drive tree buffers
-# alone, so that a branch never loads a register's clock net. The leaf
-# balance's small delay buffers are no taps either: a branch on one would
-# slow its leaf.
+# Taps: clock nets driven by a tree buffer that drive tree buffers alone, so
+# that a branch never loads a register's clock net
 proc sf_tap_nets {} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clkbuf_* $name] || [string match clk_balance_* $name]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clkbuf_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]

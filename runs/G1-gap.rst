@@ -93,6 +93,51 @@ What followed
   25% density, so the queue cannot spill there. The placement density is
   0.45, which spread the gap to 42% in P8.
 
+Placement P10 and probe G10
+---------------------------
+
+P10 placed the changed RTL (run S5: 8,419 um2 of cells, 62,535 cells) on
+the new floorplan: die 535.9 x 136.1 um (72,954 um2), 46.3% starting
+utilization at the floorplan (32,446 um2 with the SRAMs and taps), channels
+12, 12, 15 and 18 um, gap 150.0 um, the gap-side SRAMs facing the gap,
+density 0.45. Global placement took 33 minutes.
+
+``make gap_crossings`` on P10's placement:
+
+==================  =============  =============
+                    R6             P10
+==================  =============  =============
+read                504 / 504      409 / 554
+write               521 / 524      586 / 595
+scan chain          51 / 3         375 / 72
+total crossings     1,193 / 1,085  1,736 / 1,337
+central gap         46.2%          42.6%
+south band, west    1.9%           10.5%
+south band, east    0.3%           5.6%
+==================  =============  =============
+
+The read word now crosses once a side, and the R3 halves stand at their
+own side of the gap. The scan chains, which now start and end at the
+middle, cross the west edge 375 times, single wires each. The queue holds
+4,091 um2 of the gap (1,655 in registers), the way-check 1,544.
+
+Probe G10 routed P10's placement globally as G8 and G9 did (no tree, no
+repair, M2 60% and M3 45% held back, 4 threads, under 5 minutes):
+
+==================================  =====  =====  =====
+                                    G8     G9     G10
+==================================  =====  =====  =====
+gcells over after five rounds       246    312    126
+gcells over after ten rounds        16     4      31
+total overflow at the end           2      9      1
+wire length (um)                    1.35M  1.34M  1.37M
+==================================  =====  =====  =====
+
+Of G10's 126 gcells after five rounds, 32 stand at bank 1's side of the gap
+(x 150 to 200 um) and 93 east of the gap (x 325 to 425 um), 88 of them at
+y 100 to 120 um, the write rows of bank 2's SRAMs, where bank 3's write
+word and its write-gate clock cross them.
+
 Not done: the write words still cross at full width, four drain selects of
 256 bits stand in the queue, and no region holds the queue. Sharing a side's
 write word between its two banks would halve the write crossings, but it

@@ -35,3 +35,9 @@ B2,2026-12-22,7d9a22f,12,bench coverage and mutants,,,,,,,,,bench passes (latenc
 S5,2026-12-22,7d9a22f,12,synthesis,62535,30891,,,,,,,one R3 register a side: every R3 bit an AO22 of its side's two banks
 P10,2026-12-22,23bd4c8,12,placement,,,531.8 x 131.8,,,,,,die 72954 um2 at 46.3% starting utilization; channels 12/12/15/18 um; gap 150 um with its SRAMs turned to it; density 0.45; gap 42.6% full; south bands 10.5% and 5.6%; scan chains start and end at the middle
 G10,2026-12-22,23bd4c8,12,global-routing probe on P10's placement,,,531.8 x 131.8,,,,1,,probe without tree or repair: 126 gcells over after five rounds (G8 246 and G9 312) and 31 after ten; total overflow 1 at the end; 93 of the 126 east of the gap over bank 2's SRAMs at their write rows
+C6a,2026-12-22,444d5f0,12,clock tree with a trunk and leaf balance on R6's placement,,,538 x 134,-40.7,-7690,11.7,,,probe: placement parasitics; skew 50.0 ps at SS (C5 124.4); port register skew 37.0 ps (68.8); insertion 509.5 ps; 1600 hold buffers; TT clock slew 65.7 ps
+C6,2026-12-22,23bd4c8,12,clock tree with the trunk on P10,,,531.8 x 131.8,-265.6,,-6.4,,,placement parasitics; skew 69.8 ps SS 58.7 FF; insertion 548.4 ps; 3198 hold buffers; setup miss at queue gate enables behind an unrepaired 16-load net (938 ps slew)
+R7,2026-12-22,1f1ddd3,12,global routing of C6 (stopped),,,531.8 x 131.8,,,,1227,,1227 gcells over after five rounds; the router dropped 22 clock nets' NDR and restarted its rounds; stopped after 35 minutes before repair
+G12,2026-12-22,1f1ddd3,12,global-routing probe on C6,,,531.8 x 131.8,,,,1419,,probe without repair: 1419 gcells over after five rounds (G10 without the tree: 126); hot spots at bank 1's presence SRAM and the read rows in the gap
+C7,2026-12-22,23bd4c8,12,the flow's own clock tree on P10,,,531.8 x 131.8,-275.6,,7.2,,,placement parasitics; skew 146.9 ps SS 98.8 FF; insertion 575.7 ps; 2616 hold buffers; the same gate-enable setup miss as C6
+G13,2026-12-22,23bd4c8,12,global-routing probe on C7,,,531.8 x 131.8,,,,198,,probe without repair: 198 gcells over after five rounds; the trunk tree (G12) had 1419

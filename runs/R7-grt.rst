@@ -1,0 +1,77 @@
+Global routing of the changed design (R7, G12)
+==============================================
+
+R7 took C6's database (P10's placement of the changed RTL on the smaller
+floorplan, with the trunk, the ICGx5 gates and the leaf balance of
+``runs/C6-clock.rst``) into ``make grt`` on 8 threads, with the flow's
+global-routing settings (M2 60% and M3 45% held back, ten rounds,
+``-allow_congestion``). Pin access took 6 minutes. The first ten rounds
+did not clear the overflow, and the router then dropped the non-default rule
+of 22 clock root nets and started its rounds again::
+
+  [INFO GRT-0102] Start extra iteration 9/10
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_trunk_net_3
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_trunk_net_3
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_update_queue.g_entry\[14\].entry_clk_clone4
+  ...
+  [INFO GRT-0102] Start extra iteration 1/10
+
+The five-round report of the first set named 1,227 gcells over; that of the
+second, 558. The run was stopped after 35 minutes in its third set, before
+any repair. R6's global route, on the frozen RTL and C5's tree, had 390
+gcells over after five rounds and none after ten.
+
+Probe G12 routed C6's database globally without repair, as G10 did P10's
+placement (no tree): 1,419 gcells over after five rounds, against 126 for
+the same placement before the tree. So the tree stage, not the placement,
+brought the overflow. The nets named most often in the overflowing gcells:
+
+=========================================================  ======
+nets (numbers folded)                                      gcells
+=========================================================  ======
+repair and placement buffer nets (``netN``)                3,244
+queue entry gate clones' clock roots (``clknet_N_...entry_clk_cloneN``)  655
+bank tag write data, register to SRAMs                     612
+unnamed logic (``_N_``)                                    586
+bank 1's presence read data                                314
+clock trunk nets                                           252
+=========================================================  ======
+
+By place, 436 of the 1,419 stand at x 175 to 200 um (bank 1's presence SRAM,
+now facing the gap, and the gap's west edge) and 646 at y 60 to 80 um, the
+SRAMs' read rows and the middle of the gap, where the trunk ends and the
+queue's gate clones and their trees stand. Nearly all are horizontal.
+
+C7 and G13: the flow's own tree on the same placement
+-----------------------------------------------------
+
+C7 built the tree of the frozen flow (commit 23bd4c8's ``flow/pre_cts.tcl``,
+``flow/post_cts.tcl`` and ``flow/sram_clock.tcl``, BUFx12 only) on P10's
+placement, 8 threads, about 20 minutes. Probe G13 routed it globally
+without repair as G12 did C6:
+
+==============================  =========  =========  =========
+                                G10        G12        G13
+==============================  =========  =========  =========
+tree                            none       C6 trunk   C7 flow's
+gcells over after five rounds   126        1,419      198
+==============================  =========  =========  =========
+
+``make check_clock`` on C7 with placement parasitics: register skew
+146.9 ps at SS and 98.8 ps at FF, insertion 575.7 and 368.3 ps, SRAM input
+hold at FF +14.9 ps, SRAM input setup at SS +80.6 ps, R2 to R3 +84.6 ps.
+The stage's setup repair ended at -275.6 ps on 1,364 endpoints, at the same
+kind of path as C6's (``u_update_queue.g_entry[14].u_gate.gate_cell_clone9/ENA``),
+so that miss comes from the placement and the gate clones' unrepaired enable
+nets, not from the trunk. Hold repair put 2,616 buffers.
+
+The trunk's tree is taken out of the flow again, since the routing of the
+central gap is the first class of misses and the trunk's tree multiplied
+its overflow by seven. Which part of it did so (the double-width rule on
+the trunk, the BUFx24 and ICGx5 cells, the 236 gate clones' own trees, or
+the 725 balance buffers) was not isolated.
+
+Not done: the repair at global routing, and any timing on routed wires.
+Run R8 takes C7's database through global routing without repair
+(``SKIP_INCREMENTAL_REPAIR=1``) and two detailed-routing passes, as a
+routability probe.
