@@ -11,76 +11,87 @@ the presence that silent clean evictions leave stale. It is built in ASAP7 at
 
 ![Routed slice](doc/images/final.png)
 
-The picture is the routed slice after one detailed-routing pass (run R6,
-`make route_image`): the 16 SRAMs along the north edge, the logic in the
-central gap between bank 1 and bank 2, and the long horizontal wires over
-the SRAMs to the outer banks. The placed slice with its clock tree is
-`doc/images/cts.png` (run C2).
+The picture is the last routed slice, run R6, after one detailed-routing
+pass (`make route_image`): the 16 SRAMs along the north edge, the logic in
+the central gap between bank 1 and bank 2, and the long horizontal wires
+over the SRAMs to the outer banks. R6 is the RTL and floorplan before the
+changes below. The placement of the current design is
+`doc/images/place.png` (run P10).
 
 The specification is `doc/spec.rst`, everything seen at the ports and
-registers is `doc/interface.rst`, and the review table is
-`doc/design_review.rst`.
+registers is `doc/interface.rst`, the review table is
+`doc/design_review.rst`, and the notes for the team that places the slice
+are `doc/integration.rst`.
+
+## Status
+
+The design is **not signed off**, and release 1.0 is not tagged. The last
+routed database (R6, whole sign-off run SO6, SIGNOFF FAIL) left 91% of its
+router violations in the central gap. Since then:
+
+- The gap's traffic was measured (`make gap_crossings`, run G1). The gap is
+  not short of edge tracks but full inside, half of it the update queue.
+- The read words are merged per side at the banks with registered selects,
+  R3 has one register per side, and the queue's drain choice is registered
+  a cycle ahead (RTL changes after the freeze, each commit naming its
+  reason; the change was reviewed, findings C1 to C5).
+- The die shrank to 72,954 um2 under the new 73,000 um2 goal, the channels
+  are graded by measured track use, the gap-side SRAMs face the gap, and the
+  placement density is 0.45 (P10). Global routing of that placement without
+  a tree has 126 gcells over after five rounds, against 246 and 312 for the
+  last probes of the old design (G8, G9).
+- With the flow's clock tree the same probe has 198 (G13). A trunk tree that
+  cut register skew from 124 to 50 ps on the old placement (C6a) raised it
+  to 1,419 (G12), so it is out of the flow again.
+- `scan_en` is a clocked input in shift, the scan chains start and end at
+  the middle with buffered ports, `check_clock` judges the SRAM branches by
+  the hold and setup they protect, CI runs the flow through global
+  placement only (25 minutes in a clean clone), and two more mutants are
+  caught (28 of 30, 20 of 20).
+- The I/O ECO revision `sf_slice_eco` has its script, constraints,
+  configuration and own checks, tried on R6 to global routing (E1), and
+  `make handoff` builds the hand-off views (tried on R6).
+
+No database of the current design has been routed to the end, so the
+layout figures in the table below are still R6's. `signoff/pending` lists
+every open item with its best figure and cause.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/runs.csv`
-lists them, `runs/*.rst` records each). The frozen RTL has gone through
-synthesis, placement, the clock tree with the SRAM clock branches of
-`flow/sram_clock.tcl`, global routing without overflow, one detailed-routing
-pass, fill and GDS (runs S3, P6, C5, R6), and through a whole `signoff` run
-on that final database (SO6, `runs/R6-route.rst`). The route is not clean:
-the router's later passes were not run.
+Each figure names its run (`runs/runs.csv` lists them, `runs/*.rst`
+records each). Runs up to SO6 used the RTL of commit 0d65e08; the others
+use the current RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | signed-off view on the one-pass route: -110.3 ps at SS, 1,062 endpoints, TNS -21.7 ns; +162.4 ps at TT; the flow's view at global routing -56.2 ps | SO6, R6 |
-| hold, also at FF | no negative slack | -9.6 ps at FF on one path, scan_in[14] to the head of its chain; every other endpoint meets hold at SS, TT and FF | SO6 |
-| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass; ring_clk port skew 34 ps at SS against 500 ps | SO6 |
-| scan shift | 100 MHz on every clock | all 16 chains shift on the final database (`make scan_flush`); shift setup -56.3 ps at SS on 46 scan_en paths to clock gates (-555 ps in SO6, before a reference pin in the shift SDC was removed) | R6, SO6b |
-| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; `sdc`, `constrained` and `exceptions` pass; clk port register skew 69.3 ps at SS over its 47.2 ps bar on 3 of 226 registers | SO6 |
-| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | SO3, SO6 |
-| lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench_lookup_rate_pct`) | SO3, SO6 |
-| outline | about 4:1 | core 538.3 x 133.9 um, 4.02 (`make check_floorplan`) | R6 |
-| starting utilization | 46% | 44.8% at placement (`make check_floorplan`) | R6 |
-| pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI, R6 |
-| signal layers | M1 to M7 | nothing above M7; one detailed-routing pass leaves 31,530 violations, 91% of them in the central gap (`routing`: 23,284 in 39 rules and 2,775 shorts; `drc`: 1,930 markers on 154 of 770 windows; `lvs`: 1,093 shorts) | R6, SO6 |
-| static IR drop | 3% per rail at 3 mW per macro | VDD 0.94% (6.61 mV), VSS 0.79% at 116.8 mW on the workload at TT | SO6 |
-| SLVT share | at most 28% of cells | 2.32% on the final database (`make check_vt`) | R6 |
-| cells | about 50,000 (12 to 16 ways) | 63,203 synthesized at 12 ways (`synth_cells`); 56,781 on the final database, buffers and ties aside (`size`) | SO6 |
-| I/O ECO revision | lookup at 50%, probe pins in the east fifth | not started | open |
-
-SO3 is `signoff run --only lock,design,bench,coverage,mutants,goals,faults,rebuilt,levels,record --record`
-on the frozen RTL (`runs/B1-bench.rst`); SO6 is the whole run on R6's final
-database, with the same bench, mutant and coverage results (27 of 30 and 18
-of 20 mutants caught, the same five survivors), and its figures are in
-`runs/signoff.csv`. R6, SO6, SO6b and the probes RT, P7, P8 and P9 are recorded in
-`runs/R6-route.rst`; C4, C5 and R5 in `runs/C4-clock.rst`; R4 in
-`runs/R4-route.rst`; S3 to R3 in `runs/R3-route.rst`; C1, C2, R1 and R2 in
-`runs/C1-clock-tree.rst` and `runs/R1-route.rst`.
-
-The design is **not signed off**. SO6 ended SIGNOFF FAIL: its open checks
-are `routing`, `drc` and `lvs` (one routing pass), `slack` (setup -110.3 ps
-at func SS, hold -9.6 ps at FF, and the shift-mode scan_en paths, -56.3 ps
-at SS in SO6b after an SDC correction), `clocks` and `electrical`; the
-sixteen other failing checks failed only on pending rows that no longer had anything under them,
-and those rows are gone. `signoff/pending` lists every miss with its figure
-and cause. The project's own clock check fails too: on R6's final database
-with its SPEF it reads 127 ps of register skew at SS (limit 60 ps), 587 ps
-of insertion delay (limit 400 ps), and 8 of 16 SRAMs outside the 25 to 55
-ps lead that the plan asks for at SS, 16 of 16 at FF. The locked limits of
-the I/O ECO revision keep the lookup budget at 40%, where the specification
-asks for 50% in that revision.
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | old design, signed-off view of the one-pass route: -110.3 ps at SS; current design after the tree, placement parasitics: -275.6 ps at the update queue's gate enables (an unrepaired 16-load net) | SO6, C7 |
+| hold, also at FF | no negative slack | old design: -9.6 ps at FF on scan_in[14], now buffered at the port; current design after the tree's repair: +7.2 ps | SO6, C7 |
+| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass (also with the new crossing bounds, on R6's database) | SO6 |
+| scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`); `scan_en` now has 5,000 ps as a clocked input (SO6b: -56.3 ps against the old 943 ps bound) | R6, SO6b |
+| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; clk port register skew 69.3 ps against 47.2 ps on 3 of 226 registers; the chains now end at the middle, not yet read on a routed database | SO6 |
+| lookup latency | at most 7 cycles | 6 cycles | B2 |
+| lookup rate | one per cycle spread across banks (at least 99%) | 100% | B2 |
+| outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 | P10 |
+| starting utilization | 46% | 46.3% on the netlist at the floorplan (32,446 um2 with SRAMs and taps) | P10 |
+| pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
+| signal layers | M1 to M7 | old design: one pass, 31,530 router violations; current design: global routing probes G13 (198 gcells over after five rounds) and R8 | R6, G13, R8 |
+| static IR drop | 3% per rail at 3 mW per macro | VDD 0.94%, VSS 0.79% (SO6's 116.8 mW counts each SRAM twice, its Liberty's 3.0 mW and the limit's 3 mW) | SO6 |
+| SLVT share | at most 28% of cells | 2.32% | R6 |
+| clock skew and insertion (own check) | 60 ps, 400 ps | current design, placement parasitics: 146.9 ps and 575.7 ps at SS | C7 |
+| cells | about 50,000 (12 to 16 ways) | 62,535 synthesized at 12 ways | S5 |
+| I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R6: pins at x 446.4 to 489.0 um (east of 434.1 um), 0.20% of instances added, probe inputs +25.9 ps on estimates; detailed route not finished | E1 |
 
 ## RTL freeze
 
-The RTL (`rtl/`, and the file list in `design.json`) is frozen at commit
-0d65e08, the packed event counter array that the first full pass's `rtl`
-check called for (run L1). From that commit on, an RTL change needs a reason
-from a report, a review finding or a failing test, and its commit message
-names it. The whole sign-off run on the first routed database (SO6) called
-for no RTL change: its bench, coverage, mutants, gatesim, equiv and rtl
-checks pass. The testbench, the flow, the constraints and the sign-off
-configuration are not frozen.
+The RTL (`rtl/`, and the file list in `design.json`) was frozen at commit
+0d65e08. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit message names it. Two changes
+followed, both for the central gap's routing and timing in run R6: 9349025
+(read words merged per side with registered selects, the queue's drain
+choice registered) and 7d9a22f (one R3 register per side, after review
+finding C1). The bench, coverage and mutants hold on them (B2). The
+testbench, the flow, the constraints and the sign-off configuration are not
+frozen.
 
 ## Tools
 
@@ -99,7 +110,11 @@ package) for `make model`.
 | `make place`, `make cts`, `make final` | the flow under `build/flow` to placement, to the clock tree, and to the routed database and GDS; `FLOW_ROUTE_PASSES=N` bounds the detailed router's passes (stock 64), `FLOW_ROUTE_ANTENNA=0` leaves out the antenna repair after it; with `FLOW_ECO=1`, the timing ECO on the routed database (`flow/eco.tcl`) runs before the final stage |
 | `make scan_flush`, `make reset_xcheck` | shift through every scan chain of a database (`SCAN_ODB`), and the four-state reset simulation of the synthesized netlist; each with a `_case` target that must fail on a bad input |
 | `make route_image`, `make channel_usage` | the routed layout picture under `doc/images`, and the routing track use at the channel mouths from the final GDS |
-| `make check_vt`, `make check_clock` | SLVT share, and clock skew, insertion delay and SRAM lead of a database (`CHECK_ODB`, `CHECK_CORNER`); each with a `_case` target |
+| `make check_vt`, `make check_clock` | SLVT share, and clock skew, insertion delay and the SRAM paths that the SRAM clock branches protect, of a database (`CHECK_ODB`, `CHECK_CORNER`); each with a `_case` target |
+| `make gap_crossings` | nets across the central gap's edges by bus and unit, and cells in the gap and the south bands, from a placed database (`GAP_ODB`); with a `_case` target |
+| `make place_ci` | CI's flow through global placement, without the placer's timing- and routability-driven passes, under `build/flow/results/asap7/sf_slice/ci` |
+| `make handoff REVISION=sf_slice` | the hand-off views of a revision under `build/handoff/REVISION` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, pin order) |
+| `make eco_io`, `make eco_signoff`, `make eco_checks` | the I/O ECO revision from the frozen routed database to GDS, its sign-off run, and its own checks (instance share, probe pin positions, SLVT share) |
 | `make model` | the two Murphi models (outside CI, about 8 minutes) |
 | `make signoff` | the flow to GDS, the whole sign-off run, and the project's own checks on the final database (`make own_checks`) |
 
