@@ -55,6 +55,8 @@ without repair as G12 did C6:
 ==============================  =========  =========  =========
 tree                            none       C6 trunk   C7 flow's
 gcells over after five rounds   126        1,419      198
+gcells over after ten rounds    31         (stopped)  33
+total overflow at the end       1          (stopped)  0
 ==============================  =========  =========  =========
 
 ``make check_clock`` on C7 with placement parasitics: register skew

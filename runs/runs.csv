@@ -40,4 +40,4 @@ C6,2026-12-22,23bd4c8,12,clock tree with the trunk on P10,,,531.8 x 131.8,-265.6
 R7,2026-12-22,1f1ddd3,12,global routing of C6 (stopped),,,531.8 x 131.8,,,,1227,,1227 gcells over after five rounds; the router dropped 22 clock nets' NDR and restarted its rounds; stopped after 35 minutes before repair
 G12,2026-12-22,1f1ddd3,12,global-routing probe on C6,,,531.8 x 131.8,,,,1419,,probe without repair: 1419 gcells over after five rounds (G10 without the tree: 126); hot spots at bank 1's presence SRAM and the read rows in the gap
 C7,2026-12-22,23bd4c8,12,the flow's own clock tree on P10,,,531.8 x 131.8,-275.6,,7.2,,,placement parasitics; skew 146.9 ps SS 98.8 FF; insertion 575.7 ps; 2616 hold buffers; the same gate-enable setup miss as C6
-G13,2026-12-22,23bd4c8,12,global-routing probe on C7,,,531.8 x 131.8,,,,198,,probe without repair: 198 gcells over after five rounds; the trunk tree (G12) had 1419
+G13,2026-12-22,23bd4c8,12,global-routing probe on C7,,,531.8 x 131.8,,,,0,,probe without repair: 198 gcells over after five rounds and 33 after ten; no overflow at the end; the trunk tree (G12) had 1419 after five
