@@ -164,14 +164,15 @@ specification, with the RTL and the first synthesis of the change at hand.
      - R3 has one register for each side's word, and the two are ORed
        after the registers. (A ``keep`` on the side buses was tried first:
        synthesis kept the wires and still built R3 from the bank words.)
-     - the netlist of run S5; R2 to R3 setup at SS after placement (P10)
+     - run S5's netlist (every west R3 bit is an AO22 of banks 1 and
+       0); R2 to R3 setup at SS on C7, +84.6 ps
    * - C2
      - The cycle budget still named a 4:1 select and 1,150 read wires a
        side.
      - minor
      - The Cycle budget is restated for the merged buses from the placed
        design.
-     - P10's R2 to R3 paths
+     - C7's R2 to R3 paths
    * - C3
      - The specification said that a scan never waits for the pipeline,
        but a scan of bank b still waits while b has an R1 read or a write,

@@ -456,10 +456,15 @@ Cycle
 
 At SS with 5% OCV and 28 ps uncertainty, R2 to R3 is the tightest trip:
 240 ps clock to output (218 ps plus the 10% derate of a typical-only view),
-then the trip across up to 250 um and the 4:1 bank select. Each side of the
-gap carries about 1,150 read wires against about 1,080 free M6 tracks over
-the macro row, so part of the outer banks' buses runs through the south band
-(about 320 um). That comes to about 690 ps of 943. R4 is about seven XOR
+then the AND at the bank, the side's OR beside the inner bank (together one
+AO22 in the netlist), and the trip to that side's R3 register. On C7's
+database the west half of R3 stands at the gap's west edge (median x
+197 um) and the east half near the gap's middle (median x 251 um, where the
+east edge is at 342 um), so bank 3's trip is about 265 um. Each side carries 512 read wires and
+96 scan wires into the gap, one word a side, where it carried two banks'
+words. On P10 with the flow's tree (run C7, placement parasitics) the worst
+path out of an SRAM has 84.6 ps of slack at SS, and the OR of the two R3
+halves now stands in front of the R4 bypass. R4 is about seven XOR
 levels of decode behind a bypass mux, and R5 carries the bypass mux, a 24-bit
 compare, a 16-way priority pick and a 16-entry table compare.
 

@@ -46,7 +46,7 @@ router violations in the central gap. Since then:
 - `scan_en` is a clocked input in shift, the scan chains start and end at
   the middle with buffered ports, `check_clock` judges the SRAM branches by
   the hold and setup they protect, CI runs the flow through global
-  placement only (25 minutes in a clean clone), and two more mutants are
+  placement only (23 minutes in a clean clone of d2aace4, 14 of 14 steps), and two more mutants are
   caught (28 of 30, 20 of 20).
 - The I/O ECO revision `sf_slice_eco` has its script, constraints,
   configuration and own checks, tried on R6 to global routing (E1), and
