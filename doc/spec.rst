@@ -375,8 +375,11 @@ took register skew at SS from 124 to 50 ps and port-register skew from 69
 to 37 ps, against 47.2 ps, with insertion still at 510 ps. On the current
 placement, though, global routing of that tree had 1,419 gcells over after
 five rounds, against 198 with the tree described above on the same
-placement (probes G12 and G13), so the tree stays as it was until the
-trunk's share of that overflow is found.
+placement (probes G12 and G13). The cause was the tool's own non-default
+rule (double spacing) on 1,181 nets of the tree above the leaves: with no
+rule on any net the same database had 165 (probe G14). The tree stays as it
+was until the trunk's tree is built without those rules
+(``-apply_ndr none``) and routed.
 
 The plan hung the SRAM clock pins on the register tree about 40 ps ahead of
 the bank registers that drive them, so that the macros' 50 ps hold (55 ps

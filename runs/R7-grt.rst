@@ -69,11 +69,44 @@ nets, not from the trunk. Hold repair put 2,616 buffers.
 
 The trunk's tree is taken out of the flow again, since the routing of the
 central gap is the first class of misses and the trunk's tree multiplied
-its overflow by seven. Which part of it did so (the double-width rule on
-the trunk, the BUFx24 and ICGx5 cells, the 236 gate clones' own trees, or
-the 725 balance buffers) was not isolated.
+its overflow by seven.
 
-Not done: the repair at global routing, and any timing on routed wires.
-Run R8 takes C7's database through global routing without repair
-(``SKIP_INCREMENTAL_REPAIR=1``) and two detailed-routing passes, as a
-routability probe.
+G14: the cause
+--------------
+
+C6's database holds 1,184 nets with a non-default rule: the three trunk
+nets at double width and spacing, and 1,181 of the tool's own
+``CTS_NDR_*`` rules (double spacing) on every level of the tree above the
+leaves. C7's holds 567 of the latter. Probe G14 took C6's database, set no
+rule on any net, and routed it globally as G12 did: 165 gcells over after
+five rounds, against G12's 1,419, and 59 after ten. So the overflow came
+from the rules, not from the trunk's cells or the balance buffers. The
+tool's rules can be left out with ``clock_tree_synthesis -apply_ndr none``;
+probe C8 builds the trunk's tree that way on P10.
+
+R8: global routing of C7 and a detailed-routing probe
+-----------------------------------------------------
+
+R8 took C7's database through the flow's global-routing stage without its
+repair (``make grt SKIP_INCREMENTAL_REPAIR=1``, 8 threads, 20 minutes,
+3.8 GB), with the committed settings otherwise::
+
+  [INFO GRT-0096] Final congestion report:
+  Total          7085573       2158780           30.47%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1440256 um
+  [INFO ANT-0002] Found 0 net violations.
+
+==================================  =====  =====
+                                    R6     R8
+==================================  =====  =====
+gcells over after five rounds       390    165
+gcells over after ten rounds        0      16
+total overflow at the end           0      0
+==================================  =====  =====
+
+R6's figures include its repair's buffers; R8 has none, so the two are not
+the same measure. Of R8's 165 gcells after five rounds, 95 stand at
+x 175 to 200 um (bank 1's presence SRAM, facing the gap) and 69 at x 325 to
+375 um (bank 2's), 109 of them at y 100 to 120 um, the SRAMs' write rows.
+
+DETAILED_PROBE

@@ -41,3 +41,5 @@ R7,2026-12-22,1f1ddd3,12,global routing of C6 (stopped),,,531.8 x 131.8,,,,1227,
 G12,2026-12-22,1f1ddd3,12,global-routing probe on C6,,,531.8 x 131.8,,,,1419,,probe without repair: 1419 gcells over after five rounds (G10 without the tree: 126); hot spots at bank 1's presence SRAM and the read rows in the gap
 C7,2026-12-22,23bd4c8,12,the flow's own clock tree on P10,,,531.8 x 131.8,-275.6,,7.2,,,placement parasitics; skew 146.9 ps SS 98.8 FF; insertion 575.7 ps; 2616 hold buffers; the same gate-enable setup miss as C6
 G13,2026-12-22,23bd4c8,12,global-routing probe on C7,,,531.8 x 131.8,,,,0,,probe without repair: 198 gcells over after five rounds and 33 after ten; no overflow at the end; the trunk tree (G12) had 1419 after five
+G14,2026-12-22,1f1ddd3,12,global-routing probe on C6 with every non-default rule removed,,,531.8 x 131.8,,,,,,probe: 165 gcells over after five rounds and 59 after ten (G12 with the rules: 1419 after five); the tool's CTS_NDR rules on 1181 tree nets caused the overflow
+R8,2026-12-22,23bd4c8,12,global routing of C7 without repair; detailed-routing probe,,,531.8 x 131.8,,,,0,,GRT SKIP_INCREMENTAL_REPAIR=1: 165 gcells over after five rounds and 16 after ten; no overflow at the end; 0 antenna violations; 20 min; detailed-routing probe FLOW_ROUTE_PASSES=2

@@ -40,9 +40,12 @@ router violations in the central gap. Since then:
   placement density is 0.45 (P10). Global routing of that placement without
   a tree has 126 gcells over after five rounds, against 246 and 312 for the
   last probes of the old design (G8, G9).
-- With the flow's clock tree the same probe has 198 (G13). A trunk tree that
-  cut register skew from 124 to 50 ps on the old placement (C6a) raised it
-  to 1,419 (G12), so it is out of the flow again.
+- With the flow's clock tree the same probe has 198 (G13), and the flow's
+  global routing ends without overflow (R8, without repair). A trunk tree
+  that cut register skew from 124 to 50 ps on the old placement (C6a)
+  raised it to 1,419 (G12), through the tool's non-default rules on 1,181
+  tree nets (165 without them, G14), so it is out of the flow until it is
+  built without them.
 - `scan_en` is a clocked input in shift, the scan chains start and end at
   the middle with buffered ports, `check_clock` judges the SRAM branches by
   the hold and setup they protect, CI runs the flow through global
