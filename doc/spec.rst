@@ -366,20 +366,26 @@ drives more than 32 registers is cloned, one clone for each group of up to
 buffering below a gate then falls from about 190 to 95 ps, and so does the
 time that its enable loses against the registers on the main tree.
 
-A trunk was tried (runs C6a and C6): four LVT ``BUFx24`` from beside the
-pin along the top of the south band into the gap on M5 to M7 at double
-width and spacing, LVT ``ICGx5`` gates, the tool's tree below the trunk's
-end and below each gate, and ``BUFx2`` delay buffers ahead of early leaves
-until every register was within 50 ps of the latest. On R6's placement it
-took register skew at SS from 124 to 50 ps and port-register skew from 69
-to 37 ps, against 47.2 ps, with insertion still at 510 ps. On the current
-placement, though, global routing of that tree had 1,419 gcells over after
-five rounds, against 198 with the tree described above on the same
-placement (probes G12 and G13). The cause was the tool's own non-default
-rule (double spacing) on 1,181 nets of the tree above the leaves: with no
-rule on any net the same database had 165 (probe G14). The tree stays as it
-was until the trunk's tree is built without those rules
-(``-apply_ndr none``) and routed.
+The pin is on the west edge and the registers' centre is in the gap, about
+250 um away, so the tree starts with a trunk (``flow/clock_trunk.tcl``):
+four LVT ``BUFx24`` at most 100 um apart, placed by script along the top of
+the south band from beside the pin into the gap, ending at the middle of the
+clock's sinks. The trunk's four nets are routed on M5 to M7 at double width
+and spacing. The common path then carries the distance, so the OCV derate
+on it is removed again by CRPR. The tool builds the tree below the trunk's
+end and below each gate from LVT ``BUFx12``, ``BUFx16f`` and ``BUFx24``,
+and every gate is an LVT ``ICGx5`` (into a ``BUFx24`` an ``ICGx1`` took
+about 70 ps, an ``ICGx5`` about 50). The tool's own non-default rule on the
+tree's nets is left out (``-apply_ndr none``): on 1,181 nets it made global
+routing overflow in the gap (1,419 gcells over after five rounds, probe
+G12, against 58 without it, G15). Given the nets to build, the tool
+balances nothing across them, so after the tree each leaf that arrives early
+gets ``BUFx2`` delay buffers ahead of its driver until every register is
+within 50 ps of the latest. On P10 this gives register skew of 69.8 ps at
+SS and 58.7 ps at FF and insertion of 548 ps at SS (run C8, placement
+parasitics), where the tree without a trunk gave 146.9 ps, 98.8 ps and
+576 ps (C7). On R6's placement the same tree gave 50 ps of skew and 37 ps of
+port-register skew against 47.2 ps (C6a).
 
 The plan hung the SRAM clock pins on the register tree about 40 ps ahead of
 the bank registers that drive them, so that the macros' 50 ps hold (55 ps

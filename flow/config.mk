@@ -80,8 +80,9 @@ export PRE_DETAIL_PLACE_TCL  = flow/pre_detail_place.tcl
 # flat top, each read hold a few ps better than sign-off's one-corner view.
 export HOLD_SLACK_MARGIN      = 15
 # LVT tree buffers: an RVT tree measured about 90 ps more insertion delay
-# and a wider spread at the registers.
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# and a wider spread at the registers. The tree's arguments are set in
+# flow/pre_cts.tcl, which lists the nets to build.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/pre_cts.tcl
 export POST_CTS_TCL           = flow/post_cts.tcl

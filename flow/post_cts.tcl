@@ -5,6 +5,15 @@ source $::env(SF_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf balance
+# The builder balances nothing across the nets it is given (flow/pre_cts.tcl),
+# so leaves that come early get delay buffers ahead of their drivers, up to
+# 50 ps behind the latest register, which leaves 10 ps of the skew limit to
+# routing.
+utl::info FLW 939 "[sf_leaf_balance 50.0 BUFx2_ASAP7_75t_L 4] clock leaf delay buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clock branches, 40 ps ahead of the registers that drive the SRAMs.
 # BUFx12f every 85 um reach the far channels in time, where BUFx12 took
 # twice as long a micron. They are LVT like the tree, so that the lead

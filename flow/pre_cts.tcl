@@ -67,9 +67,48 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 928 "$cloned clock gate clones added"
 
+# Clock gates
+# Every gate and clone becomes an LVT ICGx5. Into the BUFx24 that the tree
+# builder puts below a gate, an ICGx1 took about 70 ps at SS from the buffer
+# feeding it, and an ICGx5 about 50. An LVT gate also keeps its share of the
+# insertion delay from SS to FF like the LVT tree around it. Repair cannot
+# size them, since the platform bars ICG cells.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # SRAM clock pins stay off the clock net until the tree is built
 source flow/sram_clock.tcl
 utl::info FLW 931 "[sf_sram_unhook] SRAM clock pins taken off the clock net"
+
+# Clock trunk
+# LVT BUFx24 at most 100 um apart carry clk from its pin on the west edge
+# along the top of the south band to the middle of the sinks in the central
+# gap, at double width and spacing. The tree below starts at the trunk's
+# end, so the 250 um from the pin are common to every path and CRPR takes
+# back their derate. The router keeps every clock net above the leaves on
+# M5 to M7, next to the M5 that its wires are estimated on.
+source flow/clock_trunk.tcl
+create_ndr -name CLK_2W2S -width {M5:M7 *2} -spacing {M5:M7 *2}
+set_routing_layers -clock M5-M7
+set trunk_end [sf_clock_trunk clk BUFx24_ASAP7_75t_L 100 CLK_2W2S]
+
+# Tree below the trunk
+# With -clk_nets the builder buffers only the nets it is given, so the
+# trunk's end, ring_clk and every gated net are listed. It then no longer
+# balances the gated branches against the rest (flow/post_cts.tcl does).
+# Clock gates are clustered by up to eight within 40 um (the defaults are
+# four and 168 um), the setting with the least insertion delay of the few
+# tried. The tool's own non-default rule (double spacing on every net above
+# the leaves, 1,181 nets) is left out: with it global routing had 1,419
+# gcells over after five rounds in the central gap, without it 58 (probes
+# G12 and G15).
+set clock_nets [list $trunk_end [[[$block findBTerm ring_clk] getNet] getName] {*}[sf_gated_nets]]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list $::env(CTS_BUF_LIST) \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 40 -clk_nets [join $clock_nets " "]]
 
 global_connect
 detailed_placement

@@ -131,12 +131,15 @@ proc sf_branch_from {branch tap extra} {
   return [sf_branch_build $branch $count $extra]
 }
 
-# Taps: clock nets driven by a tree buffer that drive tree buffers alone, so
-# that a branch never loads a register's clock net
+# Taps: clock nets driven by a tree or trunk buffer that drive tree buffers
+# alone, so that a branch never loads a register's clock net. The leaf
+# balance's small delay buffers are no taps either: a branch on one would
+# slow its leaf.
 proc sf_tap_nets {} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clkbuf_* [$inst getName]]} {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clkbuf_* $name] || [string match clk_balance_* $name]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]

@@ -81,8 +81,18 @@ leaves. C7's holds 567 of the latter. Probe G14 took C6's database, set no
 rule on any net, and routed it globally as G12 did: 165 gcells over after
 five rounds, against G12's 1,419, and 59 after ten. So the overflow came
 from the rules, not from the trunk's cells or the balance buffers. The
-tool's rules can be left out with ``clock_tree_synthesis -apply_ndr none``;
-probe C8 builds the trunk's tree that way on P10.
+tool's rules can be left out with ``clock_tree_synthesis -apply_ndr none``.
+
+C8 and G15: the trunk's tree without the rules
+----------------------------------------------
+
+C8 built the trunk's tree on P10 as C6 did, with ``-apply_ndr none`` (6
+threads, 38 minutes). Only the four trunk nets keep a rule. Its clock and
+timing figures equal C6's with placement parasitics (skew 69.8 ps at SS,
+insertion 548.4 ps, setup repair ending at -265.6 ps at the queue's gate
+enables). Probe G15 routed it globally without repair: 58 gcells over after
+five rounds, the fewest of any probe (G10 126, G13 198, G14 165). The trunk's
+tree goes back into the flow with that argument.
 
 R8: global routing of C7 and a detailed-routing probe
 -----------------------------------------------------

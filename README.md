@@ -40,12 +40,12 @@ router violations in the central gap. Since then:
   placement density is 0.45 (P10). Global routing of that placement without
   a tree has 126 gcells over after five rounds, against 246 and 312 for the
   last probes of the old design (G8, G9).
-- With the flow's clock tree the same probe has 198 (G13), and the flow's
-  global routing ends without overflow (R8, without repair). A trunk tree
-  that cut register skew from 124 to 50 ps on the old placement (C6a)
-  raised it to 1,419 (G12), through the tool's non-default rules on 1,181
-  tree nets (165 without them, G14), so it is out of the flow until it is
-  built without them.
+- The clock tree now starts with a buffered trunk from the pin into the
+  gap, with a leaf balance and without the tool's non-default rules on the
+  tree's nets: 58 gcells over after five rounds (G15), register skew
+  69.8 ps at SS (C8). The tree without a trunk had 198 and 146.9 ps (G13,
+  C7), and its global routing, the last one run with the flow's repair
+  left out, ends without overflow (R8).
 - `scan_en` is a clocked input in shift, the scan chains start and end at
   the middle with buffered ports, `check_clock` judges the SRAM branches by
   the hold and setup they protect, CI runs the flow through global
@@ -80,7 +80,7 @@ use the current RTL.
 | signal layers | M1 to M7 | old design: one pass, 31,530 router violations; current design: global routing probes G13 (198 gcells over after five rounds) and R8 | R6, G13, R8 |
 | static IR drop | 3% per rail at 3 mW per macro | VDD 0.94%, VSS 0.79% (SO6's 116.8 mW counts each SRAM twice, its Liberty's 3.0 mW and the limit's 3 mW) | SO6 |
 | SLVT share | at most 28% of cells | 2.32% | R6 |
-| clock skew and insertion (own check) | 60 ps, 400 ps | current design, placement parasitics: 146.9 ps and 575.7 ps at SS | C7 |
+| clock skew and insertion (own check) | 60 ps, 400 ps | current design, placement parasitics: 69.8 ps and 548.4 ps at SS, 58.7 and 392.3 ps at FF | C8 |
 | cells | about 50,000 (12 to 16 ways) | 62,535 synthesized at 12 ways | S5 |
 | I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R6: pins at x 446.4 to 489.0 um (east of 434.1 um), 0.20% of instances added, probe inputs +25.9 ps on estimates; detailed route not finished | E1 |
 
