@@ -119,4 +119,39 @@ the same measure. Of R8's 165 gcells after five rounds, 95 stand at
 x 175 to 200 um (bank 1's presence SRAM, facing the gap) and 69 at x 325 to
 375 um (bank 2's), 109 of them at y 100 to 120 um, the SRAMs' write rows.
 
-DETAILED_PROBE
+The detailed router then ran on that database (``make route
+FLOW_ROUTE_PASSES=2 FLOW_ROUTE_ANTENNA=0``, 8 threads). Its first pass took
+84 minutes and 36.9 GB at its peak, as R6's did (86 minutes, 36.8 GB)::
+
+  [INFO DRT-0199]   Number of violations = 28526.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    476      0    565      0    136      0     40      0
+  EOL                  0   1164      0    174      0    311      0     57      0      7      0      7
+  Metal Spacing      323    492      0   1301      0    919      0    411      0     79      0     16
+  Recheck             17   3439      0   2373      0   1291      0    616      0    199      0     27
+  Short                0   1130     43    360     24    878     76    379     43    359     19     13
+  eolKeepOut           0   8028      0    646      0   1744      0    293      0     30      0     21
+
+=========================================  ========  ========
+router's first pass                        R6        R8
+=========================================  ========  ========
+violations                                 31,530    28,526
+end-of-line keep-out, all layers           11,574    10,762
+end-of-line keep-out on M2                 8,586     8,028
+rechecks on M2                             4,379     3,439
+shorts, all layers                         3,704     3,324
+count at 30%, 60% and 80% of the pass      6,991,    6,564,
+                                           13,156,   12,734,
+                                           18,005    17,297
+=========================================  ========  ========
+
+Global routing's overflow fell by more than half from R6 to R8, but the
+first detailed pass fell by 10% only, and its violations are the same kind:
+end-of-line keep-out and rechecks on M2, where the cells' pins are reached.
+So what holds the detailed route is the density of pins inside the gap, not
+the wires that cross it. The second pass had started when the run was
+stopped for the end of the session, so whether the count falls pass after
+pass was not seen. The next steps are to thin the gap's cells where the
+pins crowd (cell padding there, or a partial placement blockage at a lower
+density than the global 0.45) and to judge it by this first pass's M2
+figures.

@@ -55,8 +55,11 @@ router violations in the central gap. Since then:
   configuration and own checks, tried on R6 to global routing (E1), and
   `make handoff` builds the hand-off views (tried on R6).
 
-No database of the current design has been routed to the end, so the
-layout figures in the table below are still R6's. `signoff/pending` lists
+No database of the current design has been routed to the end: the first
+detailed-routing pass on it (R8) left 28,526 violations against R6's
+31,530, the same end-of-line keep-out on M2 in the gap, so the pins'
+density inside the gap, not the wires across it, holds the route. The
+sign-off figures in the table below are still R6's. `signoff/pending` lists
 every open item with its best figure and cause.
 
 ## Targets and results
@@ -77,7 +80,7 @@ use the current RTL.
 | outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 | P10 |
 | starting utilization | 46% | 46.3% on the netlist at the floorplan (32,446 um2 with SRAMs and taps) | P10 |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
-| signal layers | M1 to M7 | old design: one pass, 31,530 router violations; current design: global routing probes G13 (198 gcells over after five rounds) and R8 | R6, G13, R8 |
+| signal layers | M1 to M7 | nothing above M7; current design: global routing ends without overflow, and the router's first pass leaves 28,526 violations (R6: 31,530), most of them end-of-line keep-out on M2 in the central gap; later passes not run | R8, R6 |
 | static IR drop | 3% per rail at 3 mW per macro | VDD 0.94%, VSS 0.79% (SO6's 116.8 mW counts each SRAM twice, its Liberty's 3.0 mW and the limit's 3 mW) | SO6 |
 | SLVT share | at most 28% of cells | 2.32% | R6 |
 | clock skew and insertion (own check) | 60 ps, 400 ps | current design, placement parasitics: 69.8 ps and 548.4 ps at SS, 58.7 and 392.3 ps at FF | C8 |
