@@ -161,15 +161,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_ec
 global_connect
 
 # The router's settings are the flow's (scripts/detail_route.tcl).
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+source flow/detail_route_args.tcl
+set route_args [sf_detail_route_args]
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1 {*}$route_args
 filler_placement $::env(FILL_CELLS)
