@@ -44,13 +44,13 @@ router violations in the central gap. Since then:
   gap, with a leaf balance and without the tool's non-default rules on the
   tree's nets: 58 gcells over after five rounds (G15), register skew
   69.8 ps at SS (C8). The tree without a trunk had 198 and 146.9 ps (G13,
-  C7), and its global routing, the last one run with the flow's repair
-  left out, ends without overflow (R8).
+  C7), and its global route, run without the flow's repair, ends without
+  overflow (R8).
 - `scan_en` is a clocked input in shift, the scan chains start and end at
   the middle with buffered ports, `check_clock` judges the SRAM branches by
   the hold and setup they protect, CI runs the flow through global
-  placement only (23 minutes in a clean clone of d2aace4, 14 of 14 steps), and two more mutants are
-  caught (28 of 30, 20 of 20).
+  placement only (23 minutes in a clean clone of d2aace4, 14 of 14 steps),
+  and two more mutants are caught (28 of 30, 20 of 20).
 - The I/O ECO revision `sf_slice_eco` has its script, constraints,
   configuration and own checks, tried on R6 to global routing (E1), and
   `make handoff` builds the hand-off views (tried on R6).
