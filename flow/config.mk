@@ -72,6 +72,15 @@ export PDN_TCL             = flow/pdn.tcl
 # At 0.45 the central gap's cells spread into the south band, and setup
 # after the tree read -32.6 ps, against -53.6 ps at 0.60 (runs P8, C5).
 export PLACE_DENSITY         = 0.45
+# Two sites of padding a side at global placement and one at legalization
+# spread the central gap's pins. The router's first pass on P10's placement
+# left 28,526 violations, 8,028 of them end-of-line keep-out on M2 among the
+# gap's cell pins (run R8), while the south band beside the gap held 6 to
+# 11% cells. The padding counts against the density, so the gap's cells
+# take about two thirds of the room they took and the rest moves into the
+# band.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = flow/pre_detail_place.tcl
 

@@ -24,6 +24,12 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 
+# Clock gate clones share their gate's enable net (flow/pre_cts.tcl), so
+# one driver sized for a single gate loads up to 16 enable pins, and no
+# repair had met those nets before setup repair (938 ps of slew and -265 ps
+# at the gate enables in run C6). Design repair leaves clock nets alone.
+repair_design_helper
+
 # Shift paths get hold repair too, so scan_en is left free here.
 unset_case_analysis [get_ports scan_en]
 
