@@ -72,15 +72,12 @@ export PDN_TCL             = flow/pdn.tcl
 # At 0.45 the central gap's cells spread into the south band, and setup
 # after the tree read -32.6 ps, against -53.6 ps at 0.60 (runs P8, C5).
 export PLACE_DENSITY         = 0.45
-# Two sites of padding a side at global placement and one at legalization
-# spread the central gap's pins. The router's first pass on P10's placement
-# left 28,526 violations, 8,028 of them end-of-line keep-out on M2 among the
-# gap's cell pins (run R8), while the south band beside the gap held 6 to
-# 11% cells. The padding counts against the density, so the gap's cells
-# take about two thirds of the room they took and the rest moves into the
-# band.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# No cell padding. Two sites a side at global placement and one at
+# legalization thinned the central gap (42.6% to 33.2% full), but the cells
+# it pushed out filled the south band under bank 1, and global routing of
+# that tree ended with 453 overflows there and stopped with GRT-0116 after
+# its repair (runs P11, G16 and C9; G10 on the unpadded placement: 126
+# gcells over after five rounds against 239).
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = flow/pre_detail_place.tcl
 
@@ -98,11 +95,17 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
-# Global routing of this floorplan leaves about 170 overflows, at most two a
-# gcell, where the bank write buses turn from the central gap into the SRAM
-# pins beside it (x 186 and 347 um, y 107 to 131 um). Ten rounds of
-# rerouting are allowed, and the rest is left to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Ten rounds of rerouting are allowed, reported after five and ten; the
+# count after five is the margin by which two designs are compared. The
+# router must end without overflow: -allow_congestion is not given, so
+# a global route that leaves any stops the flow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# The flow's repair after global routing is skipped. Its incremental route
+# after repair_design stopped with GRT-0116 on every tree since P7 (P7, P8,
+# C9), while the route without it ended with no overflow (R8). The tree
+# stage's repair (flow/post_cts.tcl) and the timing ECO on the routed
+# database (flow/eco.tcl) stand in for it.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -42,6 +42,10 @@ G12,2026-12-22,1f1ddd3,12,global-routing probe on C6,,,531.8 x 131.8,,,,1419,,pr
 C7,2026-12-22,23bd4c8,12,the flow's own clock tree on P10,,,531.8 x 131.8,-275.6,,7.2,,,placement parasitics; skew 146.9 ps SS 98.8 FF; insertion 575.7 ps; 2616 hold buffers; the same gate-enable setup miss as C6
 G13,2026-12-22,23bd4c8,12,global-routing probe on C7,,,531.8 x 131.8,,,,0,,probe without repair: 198 gcells over after five rounds and 33 after ten; no overflow at the end; the trunk tree (G12) had 1419 after five
 G14,2026-12-22,1f1ddd3,12,global-routing probe on C6 with every non-default rule removed,,,531.8 x 131.8,,,,,,probe: 165 gcells over after five rounds and 59 after ten (G12 with the rules: 1419 after five); the tool's CTS_NDR rules on 1181 tree nets caused the overflow
-R8,2026-12-22,23bd4c8,12,global routing of C7 without repair; first detailed-routing pass,,,531.8 x 131.8,,,,0,28526,GRT SKIP_INCREMENTAL_REPAIR=1: 165 gcells over after five rounds and 16 after ten; no overflow at the end; 0 antenna violations; 20 min; detailed-routing probe FLOW_ROUTE_PASSES=2; first pass 84 min on 8 threads, 36.9 GB, 28526 violations (R6: 31530), 8028 end-of-line keep-out on M2; second pass stopped at the end of the session
+R8,2026-12-22,23bd4c8,12,global routing of C7 without repair; first detailed-routing pass,,,531.8 x 131.8,,,,0,28526,"GRT SKIP_INCREMENTAL_REPAIR=1: 165 gcells over after five rounds and 16 after ten; no overflow at the end; 0 antenna violations; 20 min; detailed-routing probe FLOW_ROUTE_PASSES=2; first pass 84 min on 8 threads, 36.9 GB, 28526 violations (R6: 31530), 8028 end-of-line keep-out on M2; second pass stopped at the end of the session"
 C8,2026-12-22,48bda6e,12,the trunk tree with -apply_ndr none on P10,,,531.8 x 131.8,-265.6,,-6.4,,,placement parasitics; four trunk nets keep their rule; skew 69.8 ps SS 58.7 FF; insertion 548.4 ps; figures equal C6's
 G15,2026-12-22,48bda6e,12,global-routing probe on C8,,,531.8 x 131.8,,,,,,probe without repair: 58 gcells over after five rounds (G13 198; G12 1419)
+P11,2026-12-22,3737c7b,12,placement with two sites of padding (one at legalization),,,531.8 x 131.8,,,,,,gap 33.2% full (P10 42.6%); south bands 19.4% and about 17% (10.5% and 5.6%); nets across the gap's edges 1712 west and 1664 east (1736 and 1337); global placement 38.8 min
+G16,2026-12-22,3737c7b,12,global-routing probe on P11's placement,,,531.8 x 131.8,,,,4,,probe without tree or repair: 239 gcells over after five rounds (G10 126) and 4 after ten; total overflow 4 at the end
+C9,2026-12-22,3737c7b,12,the trunk tree on P11 with repair_design before setup repair; global routing (failed),,,531.8 x 131.8,-33.3,,-23.9,453,,setup -33.3 ps after the tree stage (C8 -265.6); 1945 leaf delay buffers; 1296 hold buffers; global route 453 overflow in the south band under bank 1 and GRT-0116 after repair_design
+R9,2026-12-22,3737c7b,12,detailed-routing probe on C9 without the global-routing repair (stopped),,,531.8 x 131.8,,,,,,stopped by the end of the session before its first pass ended; no figures
