@@ -95,11 +95,11 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
-# Ten rounds of rerouting are allowed, reported after five and ten; the
+# Thirty rounds of rerouting are allowed, reported every five; the
 # count after five is the margin by which two designs are compared. The
 # router must end without overflow: -allow_congestion is not given, so
 # a global route that leaves any stops the flow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The flow's repair after global routing is skipped. Its incremental route
 # after repair_design stopped with GRT-0116 on every tree since P7 (P7, P8,
 # C9), while the route without it ended with no overflow (R8). The tree

@@ -5,6 +5,12 @@
 set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.45
 
+# M6 keeps 15% back instead of the platform's 25%. R10's route ended with
+# its whole overflow on M6 (277) at bank 2's write rows while M7 carried 6%
+# of its tracks; at 15% the same tree had 7 gcells over after five rounds
+# and none at the end (G18).
+set_global_routing_layer_adjustment M6 0.15
+
 # The flow's repair after global routing is bounded like the one after the
 # tree (flow/post_cts.tcl), with the HB delay cells freed for hold alone.
 # Hold repair visits each failing endpoint once (its Iteration column counts

@@ -49,3 +49,6 @@ P11,2026-12-22,3737c7b,12,placement with two sites of padding (one at legalizati
 G16,2026-12-22,3737c7b,12,global-routing probe on P11's placement,,,531.8 x 131.8,,,,4,,probe without tree or repair: 239 gcells over after five rounds (G10 126) and 4 after ten; total overflow 4 at the end
 C9,2026-12-22,3737c7b,12,the trunk tree on P11 with repair_design before setup repair; global routing (failed),,,531.8 x 131.8,-33.3,,-23.9,453,,setup -33.3 ps after the tree stage (C8 -265.6); 1945 leaf delay buffers; 1296 hold buffers; global route 453 overflow in the south band under bank 1 and GRT-0116 after repair_design
 R9,2026-12-22,3737c7b,12,detailed-routing probe on C9 without the global-routing repair (stopped),,,531.8 x 131.8,,,,,,stopped by the end of the session before its first pass ended; no figures
+R10,2026-12-22,07d6156,12,placement; tree; global routing without -allow_congestion (failed),,,531.8 x 131.8,-28.1,-2296.9,-8.2,279,,placement 14.4 min; tree stage setup -28.1 ps on 147 endpoints and 1539 hold buffers; global route stopped with GRT-0116: total overflow 279 on M6 in five gcells at bank 2's write rows
+G17,2026-12-22,07d6156,12,global-routing probe on R10's tree with 30 rounds,,,531.8 x 131.8,,,,0,,209 gcells over after five rounds; no overflow after 13 rounds; 0 antenna violations
+G18,2026-12-22,07d6156,12,global-routing probe on R10's tree with 30 rounds and 15% of M6 held back,,,531.8 x 131.8,,,,0,,7 gcells over after five rounds; no overflow after 10 rounds; 0 antenna violations; settings taken into the flow

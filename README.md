@@ -55,6 +55,11 @@ router violations in the central gap. Since then:
   configuration and own checks, tried on R6 to global routing (E1), and
   `make handoff` builds the hand-off views (tried on R6).
 
+- Placement padding was tried and taken out again (P11, C9: it moved the
+  congestion into the south band under bank 1). Global routing of the
+  current flow now ends without overflow and without `-allow_congestion`,
+  with 7 gcells over after five rounds (G18, `runs/R10-grt.rst`).
+
 No database of the current design has been routed to the end: the first
 detailed-routing pass on it (R8) left 28,526 violations against R6's
 31,530, the same end-of-line keep-out on M2 in the gap, so the pins'
