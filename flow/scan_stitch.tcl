@@ -300,67 +300,116 @@ foreach flops $chains {
 }
 close $chain_file
 
-# scan_en tree. On the one net, repair_design strings repeaters along the
-# pins (60 deep, 2.9 ns), so every 24 nearby loads first get a buffer at
-# their centre, level by level, until 24 or fewer remain on the port's net.
+# scan_en tree, planned. Leaves (BUFx4f) take at most 24 SE loads within
+# about 20 um, branches (BUFx12f) at most 24 leaves within about 60 um, and
+# a trunk of BUFx16f at most 100 um apart runs east from the scan_en pin on
+# the west edge, 6 um below the SRAM row, with one BUFx12f tap per trunk
+# segment for the branches nearest it. The tree that clustered 24 loads a
+# BUFx4f level by level, with repair_design's buffers on top, reached the SE
+# pins in 504/671/803 ps (min/mean/max) with 523 repeaters and SE slews up
+# to 277 ps; this one in 203/513/644 ps with 634 and 130 ps (SS, shift SDC,
+# placement parasitics, both on the same ci placement).
 # The flow's SDC holds scan_en at 0, and repair leaves such a net alone, so
 # the hold is lifted while repair_design sizes and buffers the tree.
-proc centre_of {iterm} {
-  return [centre [$iterm getInst]]
-}
-proc spatial_groups {loads size} {
-  set columns [expr {max(1, int(ceil(sqrt(4.0 * [llength $loads] / $size))))}]
-  set per_column [expr {int(ceil(double([llength $loads]) / $columns))}]
-  set keyed {}
-  foreach load $loads {
-    lappend keyed [list {*}[centre_of $load] $load]
+source flow/clock_trunk.tcl
+
+# Groups of at most size points {x y item} within span um, by halving a
+# group along its longer side until it fits
+proc scan_en_groups {points size span} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $size && max($width, $height) <= $span} {
+    return [list $points]
   }
-  set groups {}
-  set keyed [lsort -real -index 0 $keyed]
-  for {set first 0} {$first < [llength $keyed]} {incr first $per_column} {
-    set column [lsort -real -index 1 [lrange $keyed $first [expr {$first + $per_column - 1}]]]
-    for {set start 0} {$start < [llength $column]} {incr start $size} {
-      lappend groups [lmap entry [lrange $column $start [expr {$start + $size - 1}]] {lindex $entry 2}]
-    }
-  }
-  return $groups
+  set points [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [scan_en_groups [lrange $points 0 $half-1] $size $span] \
+                 [scan_en_groups [lrange $points $half end] $size $span]]
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+# The mean of points {x y ...}
+proc scan_en_centroid {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A buffer centred at x y um, named name with its output net, driven from
+# the net input; it returns the output net
+proc scan_en_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set buffer [odb::dbInst_create $block $cell $name]
+  set net [odb::dbNet_create $block $name]
+  $buffer setLocation [expr {[ord::microns_to_dbu $x] - [$cell getWidth] / 2}] \
+                      [expr {[ord::microns_to_dbu $y] - [$cell getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable [$scan_enable_port getNet]
 set loads {}
 foreach iterm [$scan_enable getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend loads $iterm
+    lappend loads [list {*}[centre [$iterm getInst]] $iterm]
   }
 }
-set level 0
-while {[llength $loads] > 24} {
-  set next {}
-  set index 0
-  foreach group [spatial_groups $loads 24] {
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set branch [odb::dbNet_create $block $name]
-    set xs [lmap load $group {lindex [centre_of $load] 0}]
-    set ys [lmap load $group {lindex [centre_of $load] 1}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $buffer setPlacementStatus PLACED
-    foreach load $group {
-      $load disconnect
-      $load connect $branch
+
+# Leaves and branches, each at the centroid of what it drives
+set leaves [lmap group [scan_en_groups $loads 24 20.0] {list {*}[scan_en_centroid $group] $group}]
+set branches [lmap group [scan_en_groups $leaves 24 60.0] {list {*}[scan_en_centroid $group] $group}]
+
+# Trunk from beside the pin to the easternmost branch, in equal segments
+set sram_bottom [lindex [sf_sram_gap] 2]
+set core [$block getCoreArea]
+set pin [$scan_enable_port getBBox]
+set trunk_y [expr {[ord::dbu_to_microns $sram_bottom] - 6.0}]
+set trunk_west [expr {max([ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]], [ord::dbu_to_microns [$core xMin]] + 1.0)}]
+set trunk_east [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 0}]]
+set segments [expr {max(1, int(ceil(($trunk_east - $trunk_west) / 100.0)))}]
+set segment_length [expr {max(0.0, $trunk_east - $trunk_west) / $segments}]
+
+# Each branch goes to the tap at the middle of the segment beside it
+set tap_branches [dict create]
+foreach branch $branches {
+  set segment [expr {min($segments - 1, max(0, int(([lindex $branch 0] - $trunk_west) / max($segment_length, 1.0))))}]
+  dict lappend tap_branches $segment $branch
+}
+
+set trunk_net $scan_enable
+set leaf_count 0
+set branch_count 0
+for {set segment 0} {$segment < $segments} {incr segment} {
+  set x [expr {$trunk_west + $segment * $segment_length}]
+  set trunk_net [scan_en_buffer "scan_en_tree_trunk_$segment" BUFx16f_ASAP7_75t_R $x $trunk_y $trunk_net]
+  if {![dict exists $tap_branches $segment]} {
+    continue
+  }
+  set tap_net [scan_en_buffer "scan_en_tree_tap_$segment" BUFx12f_ASAP7_75t_R \
+    [expr {$x + $segment_length / 2}] $trunk_y $trunk_net]
+  foreach branch [dict get $tap_branches $segment] {
+    lassign $branch x y branch_leaves
+    set branch_net [scan_en_buffer "scan_en_tree_branch_$branch_count" BUFx12f_ASAP7_75t_R $x $y $tap_net]
+    incr branch_count
+    foreach leaf $branch_leaves {
+      lassign $leaf x y leaf_loads
+      set leaf_net [scan_en_buffer "scan_en_tree_leaf_$leaf_count" BUFx4f_ASAP7_75t_R $x $y $branch_net]
+      incr leaf_count
+      foreach load $leaf_loads {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
     }
-    [$buffer findITerm A] connect $scan_enable
-    [$buffer findITerm Y] connect $branch
-    lappend next [$buffer findITerm A]
-    incr index
   }
-  puts "Scan enable tree: level $level, [llength $next] buffers"
-  set loads $next
-  incr level
 }
+utl::info FLW 940 [format "scan_en tree: %d SE loads, %d leaves, %d branches, %d taps, %d trunk repeaters over %.0f um at y %.1f um" \
+  [llength $loads] $leaf_count $branch_count [dict size $tap_branches] $segments [expr {$trunk_east - $trunk_west}] $trunk_y]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
