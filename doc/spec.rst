@@ -358,6 +358,15 @@ by 56 ps at SS on 46 clock gates.)
 There are 16 scan chains, stitched by location, each inside one clock domain, so no
 lockup latch is needed. The clock gates' test enable is ``scan_en``.
 
+``scan_en`` reaches about 10,900 SE pins through a planned tree built by the
+scan stitch. ``BUFx4f`` leaves drive at most 24 SE pins within 20 um, and
+``BUFx12f`` branches at most 24 leaves within 60 um. A ``BUFx16f`` trunk
+runs east from the pin 6 um below the SRAM row, with a repeater at most
+every 100 um and one ``BUFx12f`` tap per segment for the branches beside
+it. On a global placement with the SS libraries and ideal clocks the tree
+reaches the SE pins in 203 to 644 ps with at most 130 ps of slew, against
+the 5,000 ps that shift allows (run ST1).
+
 The ``clk`` tree enters from the west edge. The tool builds it from LVT
 ``BUFx12`` buffers, with clock wires estimated on M5, because an RVT tree was
 about 90 ps slower (run C1). Before the tree is built, every clock gate that

@@ -52,3 +52,4 @@ R9,2026-12-22,3737c7b,12,detailed-routing probe on C9 without the global-routing
 R10,2026-12-22,07d6156,12,placement; tree; global routing without -allow_congestion (failed),,,531.8 x 131.8,-28.1,-2296.9,-8.2,279,,placement 14.4 min; tree stage setup -28.1 ps on 147 endpoints and 1539 hold buffers; global route stopped with GRT-0116: total overflow 279 on M6 in five gcells at bank 2's write rows
 G17,2026-12-22,07d6156,12,global-routing probe on R10's tree with 30 rounds,,,531.8 x 131.8,,,,0,,209 gcells over after five rounds; no overflow after 13 rounds; 0 antenna violations
 G18,2026-12-22,07d6156,12,global-routing probe on R10's tree with 30 rounds and 15% of M6 held back,,,531.8 x 131.8,,,,0,,7 gcells over after five rounds; no overflow after 10 rounds; 0 antenna violations; settings taken into the flow
+ST1,2026-12-22,a3749b4,12,scan-enable tree on the CI global placement of 8edb9fc (old tree against planned),,,531.8 x 131.8,,,163.1,,,shift SS placement parasitics ideal clocks: SE insertion max 803 -> 644 ps; worst SE slew 277 -> 130 ps; 523 -> 634 repeaters; hold slack is scan_en's
