@@ -67,6 +67,46 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 928 "$cloned clock gate clones added"
 
+# Clone test enables
+# A clone shares its gate's clock and enable, but its test enable goes to
+# the nearest leaf of the scan-enable tree. On the gate's leaf it hung up to
+# 250 um away, where func mode holds scan_en constant, so repair never saw
+# the 1.3 ns slew that shift mode then had at the clone (run R11).
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_leaf_* [$inst getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] x y
+    lappend leaves [list $output $x $y]
+  }
+}
+if {$cloned && ![llength $leaves]} {
+  utl::error FLW 941 "clock gate clones but no scan_en tree leaves"
+}
+set farthest 0
+foreach inst [$block getInsts] {
+  if {![string match *_clone* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf output leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $output
+      set best_distance $distance
+    }
+  }
+  set enable [$inst findITerm SE]
+  $enable disconnect
+  $enable connect $best
+  set farthest [expr {max($farthest, $best_distance)}]
+}
+utl::info FLW 942 [format "clone test enables on their nearest scan_en leaf, farthest %.1f um" \
+  [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
+
 # Clock gates
 # Every gate and clone becomes an LVT ICGx5. Into the BUFx24 that the tree
 # builder puts below a gate, an ICGx1 took about 70 ps at SS from the buffer
