@@ -34,3 +34,11 @@ proc repair_timing_helper {args} {
   sf_hold_chains $::env(HOLD_SLACK_MARGIN) 6 grt_hold
   set_dont_use [get_lib_cells HB*]
 }
+
+# The clock trunk's rule keeps double spacing on M5 but the default width.
+# A double-width M5 wire meets its vias in a notch that breaks the layer's
+# rectangle-only rule; probe D11 ended with 24 such violations on the
+# trunk's nets and no other.
+set trunk_rule [[ord::get_db_block] findNonDefaultRule CLK_2W2S]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+[$trunk_rule getLayerRule $m5] setWidth [$m5 getWidth]

@@ -53,3 +53,5 @@ R10,2026-12-22,07d6156,12,placement; tree; global routing without -allow_congest
 G17,2026-12-22,07d6156,12,global-routing probe on R10's tree with 30 rounds,,,531.8 x 131.8,,,,0,,209 gcells over after five rounds; no overflow after 13 rounds; 0 antenna violations
 G18,2026-12-22,07d6156,12,global-routing probe on R10's tree with 30 rounds and 15% of M6 held back,,,531.8 x 131.8,,,,0,,7 gcells over after five rounds; no overflow after 10 rounds; 0 antenna violations; settings taken into the flow
 ST1,2026-12-22,a3749b4,12,scan-enable tree on the CI global placement of 8edb9fc (old tree against planned),,,531.8 x 131.8,,,163.1,,,shift SS placement parasitics ideal clocks: SE insertion max 803 -> 644 ps; worst SE slew 277 -> 130 ps; 523 -> 634 repeaters; hold slack is scan_en's
+R11,2026-12-22,a3749b4,12,synthesis to global routing with the planned scan_en tree,74428,,531.8 x 131.8,-186.9,-61105,-51.0,0,,"placement 25.4 min; tree 45.9 min, setup -21.6 ps after its repair; GRT 157 gcells over after five rounds, none after ten; GRT timing SS func from a 181 ps launch-capture clock difference at the R3 gate clone; 448 SE pins over 320 ps slew from clock gate clones"
+D11,2026-12-22,a3749b4,12,detailed-routing probe on R11's global route (stopped in pass 20 by mistake),74428,,531.8 x 131.8,,,,,24,violations by pass 24459 3624 2784 71 45 45 30 ... 24; pass 0 16 min at 18 GB; all 24 left are Rect Only on M5 on the trunk's double-width nets

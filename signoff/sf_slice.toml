@@ -3,10 +3,15 @@ include = "signoff/sf_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results folder; a probe of another variant runs with
+# -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/sf_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sf_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/sf_slice/base/6_final.gds"
+synth = "build/flow/results/asap7/sf_slice/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/sf_slice/$variant/6_final.odb"
+gds = "build/flow/results/asap7/sf_slice/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
