@@ -37,6 +37,13 @@ SCAN_ODB=$odb SCAN_NETLIST=$work/netlist.v SCAN_CHAINS=$chains SCAN_EDIT=$edit \
 grep '^scan edit' "$work/netlist.log"
 scripts/sim_cells.sh liberty "$work/cells.v" || fail "could not write the cell models"
 
+# Clock gates
+# The tree stage swaps every gate to another drive and Vt, so each master
+# in the netlist gets a renamed copy of the repository's ICGx1 model.
+for master in $(grep -o 'ICGx[0-9]*_ASAP7_75t_[A-Z]*' "$work/netlist.v" | sort -u); do
+  sed "s/\bICGx1_ASAP7_75t_R\b/$master/" tb/models/ICGx1_ASAP7_75t_R.v
+done >"$work/clock_gates.v"
+
 # Verilator build
 # Verilator is used because it shifts the full netlist in well under a
 # second, where Icarus takes over two minutes. Two-state values are enough,
@@ -45,7 +52,7 @@ timeout 600 verilator --binary --timing --top-module scan_flush_tb -Mdir "$work/
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   -j 2 --verilate-jobs 2 --build-jobs 2 -CFLAGS -O1 \
   tb/scan_flush_tb.sv "$work/netlist.v" "$work/cells.v" \
-  tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v \
+  "$work/clock_gates.v" tb/models/fakeram_256x128.v \
   >"$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; fail "Verilator build failed (see $work/build.log)"; }
 
