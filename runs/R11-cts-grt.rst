@@ -117,7 +117,7 @@ trunk's nets (24, of which 12 on ``clk_trunk_net_3``)::
 The trunk's rule doubles the width on M5 to M7, and a double-width M5 wire
 meets its vias with a notch that M5's rectangle-only rule forbids. The
 global-routing hook now gives the rule M5's default width and keeps its
-double spacing (commit after 2967199). D11 was stopped in pass 20 by
+double spacing (commit a6be466). D11 was stopped in pass 20 by
 mistake, with its database unwritten, so its timing after routing was not
 read.
 

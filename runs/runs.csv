@@ -55,3 +55,5 @@ G18,2026-12-22,07d6156,12,global-routing probe on R10's tree with 30 rounds and 
 ST1,2026-12-22,a3749b4,12,scan-enable tree on the CI global placement of 8edb9fc (old tree against planned),,,531.8 x 131.8,,,163.1,,,shift SS placement parasitics ideal clocks: SE insertion max 803 -> 644 ps; worst SE slew 277 -> 130 ps; 523 -> 634 repeaters; hold slack is scan_en's
 R11,2026-12-22,a3749b4,12,synthesis to global routing with the planned scan_en tree,74428,,531.8 x 131.8,-186.9,-61105,-51.0,0,,"placement 25.4 min; tree 45.9 min, setup -21.6 ps after its repair; GRT 157 gcells over after five rounds, none after ten; GRT timing SS func from a 181 ps launch-capture clock difference at the R3 gate clone; 448 SE pins over 320 ps slew from clock gate clones"
 D11,2026-12-22,a3749b4,12,detailed-routing probe on R11's global route (stopped in pass 20 by mistake),74428,,531.8 x 131.8,,,,,24,violations by pass 24459 3624 2784 71 45 45 30 ... 24; pass 0 16 min at 18 GB; all 24 left are Rect Only on M5 on the trunk's double-width nets
+R12,2026-12-22,a6be466,12,R11's placement; tree; global routing; detailed routing to zero violations; final and GDS,73900,,531.8 x 131.8,-269.4,-90310,-141.9,0,0,"router: 24548 3615 2501 37 5 5 0 violations in 49.4 min at 18.8 GB; 0 antenna; GRT 126 gcells over after five rounds; timing from SO12 (no repair after the tree stage); cells are logic cells without taps, ties, macros and fill"
+SO12,2026-12-22,a6be466,12,whole sign-off run on R12 (SIGNOFF FAIL),73900,,531.8 x 131.8,-269.4,-90310,-141.9,,,"routing and lvs pass; slack, electrical (171 pins over 320 ps at SS), clocks (TT clock-pin slew 144.9 ps) fail; IR 2.14/1.79%; check_clock with SPEF: skew 234.0 ps, insertion 742.1 ps at SS"

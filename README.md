@@ -25,9 +25,15 @@ are `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not tagged. The last
-routed database (R6, whole sign-off run SO6, SIGNOFF FAIL) left 91% of its
-router violations in the central gap. Since then:
+The design is **not signed off**, and release 1.0 is not tagged. The
+current design has its first complete route: R12 (commit a6be466) ran
+from R11's placement through the tree, global routing and the stock
+detailed router to GDS, and the router ended with no violation after seven
+passes in 49 minutes (`runs/R12-route.rst`). The whole sign-off run on it
+(SO12) ends SIGNOFF FAIL. What fails is timing, electrical rules and the
+clock tree after routing, and no repair has run on the routed database
+yet. `signoff/pending` lists every open item with its best figure and
+cause. The steps that led there:
 
 - The gap's traffic was measured (`make gap_crossings`, run G1). The gap is
   not short of edge tracks but full inside, half of it the update queue.
@@ -37,35 +43,21 @@ router violations in the central gap. Since then:
   reason; the change was reviewed, findings C1 to C5).
 - The die shrank to 72,954 um2 under the new 73,000 um2 goal, the channels
   are graded by measured track use, the gap-side SRAMs face the gap, and the
-  placement density is 0.45 (P10). Global routing of that placement without
-  a tree has 126 gcells over after five rounds, against 246 and 312 for the
-  last probes of the old design (G8, G9).
-- The clock tree now starts with a buffered trunk from the pin into the
-  gap, with a leaf balance and without the tool's non-default rules on the
-  tree's nets: 58 gcells over after five rounds (G15), register skew
-  69.8 ps at SS (C8). The tree without a trunk had 198 and 146.9 ps (G13,
-  C7), and its global route, run without the flow's repair, ends without
-  overflow (R8).
-- `scan_en` is a clocked input in shift, the scan chains start and end at
-  the middle with buffered ports, `check_clock` judges the SRAM branches by
-  the hold and setup they protect, CI runs the flow through global
-  placement only (23 minutes in a clean clone of d2aace4, 14 of 14 steps),
-  and two more mutants are caught (28 of 30, 20 of 20).
+  placement density is 0.45 (P10).
+- The clock tree starts with a buffered trunk from the pin into the gap,
+  with a leaf balance and without the tool's non-default rules on the
+  tree's nets (C8). Placement padding was tried and taken out again (P11,
+  C9).
+- Global routing runs without `-allow_congestion`, with 30 rounds and M6
+  held back 15% (R10, G18), and the trunk's rule keeps M5 at its default
+  width, since double-width M5 wires left 24 Rect Only violations that the
+  router could not clear (D11).
+- `scan_en` is a clocked input in shift, buffered by a planned tree (ST1),
+  and each clock gate clone takes its test enable from the nearest leaf
+  (R11: clones on their gate's leaf had 1.3 ns of SE slew).
 - The I/O ECO revision `sf_slice_eco` has its script, constraints,
   configuration and own checks, tried on R6 to global routing (E1), and
   `make handoff` builds the hand-off views (tried on R6).
-
-- Placement padding was tried and taken out again (P11, C9: it moved the
-  congestion into the south band under bank 1). Global routing of the
-  current flow now ends without overflow and without `-allow_congestion`,
-  with 7 gcells over after five rounds (G18, `runs/R10-grt.rst`).
-
-No database of the current design has been routed to the end: the first
-detailed-routing pass on it (R8) left 28,526 violations against R6's
-31,530, the same end-of-line keep-out on M2 in the gap, so the pins'
-density inside the gap, not the wires across it, holds the route. The
-sign-off figures in the table below are still R6's. `signoff/pending` lists
-every open item with its best figure and cause.
 
 ## Targets and results
 
@@ -75,20 +67,20 @@ use the current RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | old design, signed-off view of the one-pass route: -110.3 ps at SS; current design after the tree, placement parasitics: -275.6 ps at the update queue's gate enables (an unrepaired 16-load net) | SO6, C7 |
-| hold, also at FF | no negative slack | old design: -9.6 ps at FF on scan_in[14], now buffered at the port; current design after the tree's repair: +7.2 ps | SO6, C7 |
-| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass (also with the new crossing bounds, on R6's database) | SO6 |
-| scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`); `scan_en` now has 5,000 ps as a clocked input (SO6b: -56.3 ps against the old 943 ps bound) | R6, SO6b |
-| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC; clk port register skew 69.3 ps against 47.2 ps on 3 of 226 registers; the chains now end at the middle, not yet read on a routed database | SO6 |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -269.4 ps at SS on 1,597 of 24,322 endpoints, R3 to R4 in the way check, most of it clock skew after routing; no repair has run on the routed database | SO12 |
+| hold, also at FF | no negative slack | -141.9 ps at FF on 801 endpoints, scan inputs of the R3 registers behind the same skew | SO12 |
+| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass, constraints pass | SO12 |
+| scan shift | 100 MHz on every clock | 16 chains shift on the routed database (`make scan_flush`); `scan_en` is a clocked input with 5,000 ps, and shift fails only on the hold misses above | R12, SO12 |
+| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window in both modes | SO12 |
 | lookup latency | at most 7 cycles | 6 cycles | B2 |
 | lookup rate | one per cycle spread across banks (at least 99%) | 100% | B2 |
 | outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 | P10 |
 | starting utilization | 46% | 46.3% on the netlist at the floorplan (32,446 um2 with SRAMs and taps) | P10 |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
-| signal layers | M1 to M7 | nothing above M7; current design: global routing ends without overflow, and the router's first pass leaves 28,526 violations (R6: 31,530), most of them end-of-line keep-out on M2 in the central gap; later passes not run | R8, R6 |
-| static IR drop | 3% per rail at 3 mW per macro | VDD 0.94%, VSS 0.79% (SO6's 116.8 mW counts each SRAM twice, its Liberty's 3.0 mW and the limit's 3 mW) | SO6 |
-| SLVT share | at most 28% of cells | 2.32% | R6 |
-| clock skew and insertion (own check) | 60 ps, 400 ps | current design, placement parasitics: 69.8 ps and 548.4 ps at SS, 58.7 and 392.3 ps at FF | C8 |
+| signal layers | M1 to M7 | routed on M2 to M7 with no router violation after seven passes (R12); `routing` and `lvs` pass | R12, SO12 |
+| static IR drop | 3% per rail at 3 mW per macro | VDD 2.14%, VSS 1.79% at 120 mW on the workload | SO12 |
+| SLVT share | at most 28% of cells | 3.26% | R12 |
+| clock skew and insertion (own check) | 60 ps, 400 ps | with R12's SPEF: 234.0 ps and 742.1 ps at SS (the tree stage's estimate of the same tree: 51.4 and 568.3 ps); clock-pin slew at TT up to 144.9 ps against 60 ps | R12, R11, SO12 |
 | cells | about 50,000 (12 to 16 ways) | 62,535 synthesized at 12 ways | S5 |
 | I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R6: pins at x 446.4 to 489.0 um (east of 434.1 um), 0.20% of instances added, probe inputs +25.9 ps on estimates; detailed route not finished | E1 |
 
