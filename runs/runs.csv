@@ -57,3 +57,4 @@ R11,2026-12-22,a3749b4,12,synthesis to global routing with the planned scan_en t
 D11,2026-12-22,a3749b4,12,detailed-routing probe on R11's global route (stopped in pass 20 by mistake),74428,,531.8 x 131.8,,,,,24,violations by pass 24459 3624 2784 71 45 45 30 ... 24; pass 0 16 min at 18 GB; all 24 left are Rect Only on M5 on the trunk's double-width nets
 R12,2026-12-22,a6be466,12,R11's placement; tree; global routing; detailed routing to zero violations; final and GDS,73900,,531.8 x 131.8,-269.4,-90310,-141.9,0,0,"router: 24548 3615 2501 37 5 5 0 violations in 49.4 min at 18.8 GB; 0 antenna; GRT 126 gcells over after five rounds; timing from SO12 (no repair after the tree stage); cells are logic cells without taps, ties, macros and fill"
 SO12,2026-12-22,a6be466,12,whole sign-off run on R12 (SIGNOFF FAIL),73900,,531.8 x 131.8,-269.4,-90310,-141.9,,,"routing and lvs pass; slack, electrical (171 pins over 320 ps at SS), clocks (TT clock-pin slew 144.9 ps) fail; IR 2.14/1.79%; check_clock with SPEF: skew 234.0 ps, insertion 742.1 ps at SS"
+E13,2026-12-22,a6be466,12,I/O ECO on R12's final database (stopped in its detailed route),,,531.8 x 131.8,,,,,,probe pins at x 444.4 to 487.1 um; 180 of 83096 cells added or changed (0.22%); port paths after GRT: lookup in +51.7 out +205.9 probe in +50.4 out 0.0 ps at SS; first ECO routing pass at 80% with 1451 violations after 16 min at 20 GB when stopped

@@ -11,12 +11,10 @@ the presence that silent clean evictions leave stale. It is built in ASAP7 at
 
 ![Routed slice](doc/images/final.png)
 
-The picture is the last routed slice, run R6, after one detailed-routing
-pass (`make route_image`): the 16 SRAMs along the north edge, the logic in
-the central gap between bank 1 and bank 2, and the long horizontal wires
-over the SRAMs to the outer banks. R6 is the RTL and floorplan before the
-changes below. The placement of the current design is
-`doc/images/place.png` (run P10).
+The picture is the routed slice of run R12 (`make route_image`): the 16
+SRAMs along the north edge, the logic in the central gap between bank 1
+and bank 2 and in the south band below it, and the long horizontal wires
+over the SRAMs to the outer banks.
 
 The specification is `doc/spec.rst`, everything seen at the ports and
 registers is `doc/interface.rst`, the review table is
@@ -63,7 +61,7 @@ cause. The steps that led there:
 
 Each figure names its run (`runs/runs.csv` lists them, `runs/*.rst`
 records each). Runs up to SO6 used the RTL of commit 0d65e08; the others
-use the current RTL.
+use the current RTL. R12, SO12 and E13 ran the flow of commit a6be466.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -79,10 +77,11 @@ use the current RTL.
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
 | signal layers | M1 to M7 | routed on M2 to M7 with no router violation after seven passes (R12); `routing` and `lvs` pass | R12, SO12 |
 | static IR drop | 3% per rail at 3 mW per macro | VDD 2.14%, VSS 1.79% at 120 mW on the workload | SO12 |
+| DRC and LVS | the kit's deck, no class of error beyond a stock block's | LVS passes; the DRC run had finished 35 of its 152 sampled windows, with markers in every one (mostly V4 to V7 via rules), when the session's runs were stopped | SO12 |
 | SLVT share | at most 28% of cells | 3.26% | R12 |
 | clock skew and insertion (own check) | 60 ps, 400 ps | with R12's SPEF: 234.0 ps and 742.1 ps at SS (the tree stage's estimate of the same tree: 51.4 and 568.3 ps); clock-pin slew at TT up to 144.9 ps against 60 ps | R12, R11, SO12 |
 | cells | about 50,000 (12 to 16 ways) | 62,535 synthesized at 12 ways | S5 |
-| I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R6: pins at x 446.4 to 489.0 um (east of 434.1 um), 0.20% of instances added, probe inputs +25.9 ps on estimates; detailed route not finished | E1 |
+| I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R12: probe pins at x 444.4 to 487.1 um (east of 428.9 um), 0.22% of cells added or changed; after its global routing the port paths meet at SS (probe out 0.0 ps) on estimates; its detailed route did not finish | E13 |
 
 ## RTL freeze
 
