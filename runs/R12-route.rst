@@ -71,14 +71,15 @@ lvs                    passes on every item but the stale pending row,
     to u_waycheck.r3_west_data[227]$_DFF_P_/SI; 801 of 24320 endpoints miss, by 23.4 ns in all
 
 lock, size, structure, placement, design, grid, crossings, equiv, bench,
-macros, parasitics, corners, coverage, power, exceptions, constrained, sdc
-and ir pass. The static drop is 2.14% on VDD and 1.79% on VSS at 120 mW
-(SO6: 0.94% and 0.79% at 116.8 mW).
+macros, parasitics, corners, coverage, power, exceptions, constrained, sdc,
+ir and gatesim (24 items, the final netlist included) pass. The static
+drop is 2.14% on VDD and 1.79% on VSS at 120 mW (SO6: 0.94% and 0.79% at
+116.8 mW).
 
 Not reached when the session's runs were stopped: drc (35 of its 152
 sampled windows done, with markers in every one, 40,739 in 24 rules, most
 of them V7.M8.AUX.2, V5.M6.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2 and M4.S.5),
-mutants, gatesim, rtl, goals, faults, levels and record. Whether the drc
+mutants, rtl, goals, faults, levels and record. Whether the drc
 check counts those rules against a stock block's classes was not read.
 
 ``make check_clock`` with the final SPEF:
