@@ -140,15 +140,21 @@ set trunk_end [sf_clock_trunk clk BUFx24_ASAP7_75t_L 100 CLK_2W2S]
 # With -clk_nets the builder buffers only the nets it is given, so the
 # trunk's end, ring_clk and every gated net are listed. It then no longer
 # balances the gated branches against the rest (flow/post_cts.tcl does).
-# Clock gates are clustered by up to eight within 40 um (the defaults are
-# four and 168 um), the setting with the least insertion delay of the few
-# tried. The tool's own non-default rule (double spacing on every net above
-# the leaves, 1,181 nets) is left out: with it global routing had 1,419
-# gcells over after five rounds in the central gap, without it 58 (probes
-# G12 and G15).
+# Clock gates are clustered by up to four within 20 um. In clusters of
+# eight within 40 um the gate tree stopped two levels below the trunk's end,
+# and each of its four lowest nets carried about ten BUFx24 inputs over 100
+# by 40 um. Routed, those nets took up to 125 ps where the placement
+# estimate gave 35, which spread the gates over 234 ps in R12's extraction.
+# With smaller clusters the tree is deeper and its nets shorter: at global
+# routing, before any balance there, the registers spread over 107 ps with
+# clusters of four (probe CK3) and 137 ps with pairs (CK1), against 217 ps
+# for R12's tree. The tool's own non-default rule (double spacing on every
+# net above the leaves, 1,181 nets) is left out: with it global routing had
+# 1,419 gcells over after five rounds in the central gap, without it 58
+# (probes G12 and G15).
 set clock_nets [list $trunk_end [[[$block findBTerm ring_clk] getNet] getName] {*}[sf_gated_nets]]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list $::env(CTS_BUF_LIST) \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 40 -clk_nets [join $clock_nets " "]]
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20 -clk_nets [join $clock_nets " "]]
 
 global_connect
 detailed_placement

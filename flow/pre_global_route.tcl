@@ -11,34 +11,13 @@ set_global_routing_layer_adjustment M3 0.45
 # and none at the end (G18).
 set_global_routing_layer_adjustment M6 0.15
 
-# The flow's repair after global routing is bounded like the one after the
-# tree (flow/post_cts.tcl), with the HB delay cells freed for hold alone.
-# Hold repair visits each failing endpoint once (its Iteration column counts
-# them): in run R1, 1,765 endpoints, about 45 minutes, with its worst one, a
-# scan input, held at -72.6 ps throughout. The limits on iterations and
-# passes are a ceiling. What it leaves is mended by delay-cell chains
-# (flow/hold_chains.tcl), and what is still left after routing by the ECO
-# stage (flow/eco.tcl).
-#
-# Before that repair, the SRAM clock branches are tuned again with the
-# global-routing parasitics (flow/sram_clock.tcl), so that the hold repair
-# sees the SRAM clock it will keep.
-source flow/hold_chains.tcl
-source flow/sram_clock.tcl
-proc repair_timing_helper {args} {
-  utl::info FLW 936 "[sf_sram_retune 40.0 8.0 8 BUFx12f_ASAP7_75t_L] SRAM clock delay buffers added after global routing"
-  log_cmd repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_last_gasp -verbose
-  unset_dont_use [get_lib_cells HB*]
-  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -max_iterations 800 -max_passes 800 -verbose
-  sf_hold_chains $::env(HOLD_SLACK_MARGIN) 6 grt_hold
-  set_dont_use [get_lib_cells HB*]
-}
-
-# The clock trunk's rule keeps double spacing on M5 but the default width.
-# A double-width M5 wire meets its vias in a notch that breaks the layer's
-# rectangle-only rule; probe D11 ended with 24 such violations on the
-# trunk's nets and no other.
+# The clock trunk's rule keeps double spacing but the default width on M5
+# to M7. A double-width M5 wire meets its vias in a notch that breaks the
+# layer's rectangle-only rule (probe D11: 24 such violations on the trunk's
+# nets and no other), and on M6 and M7 the deck bars any width that is an
+# even multiple of the minimum (M7.W.3 on the trunk in R12's DRC run).
 set trunk_rule [[ord::get_db_block] findNonDefaultRule CLK_2W2S]
-set m5 [[[ord::get_db] getTech] findLayer M5]
-[$trunk_rule getLayerRule $m5] setWidth [$m5 getWidth]
+foreach name {M5 M6 M7} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  [$trunk_rule getLayerRule $layer] setWidth [$layer getWidth]
+}
