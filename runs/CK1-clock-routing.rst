@@ -79,10 +79,18 @@ more than its estimate, where R12's took 88 ps more.
 What follows
 ------------
 
-The flow takes clusters of four within 20 um. Since the tree stage cannot
-see the routed wire, the leaves and the SRAM branches are balanced once
-more after global routing, on its parasitics, where they were within 17 ps
-of the extraction (``flow/pre_global_route.tcl``).
+The flow takes clusters of four within 20 um (run R13).
+
+Since the tree stage cannot see the routed wire, we also tried to balance
+the leaves once more after global routing, on its parasitics, which were
+within 17 ps of the extraction. On CK1's global route the first attempt
+stopped with a floating-point exception in the placer
+(``dpl::Opendp::pointOffMacro`` under ``insert_buffer``), since nothing had
+placed a cell in that session. With a legalization first, the first round
+(884 leaf nets before 629.9 ps) was still inserting buffers after 25
+minutes, with incremental global routing active, and was stopped. R13 runs
+without it, and the routed-database ECO takes the routed clock instead
+(``flow/eco.tcl``).
 
 The same DRC run on R12 (``signoff run --only drc``, 152 sampled windows,
 42 minutes on 4 cores) found one rule that stock blocks do not break,
