@@ -109,10 +109,6 @@ proc eco_clock_arrivals {} {
   return $arrivals
 }
 
-# Each sink's arrival as its ideal clock latency, the late one for setup
-# repair and the early one for hold repair. The repairs estimate the nets
-# they change from placement, and with propagated clocks they would read
-# the tree from placement too, which R12's extraction put 183 ps off.
 # Port paths are left out of the repairs: their budgets count from a
 # register's propagated arrival (-reference_pin), which reads 0 ps with
 # ideal clocks, so every input register showed up to 490 ps of false hold
@@ -127,6 +123,11 @@ proc eco_port_paths {state} {
   }
 }
 
+# Each sink's arrival as its ideal clock latency, the late one for setup
+# repair and the early one for hold repair. The repairs estimate the nets
+# they change from placement, and with propagated clocks they would read
+# the tree from placement too, which put single registers up to 198 ps
+# early against R12's extraction.
 proc eco_clock_latency {arrivals which} {
   set index [expr {$which eq "late" ? 1 : 2}]
   unset_propagated_clock [all_clocks]
