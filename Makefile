@@ -41,8 +41,8 @@ own_checks: final
 	$(MAKE) scan_flush scan_flush_case SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) reset_xcheck reset_xcheck_case
 	$(MAKE) check_vt check_vt_case CHECK_ODB=$(FINAL_ODB)
-	$(MAKE) check_clock check_clock_case CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=slow
-	$(MAKE) check_clock CHECK_ODB=$(FINAL_ODB) CHECK_CORNER=fast
+	$(MAKE) check_clock check_clock_case CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=slow
+	$(MAKE) check_clock CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=fast
 
 clean:
 	rm -rf build/flow build/signoff

@@ -152,11 +152,36 @@ proc sf_tap_nets {} {
         set internal 0
       }
     }
-    if {$internal} {
+    if {$internal && ![sf_behind_gate $inst]} {
       lappend taps $net
     }
   }
   return $taps
+}
+
+# Whether a clock gate drives a buffer, through other buffers. A branch
+# tapped behind a gate clocks its SRAMs only when the gate is open: in R13
+# two of bank 3's SRAMs hung on bank 3's write gate, which equivalence
+# found (SO13).
+proc sf_behind_gate {inst} {
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+  }
 }
 
 # The SRAMs' clock target: the mean latest clock arrival at the registers
