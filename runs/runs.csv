@@ -58,3 +58,7 @@ D11,2026-12-22,a3749b4,12,detailed-routing probe on R11's global route (stopped 
 R12,2026-12-22,a6be466,12,R11's placement; tree; global routing; detailed routing to zero violations; final and GDS,73900,,531.8 x 131.8,-269.4,-90310,-141.9,0,0,"router: 24548 3615 2501 37 5 5 0 violations in 49.4 min at 18.8 GB; 0 antenna; GRT 126 gcells over after five rounds; timing from SO12 (no repair after the tree stage); cells are logic cells without taps, ties, macros and fill"
 SO12,2026-12-22,a6be466,12,whole sign-off run on R12 (SIGNOFF FAIL),73900,,531.8 x 131.8,-269.4,-90310,-141.9,,,"routing and lvs pass; slack, electrical (171 pins over 320 ps at SS), clocks (TT clock-pin slew 144.9 ps) fail; IR 2.14/1.79%; check_clock with SPEF: skew 234.0 ps, insertion 742.1 ps at SS"
 E13,2026-12-22,a6be466,12,I/O ECO on R12's final database (stopped in its detailed route),,,531.8 x 131.8,,,,,,probe pins at x 444.4 to 487.1 um; 180 of 83096 cells added or changed (0.22%); port paths after GRT: lookup in +51.7 out +205.9 probe in +50.4 out 0.0 ps at SS; first ECO routing pass at 80% with 1451 violations after 16 min at 20 GB when stopped
+CK1,2026-12-23,c01c440 (clusters of 2),12,tree without repair and global routing without repair on R11's placement (probe),,,531.8 x 131.8,,,,0,,"gate tree clustered in pairs within 20 um: 144 gate sinks, depth 5 to 6; check_clock at global routing: skew 137.4 ps, insertion 646.0 ps (R12's tree: 217.0, 724.0)"
+CK3,2026-12-23,c01c440,12,tree without repair and global routing without repair on R11's placement (probe),,,531.8 x 131.8,,,,0,,"gate tree clustered by four within 20 um; check_clock at global routing: skew 107.3 ps, insertion 636.8 ps"
+E14,2026-12-23,a6be466,12,ECO tries E14 to E17 on R12's routed database (4 threads),,,531.8 x 131.8,,,,,,"setup repair with incremental global routing stopped with GRT-0703 (E14); an ECO route keeping untouched wires: 3785525 violations after its first pass (E14b); crash in the router's callback without a route (E15); RSZ-0074 in buffering (E16); 490 ps of false hold at port registers with ideal clocks (E17)"
+R13,2026-12-23,c01c440,12,R11's placement; tree with gate clusters of four; global routing; detailed routing to zero violations; final and GDS,74575,,531.8 x 131.8,-238.2,-103500,-59.6,0,0,"router: 24537 3559 2670 30 3 3 0 violations in 51.4 min at 18.7 GB; GRT 105 gcells over after five rounds; check_clock with SPEF: skew 116.8 ps SS / 109.5 ps FF, insertion 661.6 ps SS; two of bank 3's SRAM clocks behind bank 3's write gate (equiv and gatesim fail); timing from SO13"

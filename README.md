@@ -11,7 +11,7 @@ the presence that silent clean evictions leave stale. It is built in ASAP7 at
 
 ![Routed slice](doc/images/final.png)
 
-The picture is the routed slice of run R12 (`make route_image`): the 16
+The picture is the routed slice of run R13 (`make route_image`): the 16
 SRAMs along the north edge, the logic in the central gap between bank 1
 and bank 2 and in the south band below it, and the long horizontal wires
 over the SRAMs to the outer banks.
@@ -24,14 +24,19 @@ are `doc/integration.rst`.
 ## Status
 
 The design is **not signed off**, and release 1.0 is not tagged. The
-current design has its first complete route: R12 (commit a6be466) ran
-from R11's placement through the tree, global routing and the stock
-detailed router to GDS, and the router ended with no violation after seven
-passes in 49 minutes (`runs/R12-route.rst`). The whole sign-off run on it
-(SO12) ends SIGNOFF FAIL. What fails is timing, electrical rules and the
-clock tree after routing, and no repair has run on the routed database
-yet. `signoff/pending` lists every open item with its best figure and
-cause. The steps that led there:
+latest route is R13 (commit c01c440): the same placement as R12, a clock
+gate tree rebuilt in clusters of four, and the clock trunk at the default
+width on M5 to M7. It routed with no violation after seven passes in 51
+minutes, its DRC passes on the deck's sampled windows, and its clock skew
+with extracted parasitics is half of R12's (116.8 against 234.0 ps at SS).
+But the whole sign-off run on it (SO13) found a functional fault of the
+tree stage: two of bank 3's SRAMs were clocked behind bank 3's write gate,
+so equivalence, the netlist simulation, power and IR fail on R13. The tap
+rule of the SRAM clock branches is fixed (commit 6aa2dfe), and the flow has
+not yet run with it. Timing and electrical rules are still open, since no
+repair has run on a routed database of the current flow. `signoff/pending`
+lists every open item with its best figure and cause. The steps that led
+there:
 
 - The gap's traffic was measured (`make gap_crossings`, run G1). The gap is
   not short of edge tracks but full inside, half of it the update queue.
@@ -44,42 +49,47 @@ cause. The steps that led there:
   placement density is 0.45 (P10).
 - The clock tree starts with a buffered trunk from the pin into the gap,
   with a leaf balance and without the tool's non-default rules on the
-  tree's nets (C8). Placement padding was tried and taken out again (P11,
-  C9).
+  tree's nets (C8). R12's extraction showed that the gate tree's few long,
+  heavily loaded nets held most of the skew, and smaller gate clusters
+  halved it (CK1, R13).
 - Global routing runs without `-allow_congestion`, with 30 rounds and M6
-  held back 15% (R10, G18), and the trunk's rule keeps M5 at its default
-  width, since double-width M5 wires left 24 Rect Only violations that the
-  router could not clear (D11).
+  held back 15% (R10, G18). The trunk's rule keeps the default width on M5
+  to M7, since double-width wires broke M5's rectangle rule (D11) and M7's
+  width rule (R12's DRC run).
 - `scan_en` is a clocked input in shift, buffered by a planned tree (ST1),
-  and each clock gate clone takes its test enable from the nearest leaf
-  (R11: clones on their gate's leaf had 1.3 ns of SE slew).
+  and each clock gate clone takes its test enable from the nearest leaf.
+- The routed-database ECO (`flow/eco.tcl`) now repairs against the
+  extracted clock arrivals and routes the whole design again. Its repairs
+  run in minutes on R12 (E14 to E18 record).
 - The I/O ECO revision `sf_slice_eco` has its script, constraints,
-  configuration and own checks, tried on R6 to global routing (E1), and
+  configuration and own checks, tried on R12 to global routing (E13), and
   `make handoff` builds the hand-off views (tried on R6).
 
 ## Targets and results
 
 Each figure names its run (`runs/runs.csv` lists them, `runs/*.rst`
 records each). Runs up to SO6 used the RTL of commit 0d65e08; the others
-use the current RTL. R12, SO12 and E13 ran the flow of commit a6be466.
+use the current RTL. R12, SO12 and E13 ran the flow of commit a6be466, R13
+and SO13 that of commit c01c440.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -269.4 ps at SS on 1,597 of 24,322 endpoints, R3 to R4 in the way check, most of it clock skew after routing; no repair has run on the routed database | SO12 |
-| hold, also at FF | no negative slack | -141.9 ps at FF on 801 endpoints, scan inputs of the R3 registers behind the same skew | SO12 |
-| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass, constraints pass | SO12 |
-| scan shift | 100 MHz on every clock | 16 chains shift on the routed database (`make scan_flush`); `scan_en` is a clocked input with 5,000 ps, and shift fails only on the hold misses above | R12, SO12 |
-| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window in both modes | SO12 |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -238.2 ps at SS on 1,894 of 24,322 endpoints, worst from the update queue to its bank 2 drain word through a weak gate on a long route; no repair has run on the routed database | SO13 |
+| hold, also at FF | no negative slack | -59.6 ps at FF on 338 endpoints, -11.0 ps at SS on 10 probe response inputs | SO13 |
+| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass, constraints pass | SO13 |
+| scan shift | 100 MHz on every clock | 16 chains shift on the routed database (`make scan_flush`); `scan_en` is a clocked input with 5,000 ps, and shift fails only on the hold misses above | R13, SO13 |
+| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window in both modes | SO13 |
 | lookup latency | at most 7 cycles | 6 cycles | B2 |
 | lookup rate | one per cycle spread across banks (at least 99%) | 100% | B2 |
+| final netlist against the RTL | equivalent, and the testbench passes on it | fails on R13: two of bank 3's SRAMs clocked behind bank 3's write gate by the tree stage (fixed in the flow at 6aa2dfe, not yet rerun); R12 passed both | SO13, SO12 |
 | outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 | P10 |
 | starting utilization | 46% | 46.3% on the netlist at the floorplan (32,446 um2 with SRAMs and taps) | P10 |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
-| signal layers | M1 to M7 | routed on M2 to M7 with no router violation after seven passes (R12); `routing` and `lvs` pass | R12, SO12 |
-| static IR drop | 3% per rail at 3 mW per macro | VDD 2.14%, VSS 1.79% at 120 mW on the workload | SO12 |
-| DRC and LVS | the kit's deck, no class of error beyond a stock block's | LVS passes; the DRC run had finished 35 of its 152 sampled windows, with markers in every one (mostly V4 to V7 via rules), when the session's runs were stopped | SO12 |
-| SLVT share | at most 28% of cells | 3.26% | R12 |
-| clock skew and insertion (own check) | 60 ps, 400 ps | with R12's SPEF: 234.0 ps and 742.1 ps at SS (the tree stage's estimate of the same tree: 51.4 and 568.3 ps); clock-pin slew at TT up to 144.9 ps against 60 ps | R12, R11, SO12 |
+| signal layers | M1 to M7 | routed on M2 to M7 with no router violation after seven passes; `routing` and `lvs` pass | R13, SO13 |
+| static IR drop | 3% per rail at 3 mW per macro | VDD 2.14%, VSS 1.79% at 120 mW on the workload (R12); not measured on R13, whose workload fails on the netlist | SO12, SO13 |
+| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass on R13, DRC on the deck's 152 sampled windows (113,754 markers in rules that stock blocks break too); R12's run had found M7.W.3 on the trunk's double-width M7 wire | SO13 |
+| SLVT share | at most 28% of cells | 3.12% | R13 |
+| clock skew and insertion (own check) | 60 ps, 400 ps | with R13's SPEF: 116.8 ps and 661.6 ps at SS, 109.5 ps and 465.2 ps at FF (R12: 234.0 and 742.1 ps at SS); clock-pin slew at TT up to 130.8 ps against 60 ps | R13, SO13 |
 | cells | about 50,000 (12 to 16 ways) | 62,535 synthesized at 12 ways | S5 |
 | I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R12: probe pins at x 444.4 to 487.1 um (east of 428.9 um), 0.22% of cells added or changed; after its global routing the port paths meet at SS (probe out 0.0 ps) on estimates; its detailed route did not finish | E13 |
 
@@ -129,7 +139,7 @@ package) for `make model`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, reference model, harnesses of the scan and reset simulations, simulation models of the kit's macro and clock gate |
 | `model/` | Murphi models of the probe protocol and of the pipeline |
-| `flow/` | ORFS configuration, SDC by mode, floorplan, pin, power-grid and scan scripts, the clock-tree hooks with the SRAM clock branches, the routing hooks with their hold chains, and the ECO stage on the routed database |
+| `flow/` | ORFS configuration, SDC by mode, floorplan, pin, power-grid and scan scripts, the clock-tree hooks with the SRAM clock branches, the global-routing hook, and the ECO stage on the routed database with its hold chains |
 | `scripts/` | the project's own checks: placement, floorplan and scan targets, scan shift, four-state reset, SLVT share, clock tree, the channel-mouth routing report, and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, review table |
