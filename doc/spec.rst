@@ -379,12 +379,23 @@ The pin is on the west edge and the registers' centre is in the gap, about
 250 um away, so the tree starts with a trunk (``flow/clock_trunk.tcl``):
 four LVT ``BUFx24`` at most 100 um apart, placed by script along the top of
 the south band from beside the pin into the gap, ending at the middle of the
-clock's sinks. The trunk's four nets are routed on M5 to M7 at double width
-and spacing. The common path then carries the distance, so the OCV derate
+clock's sinks. The trunk's four nets are routed on M5 to M7 at double
+spacing and the default width, since the deck bars double-width wires on
+these layers (a rectangle rule on M5, an even-multiple width rule on M6 and
+M7). The common path then carries the distance, so the OCV derate
 on it is removed again by CRPR. The tool builds the tree below the trunk's
 end and below each gate from LVT ``BUFx12``, ``BUFx16f`` and ``BUFx24``,
 and every gate is an LVT ``ICGx5`` (into a ``BUFx24`` an ``ICGx1`` took
-about 70 ps, an ``ICGx5`` about 50). The tool's own non-default rule on the
+about 70 ps, an ``ICGx5`` about 50). The gate clones are the sinks of a
+tree of their own below the trunk's end, clustered by up to four within
+20 um. In clusters of eight within 40 um that tree had two levels, and its
+lowest nets carried about ten ``BUFx24`` inputs over 100 by 40 um, which
+routed up to 125 ps slower than their estimate and spread the registers
+over 234 ps (run R12). With clusters of four the tree is deeper and its
+nets shorter, and the extracted skew is 116.8 ps at SS (run R13). The rest
+of that skew is routed wire that the placement estimate does not see, so
+the ECO on the routed database repairs against the extracted clock
+arrivals. The tool's own non-default rule on the
 tree's nets is left out (``-apply_ndr none``): on 1,181 nets it made global
 routing overflow in the gap (1,419 gcells over after five rounds, probe
 G12, against 58 without it, G15). Given the nets to build, the tool
@@ -405,8 +416,11 @@ register to match its far ends (688 ps of insertion in run C3). So the SRAM
 clock pins are taken off the clock net before the tree is built, and
 afterwards each channel's pair of SRAMs gets a branch of its own: LVT
 ``BUFx12f`` buffers at most 85 um apart, from a tap on the tree down to the
-south band, along it and up the channel. The tap, and any delay buffers at
-it, are chosen by measurement so that the pair is clocked 40 ps ahead of
+south band, along it and up the channel. A tap is a net of tree buffers
+that drives only buffers and lies on no clock gate's tree, since a branch
+behind a gate would clock its SRAMs only while the gate is open (two of
+bank 3's SRAMs in run R13). The tap, and any delay buffers at it, are
+chosen by measurement so that the pair is clocked 40 ps ahead of
 the mean arrival at the registers that drive its inputs, at SS (run C4).
 At FF the lead is smaller, since the branches carry more wire than the
 tree. Hold repair may use the kit's HB delay cells.
