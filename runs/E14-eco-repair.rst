@@ -76,5 +76,35 @@ hold, FF, annotated         -86.4 ps, 431 ends     -32.6 ps after 170 hold
 setup 129 ps better than the extraction before any repair (-140.4 against
 -269.4 ps). Part of that is the derate and common-path credit, which ideal
 latencies do not carry, and part is the data nets' placement estimate. So
-the routed result is what decides, and E18's route and the extraction
-after it are in the table of runs when they finish.
+the routed result is what decides.
+
+E18 then routed the whole design again on 4 threads: global routing
+without overflow, and the detailed router through 24,584, 3,536, 2,637, 50,
+2, 2 and 0 violations. Extracted again, with the ECO's own
+summary (both corners in one session)::
+
+  after   slow  setup WNS   -215.8 ps  TNS  -76031.0 ps  failing endpoints 1676
+  after   fast  setup WNS     14.9 ps  TNS       0.0 ps  failing endpoints 0
+
+==========================  ===================  ===================
+R12, extracted              before the ECO       after E18
+==========================  ===================  ===================
+setup at SS                 -269.4 ps, 1,597     -215.8 ps, 1,676
+worst setup path            R3 to R4 (skew)      queue to bank 2's
+                                                 drain word (data)
+hold at SS, clk             -100.0 ps, 162       -18.3 ps at R3 inputs
+hold at FF                  -141.9 ps, TNS       -69.2 ps, TNS
+                            -23.4 ns             -10.1 ns
+==========================  ===================  ===================
+
+The R3 to R4 paths that clock skew had broken are repaired. What is left
+at SS is the data path from ``u_update_queue.entry_valid`` through the
+drain select to ``u_update_queue.g_macro[2].word`` (1,083 ps of data on
+R13), which sizing alone cannot bring into one cycle. The hold figures of
+the ECO's own summary after the route (-500.3 ps at SS, -327.0 ps at FF)
+do not agree with a separate timing session on the same database and SPEF
+(``read_spef -corner`` for each, the ECO's SDC), which reads -18.3 ps at SS
+for clk and -69.2 ps at FF (``u_bank_1.presence_word[80]``). Why the ECO's
+session reads otherwise was not found, so its hold figures after the route
+are not used here. The hold rows above come from the separate session, and
+no ``signoff`` run has read E18's database.

@@ -59,8 +59,11 @@ there:
 - `scan_en` is a clocked input in shift, buffered by a planned tree (ST1),
   and each clock gate clone takes its test enable from the nearest leaf.
 - The routed-database ECO (`flow/eco.tcl`) now repairs against the
-  extracted clock arrivals and routes the whole design again. Its repairs
-  run in minutes on R12 (E14 to E18 record).
+  extracted clock arrivals and routes the whole design again. On R12 it
+  took setup at SS from -269.4 to -215.8 ps and hold at FF from -141.9 to
+  -69.2 ps (E18, its own extraction, no `signoff` run). What it leaves at
+  SS is a data path from the update queue to its drain words, which sizing
+  cannot close (E14 to E18 record).
 - The I/O ECO revision `sf_slice_eco` has its script, constraints,
   configuration and own checks, tried on R12 to global routing (E13), and
   `make handoff` builds the hand-off views (tried on R6).
