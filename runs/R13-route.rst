@@ -105,7 +105,9 @@ retimed.
 
 ``drc`` passes on its 152 sampled windows. It fails only on the stale
 pending row, which goes. The trunk's M7.W.3 markers of R12 are gone, and
-113,754 markers lie in the 16 rules that stock blocks break too.
+113,754 markers lie in the 16 rules that stock blocks break too. A second
+draw (``signoff run --only drc --seed 2``, 152 other windows, 23 minutes on
+8 cores) passes as well, with 115,850 markers in the stock rules.
 
 Passed: lock, size, design, structure, placement, grid, crossings, bench
 (16 runs), lvs, macros, coverage, parasitics, corners, routing, exceptions,

@@ -27,7 +27,7 @@ The design is **not signed off**, and release 1.0 is not tagged. The
 latest route is R13 (commit c01c440): the same placement as R12, a clock
 gate tree rebuilt in clusters of four, and the clock trunk at the default
 width on M5 to M7. It routed with no violation after seven passes in 51
-minutes, its DRC passes on the deck's sampled windows, and its clock skew
+minutes, its DRC passes on two draws of the deck's sampled windows, and its clock skew
 with extracted parasitics is half of R12's (116.8 against 234.0 ps at SS).
 But the whole sign-off run on it (SO13) found a functional fault of the
 tree stage: two of bank 3's SRAMs were clocked behind bank 3's write gate,
@@ -90,7 +90,7 @@ and SO13 that of commit c01c440.
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
 | signal layers | M1 to M7 | routed on M2 to M7 with no router violation after seven passes; `routing` and `lvs` pass | R13, SO13 |
 | static IR drop | 3% per rail at 3 mW per macro | VDD 2.14%, VSS 1.79% at 120 mW on the workload (R12); not measured on R13, whose workload fails on the netlist | SO12, SO13 |
-| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass on R13, DRC on the deck's 152 sampled windows (113,754 markers in rules that stock blocks break too); R12's run had found M7.W.3 on the trunk's double-width M7 wire | SO13 |
+| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass on R13, DRC on the deck's 152 sampled windows and on 152 more of a second seed (only markers in rules that stock blocks break too); R12's run had found M7.W.3 on the trunk's double-width M7 wire | SO13 |
 | SLVT share | at most 28% of cells | 3.12% | R13 |
 | clock skew and insertion (own check) | 60 ps, 400 ps | with R13's SPEF: 116.8 ps and 661.6 ps at SS, 109.5 ps and 465.2 ps at FF (R12: 234.0 and 742.1 ps at SS); clock-pin slew at TT up to 130.8 ps against 60 ps | R13, SO13 |
 | cells | about 50,000 (12 to 16 ways) | 62,535 synthesized at 12 ways | S5 |
