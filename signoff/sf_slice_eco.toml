@@ -91,6 +91,11 @@ what = "unread_input"
 names = ["lookup_req_data[0]", "lookup_req_data[1]"]
 reason = "line address bits 1 and 0 pick the slice upstream in the four-way interleave, and the slice does not check them (interface page, lookup request)"
 
+# Registers that synthesis recoded, renamed or merged
+[[retimed]]
+registers = ["u_walker.phase", "u_walker.scan_bank", "scan_set", "u_ingress.walker_operation[58]", "u_waycheck.u_probe_check.rank[0]"]
+reason = "synthesis recodes the walker's phase register to one-hot and keeps the walker's sweep pointer under its own name, where the RTL reading names it by the scan_set and scan_bank outputs; walker_operation[58] and entry 0's rank register were not matched either, and the final netlist of run R13 holds one unnamed register beside them. The rtl check of run SO13 named these 15 of 11,194 registers as having no partner"
+
 # Against the frozen revision's routed database. Its clock tree, logic up
 # to sizes and buffers, port list, pin order, outline and cell places stay.
 [frozen]
