@@ -150,6 +150,12 @@ in a one-hot register of 16 bits a bank, so that the 16:1 drain select
 starts from a flop on its way across up to 250 um to the bank's write data
 register. (Computed from the entry counters in the same cycle, the select
 was the worst setup path of the first routed run, R6: -110 ps at SS.)
+The selects of the R4 bypass words are registered the same way. An entry's
+hit on each macro word for the operation that will stand in R2 is worked out
+from the queue as it will stand after the edge, so the 16:1 selects into the
+bypass word registers also start from flops. (Computed in the cycle from the
+entry flags, the tag word select was the worst setup path of run R13:
+-238 ps at SS, with 1,083 ps of data.)
 
 Three sources bypass the macros:
 

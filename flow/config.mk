@@ -34,7 +34,9 @@ export SYNTH_HDL_FRONTEND = slang
 # The stock adder map (FAx1, HAxp5) and the ABC pass inside synth are slow
 # at this clock, so both are left out and the flow's own ABC maps alone.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+# State machines keep the RTL's encoding and register names, so that the
+# netlist's registers pair with the RTL's in the logic checks.
+export SYNTH_ARGS     = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan

@@ -5,7 +5,8 @@
 // bank. A newer entry for the same word marks the older one superseded, so at
 // most one entry answers for each word. Each bank's oldest entry is worked
 // out a cycle ahead and held in a register, so that the drain select starts
-// from a flop on its long way to the bank.
+// from a flop on its long way to the bank. The bypass selects are registered
+// the same way, from the queue as it will stand after the edge.
 module sf_update_queue
   import sf_pkg::*;
 #(
@@ -62,9 +63,17 @@ module sf_update_queue
   logic [ENTRIES-1:0]              entry_freed;
   logic                            push_match;
   logic [ENTRIES-1:0]              r2_match;
-  logic [ENTRIES-1:0]              match_stays;
+  logic [ENTRIES-1:0]              r2_match_next;
+  logic [ENTRIES-1:0]              presence_superseded_next;
+  logic [ENTRIES-1:0]              tag_superseded_next;
+  logic [ENTRIES-1:0]              entry_freed_next;
+  logic [ENTRIES-1:0]              entry_presence_write_next;
+  logic [ENTRIES-1:0]              entry_tag_write_next;
+  logic [ENTRIES-1:0][1:0]         entry_tag_macro_next;
+  logic [ENTRIES-1:0]              match_stays_next;
+  logic [ENTRIES-1:0]              presence_stays_next;
+  logic [ENTRIES-1:0]              tag_stays_next;
   logic [ENTRIES-1:0]              presence_stays;
-  logic [ENTRIES-1:0]              tag_stays;
   logic [ENTRIES-1:0][1:0]         entry_bank;
   logic [ENTRIES-1:0][7:0]         entry_set;
   logic [ENTRIES-1:0]              entry_presence_write;
@@ -286,20 +295,21 @@ module sf_update_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (push_load[e]) begin
-        presence_superseded[e] <= 1'b0;
-        tag_superseded[e] <= 1'b0;
+        presence_superseded_next[e] = 1'b0;
+        tag_superseded_next[e] = 1'b0;
       end else begin
-        if (push_same_set[e] & push_presence_write) begin
-          presence_superseded[e] <= 1'b1;
-        end
-        if (push_same_set[e] & push_tag_write & (entry_tag_macro[e] == push_tag_macro)) begin
-          tag_superseded[e] <= 1'b1;
-        end
+        presence_superseded_next[e] = presence_superseded[e] | (push_same_set[e] & push_presence_write);
+        tag_superseded_next[e] = tag_superseded[e] | (push_same_set[e] & push_tag_write & (entry_tag_macro[e] == push_tag_macro));
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    presence_superseded <= presence_superseded_next;
+    tag_superseded <= tag_superseded_next;
   end
 
   // entry contents
@@ -349,21 +359,41 @@ module sf_update_queue
 
   // Each entry is compared with the set of the operation in R1, a cycle
   // ahead, so the compare stays off the path into the bypass words.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (push_load[e]) begin
-        r2_match[e] <= (push_bank == r1_bank) & (push_set == r1_set);
+        r2_match_next[e] = (push_bank == r1_bank) & (push_set == r1_set);
       end else begin
-        r2_match[e] <= (entry_bank[e] == r1_bank) & (entry_set[e] == r1_set);
+        r2_match_next[e] = (entry_bank[e] == r1_bank) & (entry_set[e] == r1_set);
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    r2_match <= r2_match_next;
+  end
+
+  // The entry selects for the bypass words are worked out from the entry
+  // state as it will stand after this edge and registered, so that the
+  // 16:1 selects below start from flops. R13 measured 1,083 ps of data from
+  // entry_valid through the select logic into the bypass tag word.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      match_stays[e] = r2_match[e] & entry_valid[e] & ~entry_freed[e];
-      presence_stays[e] = match_stays[e] & entry_presence_write[e] & ~presence_superseded[e];
-      tag_stays[e] = match_stays[e] & entry_tag_write[e] & ~tag_superseded[e];
+      entry_presence_write_next[e] = push_load[e] ? push_presence_write : entry_presence_write[e];
+      entry_tag_write_next[e] = push_load[e] ? push_tag_write : entry_tag_write[e];
+      entry_tag_macro_next[e] = push_load[e] ? push_tag_macro : entry_tag_macro[e];
+      entry_freed_next[e] = entry_valid_next[e] & ~entry_waiting_next[e] & entry_aged_next[e];
+      match_stays_next[e] = r2_match_next[e] & entry_valid_next[e] & ~entry_freed_next[e];
+      presence_stays_next[e] = match_stays_next[e] & entry_presence_write_next[e] & ~presence_superseded_next[e];
+      tag_stays_next[e] = match_stays_next[e] & entry_tag_write_next[e] & ~tag_superseded_next[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      presence_stays <= '0;
+    end else begin
+      presence_stays <= presence_stays_next;
     end
   end
 
@@ -388,6 +418,7 @@ module sf_update_queue
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic [ENTRIES-1:0] macro_stays;
+    logic [ENTRIES-1:0] macro_stays_next;
     logic               push_hit;
     logic               any_hit;
     logic [127:0]       word_next;
@@ -395,7 +426,15 @@ module sf_update_queue
 
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
-        macro_stays[e] = tag_stays[e] & (entry_tag_macro[e] == 2'(m));
+        macro_stays_next[e] = tag_stays_next[e] & (entry_tag_macro_next[e] == 2'(m));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        macro_stays <= '0;
+      end else begin
+        macro_stays <= macro_stays_next;
       end
     end
 
@@ -422,11 +461,23 @@ module sf_update_queue
     always_ff @(posedge clk) begin
       if (!rst) begin
         assert (push_hit || ((macro_stays & (macro_stays - 16'd1)) == '0));
+        for (int e = 0; e < ENTRIES; e++) begin
+          assert (macro_stays[e] == (r2_match[e] & entry_valid[e] & ~entry_freed[e] & entry_tag_write[e] & ~tag_superseded[e] & (entry_tag_macro[e] == 2'(m))));
+        end
       end
     end
   end
 
   assign free_count = count_ones(~entry_valid);
+
+  // the registered selects are those of the queue as it stands
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (presence_stays[e] == (r2_match[e] & entry_valid[e] & ~entry_freed[e] & entry_presence_write[e] & ~presence_superseded[e]));
+      end
+    end
+  end
 
   // invariants
   always_ff @(posedge clk) begin
