@@ -28,13 +28,23 @@ early: place
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off from a clean checkout: the flow to GDS, the command in
-# every mode and corner, and the project's own checks on the final database
+# The whole sign-off from a clean checkout: both revisions to GDS (the I/O
+# ECO on the frozen routed database), the command on each with its figures
+# recorded, the project's own checks, and the hand-off views. A failing
+# verdict does not stop the later steps; the target fails at the end.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_FLAGS ?= --record
 
 signoff: final
-	signoff run $(CONFIG) --out build/signoff/sf_slice
-	$(MAKE) own_checks
+	$(MAKE) eco_io
+	status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/sf_slice || status=1; \
+	signoff run signoff/sf_slice_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/sf_slice_eco || status=1; \
+	$(MAKE) own_checks || status=1; \
+	$(MAKE) eco_checks || status=1; \
+	$(MAKE) handoff REVISION=sf_slice || status=1; \
+	$(MAKE) handoff REVISION=sf_slice_eco || status=1; \
+	exit $$status
 
 own_checks: final
 	$(MAKE) check_floorplan check_floorplan_case
