@@ -63,3 +63,4 @@ CK3,2026-12-23,c01c440,12,tree without repair and global routing without repair 
 E14,2026-12-23,a6be466,12,ECO tries E14 to E17 on R12's routed database (4 threads),,,531.8 x 131.8,,,,,,"setup repair with incremental global routing stopped with GRT-0703 (E14); an ECO route keeping untouched wires: 3785525 violations after its first pass (E14b); crash in the router's callback without a route (E15); RSZ-0074 in buffering (E16); 490 ps of false hold at port registers with ideal clocks (E17)"
 R13,2026-12-23,c01c440,12,R11's placement; tree with gate clusters of four; global routing; detailed routing to zero violations; final and GDS,74575,,531.8 x 131.8,-238.2,-103500,-59.6,0,0,"router: 24537 3559 2670 30 3 3 0 violations in 51.4 min at 18.7 GB; GRT 105 gcells over after five rounds; check_clock with SPEF: skew 116.8 ps SS / 109.5 ps FF, insertion 661.6 ps SS; two of bank 3's SRAM clocks behind bank 3's write gate (equiv and gatesim fail); timing from SO13"
 E18,2026-12-23,399c3d5,12,ECO on R12's routed database: repairs against the extracted clock; full global and detailed route (4 threads),,,531.8 x 131.8,-215.8,-76031,-69.2,0,0,"repairs 3 min: 403 cells resized (354 Vt swaps), 170 hold buffers, 61 delay cells, 59 design-repair buffers; 1507 instances added, moved or changed; router 24584 3536 2637 50 2 2 0; own extraction; hold from a separate STA session (SS clk -18.3 ps, FF -69.2 ps); no signoff run"
+CK5,2026-12-23,fed7bfc,12,tree without repair and global routing without repair on R14's placement (probe),,,531.8 x 131.8,,,,0,,"50 of 276 gated nets (up to 32 registers within 40 um) driven by their gate without buffers; check_clock at global routing: skew 136.8 ps, insertion 661.0 ps (R14 at global routing: 113.9, 659.6); dropped"
