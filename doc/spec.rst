@@ -533,6 +533,23 @@ rest, 150 um. The SRAM beside the gap on each side (the inner bank's
 presence SRAM) is turned to face it, so that its buses reach the gap's
 logic without crossing it (run P9).
 
+At these widths R13's routed GDS gives the use below at the mouths (the
+window across each channel and 10 um above and below the row's lower edge,
+``make channel_usage``):
+
+=======================  ======  ==========  ==========
+channel                  width   M5          M6
+=======================  ======  ==========  ==========
+outer two of each half   12 um   17 to 31%   31 to 53%
+third of each half       15 um   36 to 47%   55 to 60%
+beside the gap           18 um   40 to 51%   47 to 59%
+central gap              150 um  50%         69%
+=======================  ======  ==========  ==========
+
+The grading holds: each channel's use rises toward the gap, and the gap is
+the fullest window. The outer channels still leave two thirds of M5 free,
+so a later floorplan can give a few microns of them to the gap.
+
 Hold
 ~~~~
 
