@@ -104,7 +104,11 @@ finding or a failing test, and its commit message names it. Two changes
 followed, both for the central gap's routing and timing in run R6: 9349025
 (read words merged per side with registered selects, the queue's drain
 choice registered) and 7d9a22f (one R3 register per side, after review
-finding C1). The bench, coverage and mutants hold on them (B2). The
+finding C1). The bench, coverage and mutants hold on them (B2). A third,
+e59eede, registers the selects of the update queue's R4 bypass words from
+the queue's next state, after the whole sign-off run SO13 found the tag
+word select the worst setup path of R13 (-238.2 ps at SS); it is cycle for
+cycle the same, and the bench, coverage and mutants pass on it. The
 testbench, the flow, the constraints and the sign-off configuration are not
 frozen.
 
@@ -131,7 +135,7 @@ package) for `make model`.
 | `make handoff REVISION=sf_slice` | the hand-off views of a revision under `build/handoff/REVISION` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, pin order) |
 | `make eco_io`, `make eco_signoff`, `make eco_checks` | the I/O ECO revision from the frozen routed database to GDS, its sign-off run, and its own checks (instance share, probe pin positions, SLVT share) |
 | `make model` | the two Murphi models (outside CI, about 8 minutes) |
-| `make signoff` | the flow to GDS, the whole sign-off run, and the project's own checks on the final database (`make own_checks`) |
+| `make signoff` | both revisions to GDS (the frozen flow, then the I/O ECO on its routed database), the whole sign-off run of each with `--record`, the own checks of both (`make own_checks`, `make eco_checks`) and the hand-off views of both; it goes on past a failing step and fails at the end |
 
 `build/` is a scratch folder; every result rebuilds from the committed files.
 
