@@ -233,6 +233,32 @@ port_paths_report "after global routing, global-routing estimates"
 # floorplan may be stopped for time or memory.
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_io_grt.odb
 
+# Every signal net is routed again, as in the timing ECO (flow/eco.tcl).
+# With the frozen wires kept, the router stopped in its first pass on R14
+# with DRT-1231 at a frozen flop's scan enable pin (run E19), and on R12 a
+# route that kept the untouched wires ended its first pass with 3,785,525
+# violations (try E14). Cells, places and the clock tree stay as they are.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 957 "Wires removed before the full route: $destroyed"
+
+# The layer adjustments are the flow's (flow/pre_global_route.tcl).
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M6 0.15
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_io_congestion_full.rpt
+global_connect
+
 # The router's settings are the flow's (scripts/detail_route.tcl), and
 # DETAILED_ROUTE_END_ITERATION bounds its passes as in the frozen flow.
 source flow/detail_route_args.tcl
