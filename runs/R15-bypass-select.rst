@@ -17,7 +17,7 @@ the buffers and the 16:1 AND-OR select::
 
 Every term of that select is a register, so the select can be worked out
 a cycle earlier from the queue's next state and held in a flop, like the
-drain choice before it (commit e59eede). The queue now holds one select
+drain choice before it (commit 7d929d2). The queue now holds one select
 flop per entry for the presence word and one per entry and tag macro, 80
 in all. An assertion compares them with the selects of the current state
 in every cycle of the bench, and it fires when the superseded term is left

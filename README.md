@@ -11,7 +11,7 @@ the presence that silent clean evictions leave stale. It is built in ASAP7 at
 
 ![Routed slice](doc/images/final.png)
 
-The picture is the routed slice of run R13 (`make route_image`): the 16
+The picture is the routed slice of run R14 (`make route_image`): the 16
 SRAMs along the north edge, the logic in the central gap between bank 1
 and bank 2 and in the south band below it, and the long horizontal wires
 over the SRAMs to the outer banks.
@@ -24,75 +24,80 @@ are `doc/integration.rst`.
 ## Status
 
 The design is **not signed off**, and release 1.0 is not tagged. The
-latest route is R13 (commit c01c440): the same placement as R12, a clock
-gate tree rebuilt in clusters of four, and the clock trunk at the default
-width on M5 to M7. It routed with no violation after seven passes in 51
-minutes, its DRC passes on two draws of the deck's sampled windows, and its clock skew
-with extracted parasitics is half of R12's (116.8 against 234.0 ps at SS).
-But the whole sign-off run on it (SO13) found a functional fault of the
-tree stage: two of bank 3's SRAMs were clocked behind bank 3's write gate,
-so equivalence, the netlist simulation, power and IR fail on R13. The tap
-rule of the SRAM clock branches is fixed (commit 6aa2dfe), and the flow has
-not yet run with it. Timing and electrical rules are still open, since no
-repair has run on a routed database of the current flow. `signoff/pending`
-lists every open item with its best figure and cause. The steps that led
-there:
+latest routed database of the frozen revision is R14 (commit fed7bfc): R13's
+placement and clock tree with the SRAM clock branches tapped outside every
+gated tree. It routed with no violation after seven passes in 57 minutes.
+The whole sign-off run on it (SO14) passes every functional and physical
+check: equivalence, the bench on RTL and netlist, coverage, mutants, the
+comparison with the RTL, crossings, structure, placement, the power grid
+and IR drop (0.90% at 120.6 mW on the workload), routing, DRC and LVS.
+What stays open is timing and the clock:
+
+- setup at SS misses by 187.3 ps on 1,535 endpoints, on the R3 to R4
+  decode and the update queue's bypass words, and hold at FF by 68.3 ps on
+  963 endpoints, behind the late gated clocks;
+- the clk tree's skew is 123.5 ps with extracted parasitics, because the
+  tree stage balances on a placement estimate that routing exceeds by up to
+  96 ps, unevenly (CK5 record);
+- 266 pins exceed 320 ps of slew at SS, and no repair has run on R14's
+  routed nets.
+
+Since R14 the RTL registers the selects of the queue's bypass words a
+cycle ahead (7d929d2). Its first run, R15, took those endpoints from 370
+failing to 36 at global routing, but its new placement gave a worse clock
+(174.7 ps of skew at global routing), so it was not routed (R15 record).
+`signoff/pending` lists every open item with its best figure and cause.
+The steps that led here:
 
 - The gap's traffic was measured (`make gap_crossings`, run G1). The gap is
   not short of edge tracks but full inside, half of it the update queue.
 - The read words are merged per side at the banks with registered selects,
-  R3 has one register per side, and the queue's drain choice is registered
-  a cycle ahead (RTL changes after the freeze, each commit naming its
-  reason; the change was reviewed, findings C1 to C5).
-- The die shrank to 72,954 um2 under the new 73,000 um2 goal, the channels
+  R3 has one register per side, and the queue's drain choice and bypass
+  selects are registered a cycle ahead (RTL changes after the freeze, each
+  commit naming its reason; the first was reviewed, findings C1 to C5).
+- The die shrank to 72,954 um2 under the 73,000 um2 goal, the channels
   are graded by measured track use, the gap-side SRAMs face the gap, and the
-  placement density is 0.45 (P10).
+  placement density is 0.45 (P10). R13's channel use at the graded widths
+  is in the specification.
 - The clock tree starts with a buffered trunk from the pin into the gap,
   with a leaf balance and without the tool's non-default rules on the
-  tree's nets (C8). R12's extraction showed that the gate tree's few long,
-  heavily loaded nets held most of the skew, and smaller gate clusters
-  halved it (CK1, R13).
+  tree's nets (C8). Smaller gate clusters halved R12's skew (CK1, R13).
+  The SRAM clock branches tap only the register tree (R14).
 - Global routing runs without `-allow_congestion`, with 30 rounds and M6
   held back 15% (R10, G18). The trunk's rule keeps the default width on M5
-  to M7, since double-width wires broke M5's rectangle rule (D11) and M7's
-  width rule (R12's DRC run).
+  to M7 (D11, R12).
 - `scan_en` is a clocked input in shift, buffered by a planned tree (ST1),
   and each clock gate clone takes its test enable from the nearest leaf.
-- The routed-database ECO (`flow/eco.tcl`) now repairs against the
-  extracted clock arrivals and routes the whole design again. On R12 it
-  took setup at SS from -269.4 to -215.8 ps and hold at FF from -141.9 to
-  -69.2 ps (E18, its own extraction, no `signoff` run). What it leaves at
-  SS is a data path from the update queue to its drain words, which sizing
-  cannot close (E14 to E18 record).
-- The I/O ECO revision `sf_slice_eco` has its script, constraints,
-  configuration and own checks, tried on R12 to global routing (E13), and
-  `make handoff` builds the hand-off views (tried on R6).
-
+- The routed-database ECO (`flow/eco.tcl`) repairs against the extracted
+  clock arrivals and routes the whole design again. On R12 it took setup
+  at SS from -269.4 to -215.8 ps and hold at FF from -141.9 to -69.2 ps
+  (E18, its own extraction, no `signoff` run). It has not run on R14.
 ## Targets and results
 
 Each figure names its run (`runs/runs.csv` lists them, `runs/*.rst`
-records each). Runs up to SO6 used the RTL of commit 0d65e08; the others
-use the current RTL. R12, SO12 and E13 ran the flow of commit a6be466, R13
-and SO13 that of commit c01c440.
+records each). Runs up to SO6 used the RTL of commit 0d65e08, R7 to R14
+that of commit 7d9a22f, and R15 the current RTL (7d929d2). R14 and SO14
+ran the flow of commit fed7bfc, which differs from the current flow only in
+the I/O ECO's route and in synthesis keeping state machine encodings.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -238.2 ps at SS on 1,894 of 24,322 endpoints, worst from the update queue to its bank 2 drain word through a weak gate on a long route; no repair has run on the routed database | SO13 |
-| hold, also at FF | no negative slack | -59.6 ps at FF on 338 endpoints, -11.0 ps at SS on 10 probe response inputs | SO13 |
-| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass, constraints pass | SO13 |
-| scan shift | 100 MHz on every clock | 16 chains shift on the routed database (`make scan_flush`); `scan_en` is a clocked input with 5,000 ps, and shift fails only on the hold misses above | R13, SO13 |
-| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window in both modes | SO13 |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -187.3 ps at SS on 1,535 of 24,322 endpoints (TNS -81.4 ns), worst from R3 through the R4 decode, then the update queue's bypass tag words (-171.7 ps on 385); no repair has run on the routed database | SO14 |
+| hold, also at FF | no negative slack | -68.3 ps at FF on 963 endpoints, -45.7 ps at TT on 129, -13.3 ps at SS on 9, into registers behind the queue entries' gates | SO14 |
+| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass, constraints pass | SO14 |
+| scan shift | 100 MHz on every clock | 16 chains shift on the routed database (`make scan_flush`); `scan_en` is a clocked input with 5,000 ps, and shift fails only on the hold misses above | R14, SO14 |
+| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew over its 47.15 ps window on 32 of 224 port registers at SS (54.3 ps) | SO14 |
 | lookup latency | at most 7 cycles | 6 cycles | B2 |
 | lookup rate | one per cycle spread across banks (at least 99%) | 100% | B2 |
-| final netlist against the RTL | equivalent, and the testbench passes on it | fails on R13: two of bank 3's SRAMs clocked behind bank 3's write gate by the tree stage (fixed in the flow at 6aa2dfe, not yet rerun); R12 passed both | SO13, SO12 |
+| final netlist against the RTL | equivalent, and the testbench passes on it | equivalent (`equiv`), the 24 netlist runs pass (`gatesim`), and the netlist matches the RTL (`rtl`, 654 of 36,561 points on random cycles) | SO14 |
 | outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 | P10 |
 | starting utilization | 46% | 46.3% on the netlist at the floorplan (32,446 um2 with SRAMs and taps) | P10 |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
-| signal layers | M1 to M7 | routed on M2 to M7 with no router violation after seven passes; `routing` and `lvs` pass | R13, SO13 |
-| static IR drop | 3% per rail at 3 mW per macro | VDD 2.14%, VSS 1.79% at 120 mW on the workload (R12); not measured on R13, whose workload fails on the netlist | SO12, SO13 |
-| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass on R13, DRC on the deck's 152 sampled windows and on 152 more of a second seed (only markers in rules that stock blocks break too); R12's run had found M7.W.3 on the trunk's double-width M7 wire | SO13 |
-| SLVT share | at most 28% of cells | 3.12% | R13 |
-| clock skew and insertion (own check) | 60 ps, 400 ps | with R13's SPEF: 116.8 ps and 661.6 ps at SS, 109.5 ps and 465.2 ps at FF (R12: 234.0 and 742.1 ps at SS); clock-pin slew at TT up to 130.8 ps against 60 ps | R13, SO13 |
+| signal layers | M1 to M7 | routed on M2 to M7 with no router violation after seven passes; `routing` and `lvs` pass | R14, SO14 |
+| static IR drop | 3% per rail at 3 mW per macro | 0.90% (6.3 mV) at 120.6 mW on the workload | SO14 |
+| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass on R14 (only markers in rules that stock blocks break too); R13's DRC also passed on a second seed's 152 windows | SO14, SO13 |
+| SLVT share | at most 28% of cells | 3.05% of 74,473 cells | R14 |
+| clock skew and insertion (own check) | 60 ps, 400 ps | with R14's SPEF: 123.5 ps and 658.5 ps at SS, 122.1 ps and 468.9 ps at FF (R12: 234.0 and 742.1 ps at SS); clock-pin slew at TT up to 119.5 ps against 60 ps | R14, SO14 |
 | cells | about 50,000 (12 to 16 ways) | 62,535 synthesized at 12 ways | S5 |
 | I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R12: probe pins at x 444.4 to 487.1 um (east of 428.9 um), 0.22% of cells added or changed; after its global routing the port paths meet at SS (probe out 0.0 ps) on estimates; its detailed route did not finish | E13 |
 
@@ -105,7 +110,7 @@ followed, both for the central gap's routing and timing in run R6: 9349025
 (read words merged per side with registered selects, the queue's drain
 choice registered) and 7d9a22f (one R3 register per side, after review
 finding C1). The bench, coverage and mutants hold on them (B2). A third,
-e59eede, registers the selects of the update queue's R4 bypass words from
+7d929d2, registers the selects of the update queue's R4 bypass words from
 the queue's next state, after the whole sign-off run SO13 found the tag
 word select the worst setup path of R13 (-238.2 ps at SS); it is cycle for
 cycle the same, and the bench, coverage and mutants pass on it. The
