@@ -50,3 +50,34 @@ has one long leaf net whose routed delay the estimate misses, the same
 fault that the gate tree had in R12. The skew is now a matter of balancing
 on routed clock wires rather than of the tree's structure, and no step of
 the flow does that yet.
+
+Leaf balance on the global routes (CK6)
+---------------------------------------
+
+Since global routing predicts the extraction well (CK1), probe CK6 took
+each leaf net's routed excess from R14's global routes and balanced on it.
+For every leaf net it added the difference between its latest register on
+the global routes and on the placement estimate (median +27.5 ps, up to
++105.2 ps) to the estimate, and ran the flow's leaf balance on R14's tree
+database with that offset. The goal was 50 ps below the 98th percentile of
+the leaves (640.6 ps), so that the two latest nets did not set it. It put
+1,026 more BUFx2 delay buffers on 618 leaf nets, and global routing without
+repair followed. At SS with global-routing parasitics:
+
+==============================  ============  ============
+figure                          R14 (GRT)     CK6 (GRT)
+==============================  ============  ============
+clk skew                        113.9 ps      135.3 ps
+clk insertion                   659.6 ps      700.3 ps
+SRAM output setup               -83.4 ps      -28.7 ps
+worst setup                     -188.5 ps     -242.0 ps
+TNS                             -60.8 ns      -79.4 ns
+worst hold                      -19.0 ps      -59.5 ps
+==============================  ============  ============
+
+The offsets do not carry over. The new buffers and the leaves' moved wires
+come out of routing later than the estimate again, so the tree spread
+further and the latest leaf moved out by 41 ps. The change was dropped. A
+balance on routed clock wires needs its delays read again after each
+change, which the flow can only do by routing the clock nets again each
+round.

@@ -66,3 +66,4 @@ E18,2026-12-23,399c3d5,12,ECO on R12's routed database: repairs against the extr
 CK5,2026-12-23,fed7bfc,12,tree without repair and global routing without repair on R14's placement (probe),,,531.8 x 131.8,,,,0,,"50 of 276 gated nets (up to 32 registers within 40 um) driven by their gate without buffers; check_clock at global routing: skew 136.8 ps, insertion 661.0 ps (R14 at global routing: 113.9, 659.6); dropped"
 R14,2026-12-23,fed7bfc,12,R13's placement and tree; SRAM clock taps outside gated trees; global routing; detailed routing to zero violations; final and GDS,74473,72954,531.8 x 131.8,-187.3,-81370,-68.3,0,0,"router: 24277 3356 2306 38 10 10 0 violations in 56.7 min at 19.1 GB; GRT 118 gcells over after five rounds; SO14: equiv, gatesim, power (120.6 mW), IR (0.90%), rtl, DRC, LVS pass; check_clock with SPEF: skew 123.5 ps SS / 122.1 ps FF, insertion 658.5 ps SS; timing from SO14"
 R15,2026-12-23,7d929d2,12,synthesis to global routing with the registered bypass selects (-nofsm),,,531.8 x 131.8,-255.6,-54781,-47.2,0,,"global-routing parasitics: bypass tag words 370 failing at -128.7 ps (R14) to 36 at -27.2 ps; clk skew 174.7 ps at global routing (R14: 113.9); leaf balance 351 buffers (R14: 2061); routing stopped for E19's route"
+CK6,2026-12-23,fed7bfc,12,leaf balance on R14's tree with each leaf net's global-routing excess added; global routing without repair (probe),,,531.8 x 131.8,-242.0,-79410,-59.5,0,,"1026 more delay buffers on 618 leaf nets; check_clock at global routing: skew 135.3 ps, insertion 700.3 ps (R14: 113.9, 659.6); dropped"
