@@ -67,3 +67,4 @@ CK5,2026-12-23,fed7bfc,12,tree without repair and global routing without repair 
 R14,2026-12-23,fed7bfc,12,R13's placement and tree; SRAM clock taps outside gated trees; global routing; detailed routing to zero violations; final and GDS,74473,72954,531.8 x 131.8,-187.3,-81370,-68.3,0,0,"router: 24277 3356 2306 38 10 10 0 violations in 56.7 min at 19.1 GB; GRT 118 gcells over after five rounds; SO14: equiv, gatesim, power (120.6 mW), IR (0.90%), rtl, DRC, LVS pass; check_clock with SPEF: skew 123.5 ps SS / 122.1 ps FF, insertion 658.5 ps SS; timing from SO14"
 R15,2026-12-23,7d929d2,12,synthesis to global routing with the registered bypass selects (-nofsm),,,531.8 x 131.8,-255.6,-54781,-47.2,0,,"global-routing parasitics: bypass tag words 370 failing at -128.7 ps (R14) to 36 at -27.2 ps; clk skew 174.7 ps at global routing (R14: 113.9); leaf balance 351 buffers (R14: 2061); routing stopped for E19's route"
 CK6,2026-12-23,fed7bfc,12,leaf balance on R14's tree with each leaf net's global-routing excess added; global routing without repair (probe),,,531.8 x 131.8,-242.0,-79410,-59.5,0,,"1026 more delay buffers on 618 leaf nets; check_clock at global routing: skew 135.3 ps, insertion 700.3 ps (R14: 113.9, 659.6); dropped"
+E19,2026-12-23,2c5c1d5,12,I/O ECO on R14: probe pins to the east fifth; repair in the port cones; every signal net routed again; final and GDS (8 threads),,72954,531.8 x 131.8,-204.2,-90230,-66.5,0,0,"first try stopped in DRT with DRT-1231 on kept frozen wires; second: 164 buffers, 7 resized (0.20%); router 25117 3656 2691 39 7 7 0 in 54 min; SO14eco: frozen, equiv, gatesim, DRC, LVS, routing pass; port paths meet (probe in +9.9 ps)"
