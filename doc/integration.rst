@@ -86,7 +86,7 @@ pins into the east fifth of the north edge, east of x 428.9 um.
 order, centred on the westmost channel top kept free in the east fifth
 (x 459.736 to 471.736 um), and writes ``probe_pin_order.tsv`` in the
 revision's results folder. The rows below are that file as E13 wrote it on
-R12. R13 has the same channel top, but no ECO has run on R13.
+R12. E19 on R14 wrote the same pin order.
 
 =====  ==========================================  =======  =====  ====================  =====
 edge   ports, in edge order                        dir      layer  first to last (um)    pitch
@@ -204,8 +204,7 @@ only the 943 ps bound above. In SO14 the constraints pass, but 32 of the
 balanced again. SO13 on R13, with the same tree, kept every port register
 inside the window.
 
-The ECO revision has no routed timing. E13 measured its port paths on R12's
-database with the ECO's constraints, worst slack at SS:
+The ECO revision's routed port paths (E19 on R14, extracted, ``make eco_ports``) meet at SS: lookup in +54.4 ps, lookup out +218.6 ps, probe in +9.9 ps and probe out +26.4 ps, with FF hold at least +16.7 ps. E13 had measured them on R12's database with the ECO's constraints, worst slack at SS:
 
 =========  ===  ==================  =====================  ================
 interface  dir  R12, own pins,      pins moved, after      pin to register

@@ -68,6 +68,9 @@ The steps that led here:
   to M7 (D11, R12).
 - `scan_en` is a clocked input in shift, buffered by a planned tree (ST1),
   and each clock gate clone takes its test enable from the nearest leaf.
+- The I/O ECO revision `sf_slice_eco` now builds to GDS from R14 (E19):
+  its sign-off run SO14eco passes every check but the timing, clock-slew
+  and slew misses that it inherits from the frozen revision.
 - The routed-database ECO (`flow/eco.tcl`) repairs against the extracted
   clock arrivals and routes the whole design again. On R12 it took setup
   at SS from -269.4 to -215.8 ps and hold at FF from -141.9 to -69.2 ps
@@ -99,7 +102,7 @@ the I/O ECO's route and in synthesis keeping state machine encodings.
 | SLVT share | at most 28% of cells | 3.05% of 74,473 cells | R14 |
 | clock skew and insertion (own check) | 60 ps, 400 ps | with R14's SPEF: 123.5 ps and 658.5 ps at SS, 122.1 ps and 468.9 ps at FF (R12: 234.0 and 742.1 ps at SS); clock-pin slew at TT up to 119.5 ps against 60 ps | R14, SO14 |
 | cells | about 50,000 (12 to 16 ways) | 62,535 synthesized at 12 ways | S5 |
-| I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R12: probe pins at x 444.4 to 487.1 um (east of 428.9 um), 0.22% of cells added or changed; after its global routing the port paths meet at SS (probe out 0.0 ps) on estimates; its detailed route did not finish | E13 |
+| I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R14: probe pins at x 444.4 to 487.1 um (east of 428.9 um), 0.20% of instances added; routed to GDS with no violation; frozen comparison, equivalence, DRC and LVS pass; every port path meets (probe in +9.9 ps at SS); the frozen revision's setup (-204.2 ps), hold (-66.5 ps) and slew misses carry over | E19, SO14eco |
 
 ## RTL freeze
 
