@@ -312,7 +312,7 @@ Revisions
                             ``sf_slice`` (frozen)               ``sf_slice_eco`` (I/O ECO)
 ==========================  ==================================  ==================================
 database                    the flow's routed database (R14)    ``flow/eco_io.tcl`` on the frozen
-                                                                routed database; none routed yet
+                                                                routed database (E19 on R14)
 lookup budget               40%, 377.2 ps                       50%, 471.5 ps
 probe pins                  middle of the north edge            east fifth of the north edge
 functional SDC              ``flow/sf_slice.func.sdc``          ``eco/sf_slice_eco.func.sdc``
