@@ -30,29 +30,47 @@ ci:
 
 # The whole sign-off from a clean checkout: both revisions to GDS (the I/O
 # ECO on the frozen routed database), the command on each with its figures
-# recorded, the project's own checks, and the hand-off views. A failing
-# verdict does not stop the later steps; the target fails at the end.
+# recorded, the project's own checks, and the hand-off views. Once the
+# frozen revision is final, its checks run beside the ECO's build, two jobs
+# at a time. A failing step does not stop the later ones. Each writes its
+# status under build/signoff/steps, and the target fails at the end if any
+# step failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_CORES ?= 6
+SIGNOFF_STEPS = build/signoff/steps
+signoff_step = { $(2) && echo passed > $(SIGNOFF_STEPS)/$(1); } || echo FAILED > $(SIGNOFF_STEPS)/$(1)
+
+.PHONY: signoff_frozen signoff_revised
 
 signoff: final
-	$(MAKE) eco_io
-	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/sf_slice || status=1; \
-	signoff run signoff/sf_slice_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/sf_slice_eco || status=1; \
-	$(MAKE) own_checks || status=1; \
-	$(MAKE) eco_checks || status=1; \
-	$(MAKE) handoff REVISION=sf_slice || status=1; \
-	$(MAKE) handoff REVISION=sf_slice_eco || status=1; \
-	exit $$status
+	rm -rf $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_STEPS)
+	$(MAKE) -j2 signoff_frozen signoff_revised
+	@grep -H . $(SIGNOFF_STEPS)/*
+	@! grep -q FAILED $(SIGNOFF_STEPS)/*
 
+signoff_frozen:
+	$(call signoff_step,1_signoff_sf_slice,signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sf_slice)
+	$(call signoff_step,2_own_checks,$(MAKE) own_checks)
+	$(call signoff_step,3_handoff_sf_slice,$(MAKE) handoff REVISION=sf_slice)
+
+signoff_revised:
+	$(call signoff_step,1_eco_io,$(MAKE) eco_io)
+	$(call signoff_step,2_signoff_sf_slice_eco,signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sf_slice_eco)
+	$(call signoff_step,3_eco_checks,$(MAKE) eco_checks)
+	$(call signoff_step,4_handoff_sf_slice_eco,$(MAKE) handoff REVISION=sf_slice_eco)
+
+# Each check runs whatever the one before it gave.
 own_checks: final
-	$(MAKE) check_floorplan check_floorplan_case
-	$(MAKE) scan_flush scan_flush_case SCAN_ODB=$(FINAL_ODB)
-	$(MAKE) reset_xcheck reset_xcheck_case
-	$(MAKE) check_vt check_vt_case CHECK_ODB=$(FINAL_ODB)
-	$(MAKE) check_clock check_clock_case CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=slow
-	$(MAKE) check_clock CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=fast
+	status=0; \
+	$(MAKE) check_floorplan check_floorplan_case || status=1; \
+	$(MAKE) scan_flush scan_flush_case SCAN_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) reset_xcheck reset_xcheck_case || status=1; \
+	$(MAKE) check_vt check_vt_case CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) check_clock check_clock_case CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=slow || status=1; \
+	$(MAKE) check_clock CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=fast || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -8,12 +8,10 @@ ECO_FROZEN = $(ECO_WORK)/results/asap7/sf_slice/base
 ECO_RESULTS = $(ECO_WORK)/results/asap7/sf_slice/eco
 ECO_ODB = $(ECO_RESULTS)/6_final.odb
 
-# The router visits the whole die even when it routes only the ECO's nets,
-# and needs the memory of a whole pass: a first pass of this floorplan took
-# 37 GB on eight threads (run R6), and on four threads the ECO's first pass
-# on R6's database went past 20 GB before a fifth of it was done.
+# The ECO routes every signal net again, as the flow's router does, on the
+# flow's eight threads: E19 took 54 minutes and about 19 GB there.
 # ECO_ROUTE_PASSES bounds the passes as FLOW_ROUTE_PASSES does.
-ECO_CORES ?= 4
+ECO_CORES ?= 8
 ECO_ROUTE_PASSES ?=
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
@@ -51,9 +49,11 @@ eco_signoff: eco_io
 ECO_CHECK = CHECK_ODB=$(ECO_ODB) CHECK_FROZEN_ODB=$(ECO_FROZEN)/6_final.odb \
   openroad -threads 2 -no_init -no_splash -exit
 
+# Their logs go to a folder of their own, since make signoff runs them
+# beside the frozen revision's checks.
 eco_checks:
-	$(MAKE) check_eco_share check_eco_share_case check_probe_pins check_probe_pins_case
-	$(MAKE) check_vt check_vt_case CHECK_ODB=$(ECO_ODB)
+	$(MAKE) check_eco_share check_eco_share_case check_probe_pins check_probe_pins_case CHECK_DIR=$(CHECK_DIR)/sf_slice_eco
+	$(MAKE) check_vt check_vt_case CHECK_ODB=$(ECO_ODB) CHECK_DIR=$(CHECK_DIR)/sf_slice_eco
 
 check_eco_share: | $(CHECK_DIR)
 	set -o pipefail; $(ECO_CHECK) scripts/check_eco_share.tcl 2>&1 | tee $(CHECK_DIR)/check_eco_share.log
