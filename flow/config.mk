@@ -104,9 +104,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The flow's repair after global routing is skipped. Its incremental route
 # after repair_design stopped with GRT-0116 on every tree since P7 (P7, P8,
-# C9), while the route without it ended with no overflow (R8). The tree
-# stage's repair (flow/post_cts.tcl) and the timing ECO on the routed
-# database (flow/eco.tcl) stand in for it.
+# C9), while the route without it ended with no overflow (R8). The flow's
+# own repair at global routing (flow/eco.tcl, stage 5_1_grt_repair) routes
+# the whole design again instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,16 +1,19 @@
-# Timing ECO on the routed database (stage 5_4_eco).
+# Timing repair against the clock as routed, at one of two stages.
 #
-# Reads 5_3_fillcell.odb and times it on extracted parasitics at both
-# corners. The flow's repair after global routing is skipped
-# (flow/config.mk), so this stage is the first to repair against the routed
-# clock. It repairs slew, capacitance and fanout, then setup, then hold,
-# and mends what hold repair leaves with chains of delay cells put by
-# insert_buffer ahead of each endpoint that is still short, where its setup
-# slack allows. The repairs read the extracted clock arrivals as ideal
-# latencies and estimate data nets from placement. The design is then
-# routed again, globally and in detail. Slack before and after goes to the log
-# and to 5_4_eco.rpt. Writes 5_4_eco.odb, which the final stage reads when
-# the flow runs with FLOW_ECO=1 (flow/flow.mk).
+# With ECO_STAGE=grt (stage 5_1_grt_repair) it reads the global route,
+# 5_1_grt_route.odb, and times it on global-route parasitics. With
+# ECO_STAGE=route (stage 5_4_eco) it reads the routed database,
+# 5_3_fillcell.odb, and times it on extracted parasitics. It repairs slew,
+# capacitance and fanout, then setup, then hold, and mends what hold repair
+# leaves with chains of delay cells put by insert_buffer ahead of each
+# endpoint that is still short, where its setup slack allows. The repairs
+# read the clock arrivals of the route as ideal latencies and estimate data
+# nets from placement. The design is then routed again: globally at the
+# first stage, which writes 5_1_grt.odb for the detailed router, and
+# globally and in detail at the second, which writes 5_4_eco.odb for the
+# final stage when the flow runs with FLOW_ECO=1 (flow/flow.mk). Slack
+# before the repairs, and as the repairs estimate it, goes to the log and to
+# the stage's report.
 #
 # Settings (environment): ECO_HOLD_MARGIN, hold margin in ps (default 5);
 # ECO_MAX_CHAIN, most delay cells put ahead of one endpoint (default 6);
@@ -18,17 +21,18 @@
 # alone (default 1); ECO_SETUP_PASSES, the most passes of setup repair, 0
 # to leave it out (default 10); ECO_CLOCK_MARGIN, in ps, added to both
 # repairs' margins for the clock's on-chip variation that the annotated
-# arrivals leave out (default 15);
-# ECO_TRY, a stage name (4_cts, say) to try the edits on an unrouted
-# database with placement estimates, stopping before the router and writing
-# nothing.
+# arrivals leave out (default 15).
 
-set eco_try [expr { [info exists ::env(ECO_TRY)] ? $::env(ECO_TRY) : "" }]
+set eco_stage [expr { [info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "route" }]
 source $::env(SCRIPTS_DIR)/load.tcl
-if { $eco_try eq "" } {
+if { $eco_stage eq "grt" } {
+  load_design 5_1_grt_route.odb 5_1_grt.sdc
+  set eco_name 5_1_grt_repair
+} elseif { $eco_stage eq "route" } {
   load_design 5_3_fillcell.odb 5_1_grt.sdc
+  set eco_name 5_4_eco
 } else {
-  load_design $eco_try.odb $eco_try.sdc
+  error "ECO_STAGE is '$eco_stage', not grt or route"
 }
 set_thread_count $::env(NUM_CORES)
 
@@ -44,7 +48,7 @@ set eco_repair [expr { [info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1 
 set eco_setup_passes [expr { [info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 10 }]
 set eco_clock_margin [expr { [info exists ::env(ECO_CLOCK_MARGIN)] ? $::env(ECO_CLOCK_MARGIN) : 15 }]
 source flow/hold_chains.tcl
-set eco_report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+set eco_report [open $::env(REPORTS_DIR)/$eco_name.rpt w]
 
 proc eco_puts {text} {
   puts $text
@@ -54,10 +58,11 @@ proc eco_puts {text} {
 
 define_process_corner -ext_model_index 0 X
 
-# Extracts the routed nets and reads the result at each corner.
+# Parasitics of the route: the global route's estimate, or the routed nets
+# extracted and read at each corner
 proc eco_extract {tag} {
-  if { $::eco_try ne "" } {
-    estimate_parasitics -placement
+  if { $::eco_stage eq "grt" } {
+    estimate_parasitics -global_routing
     return
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -169,9 +174,11 @@ proc eco_snapshot {} {
   return $state
 }
 
-eco_puts "Timing ECO on the routed database; hold margin $eco_hold_margin ps"
+eco_puts "Timing repair at stage $eco_name; hold margin $eco_hold_margin ps"
 eco_extract before
 eco_summary before
+set clock_arrivals [eco_clock_arrivals]
+eco_puts "clock arrivals annotated at [llength $clock_arrivals] sinks"
 
 set before [eco_snapshot]
 
@@ -189,13 +196,9 @@ detailed_placement
 # and again after the edits.
 global_route -start_incremental
 global_route -end_incremental
-if { $eco_try eq "" } {
-  set clock_arrivals [eco_clock_arrivals]
-  eco_puts "clock arrivals annotated at [llength $clock_arrivals] sinks"
-  estimate_parasitics -placement
-  eco_clock_latency $clock_arrivals late
-  eco_port_paths off
-}
+estimate_parasitics -placement
+eco_clock_latency $clock_arrivals late
+eco_port_paths off
 
 # 1. Slew, capacitance and fanout. The clock nets are left alone. The
 # placement estimate reads routed slews low: on R12 it found no violation
@@ -212,9 +215,7 @@ if { $eco_setup_passes > 0 } {
 }
 
 # 3. The resizer's hold repair, with the same limits as at global routing.
-if { $eco_try eq "" } {
-  eco_clock_latency $clock_arrivals early
-}
+eco_clock_latency $clock_arrivals early
 set hold_margin [expr { $eco_hold_margin + $eco_clock_margin }]
 unset_dont_use [get_lib_cells HB*]
 if { $eco_repair } {
@@ -233,11 +234,6 @@ foreach pin [lrange $left 0 19] {
 
 detailed_placement
 check_placement -verbose
-if { $eco_try ne "" } {
-  eco_summary try
-  close $eco_report
-  exit
-}
 
 # Instances that the edits added, moved or changed
 set block [ord::get_db_block]
@@ -268,20 +264,34 @@ foreach net [$block getNets] {
 }
 eco_puts "wires removed: $destroyed"
 
-if { $eco_try eq "" } {
-  eco_summary repaired
-  eco_port_paths on
-  unset_clock_latency [lmap arrival $clock_arrivals {lindex $arrival 0}]
-  set_propagated_clock [all_clocks]
-}
+eco_summary repaired
+eco_port_paths on
+unset_clock_latency [lmap arrival $clock_arrivals {lindex $arrival 0}]
+set_propagated_clock [all_clocks]
 
 # The layer adjustments are the flow's (flow/pre_global_route.tcl).
 set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M6 0.15
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/${eco_name}_congestion.rpt
 global_connect
+
+# Slack after the repairs is read in a session of its own (the flow's later
+# reports, or signoff). In this one, where latencies were set on the sink
+# pins and taken off again, hold read up to 480 ps worse than a new session
+# on the same database (R17).
+close $eco_report
+
+# At global routing, the stock stage's antenna repair follows, and the
+# detailed router takes the database from here.
+if { $eco_stage eq "grt" } {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  exit
+}
 
 # The router's settings are the flow's (scripts/detail_route.tcl).
 source flow/detail_route_args.tcl
@@ -295,10 +305,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if { ![design_is_routed] } {
   error "Design has unrouted nets after the ECO."
 }
-
-eco_extract after
-eco_summary after
-close $eco_report
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 # The constraints are the input's, without the repairs' exceptions

@@ -65,8 +65,16 @@ final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl
+# Timing repair at global routing: the stock global route goes to
+# 5_1_grt_route.odb, and flow/eco.tcl repairs it against the global route's
+# clock arrivals and routes it again as 5_1_grt.odb. On R15's global route
+# it took setup at SS from -255.5 to -149.0 ps and hold at FF from -98.7 to
+# -40.3 ps, in 12 minutes (R17).
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/eco.tcl flow/hold_chains.tcl
+	rm -f $@ $(FLOW_RESULTS)/5_1_grt_route.odb
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-grt
+	mv $@ $(FLOW_RESULTS)/5_1_grt_route.odb
+	ECO_STAGE=grt $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
 
 # FLOW_ROUTE_PASSES bounds the detailed router's passes (the stock 64 when
 # empty). On this floorplan the first pass takes about 95 minutes on 8
@@ -87,16 +95,16 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(if $(filter 0,$(FLOW_ROUTE_ANTENNA)),SKIP_ANTENNA_REPAIR_POST_DRT=1) \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell
 
-# With FLOW_ECO=1 the timing ECO on the routed database (flow/eco.tcl)
+# With FLOW_ECO=1 the timing repair on the routed database (flow/eco.tcl)
 # stands between the router and the final stage, whose input 5_route.odb is
-# then its output. Its routing half has not run on a routed database yet, so
-# it is off by default, and the final stage reads the routed, filled
-# database as ORFS leaves it.
+# then its output. It routes the whole design again, which took about an
+# hour on R12 (E18), so it is off by default, and the final stage reads the
+# routed, filled database as ORFS leaves it.
 FLOW_ECO ?= 0
 ifeq ($(FLOW_ECO),1)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	rm -f $(FLOW_RESULTS)/5_4_eco.odb
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	ECO_STAGE=route $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 else
