@@ -9,7 +9,7 @@
 # endpoint that is still short, where its setup slack allows. The repairs
 # read the clock arrivals of the route as ideal latencies and estimate data
 # nets from placement. The design is then routed again: globally at the
-# first stage, which writes 5_1_grt.odb for the detailed router, and
+# first stage, which writes 5_1_grt_repair.odb for flow/grt_timing.tcl, and
 # globally and in detail at the second, which writes 5_4_eco.odb for the
 # final stage when the flow runs with FLOW_ECO=1 (flow/flow.mk). Slack
 # before the repairs, and as the repairs estimate it, goes to the log and to
@@ -284,12 +284,12 @@ global_connect
 close $eco_report
 
 # At global routing, the stock stage's antenna repair follows, and the
-# detailed router takes the database from here.
+# second repair (flow/grt_timing.tcl) takes the database from here.
 if { $eco_stage eq "grt" } {
   repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
   check_placement -verbose
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repair.odb
   exit
 }
 

@@ -65,16 +65,21 @@ final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
 
-# Timing repair at global routing: the stock global route goes to
-# 5_1_grt_route.odb, and flow/eco.tcl repairs it against the global route's
-# clock arrivals and routes it again as 5_1_grt.odb. On R15's global route
-# it took setup at SS from -255.5 to -149.0 ps and hold at FF from -98.7 to
-# -40.3 ps, in 12 minutes (R17).
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/eco.tcl flow/hold_chains.tcl
-	rm -f $@ $(FLOW_RESULTS)/5_1_grt_route.odb
+# Timing repair at global routing, in two sessions. The stock global route
+# goes to 5_1_grt_route.odb. flow/eco.tcl repairs it against the route's
+# clock arrivals, with data nets estimated from placement, and routes it
+# again (5_1_grt_repair.odb). flow/grt_timing.tcl then repairs setup by
+# sizing and hold by delay cells on the global route's own parasitics, and
+# routes the changed nets (5_1_grt.odb). On R15's global route the first
+# took setup at SS from -255.5 to -149.0 ps and hold at FF from -98.7 to
+# -40.3 ps in 12 minutes (R17); R18 records the second.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/eco.tcl \
+    flow/hold_chains.tcl flow/grt_timing.tcl
+	rm -f $@ $(FLOW_RESULTS)/5_1_grt_route.odb $(FLOW_RESULTS)/5_1_grt_repair.odb
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-grt
 	mv $@ $(FLOW_RESULTS)/5_1_grt_route.odb
 	ECO_STAGE=grt $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=flow/grt_timing.tcl RUN_LOG_NAME_STEM=5_1_grt_timing run
 
 # FLOW_ROUTE_PASSES bounds the detailed router's passes (the stock 64 when
 # empty). On this floorplan the first pass takes about 95 minutes on 8
