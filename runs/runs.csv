@@ -68,3 +68,6 @@ R14,2026-12-23,fed7bfc,12,R13's placement and tree; SRAM clock taps outside gate
 R15,2026-12-23,7d929d2,12,synthesis to global routing with the registered bypass selects (-nofsm),,,531.8 x 131.8,-255.6,-54781,-47.2,0,,"global-routing parasitics: bypass tag words 370 failing at -128.7 ps (R14) to 36 at -27.2 ps; clk skew 174.7 ps at global routing (R14: 113.9); leaf balance 351 buffers (R14: 2061); routing stopped for E19's route"
 CK6,2026-12-23,fed7bfc,12,leaf balance on R14's tree with each leaf net's global-routing excess added; global routing without repair (probe),,,531.8 x 131.8,-242.0,-79410,-59.5,0,,"1026 more delay buffers on 618 leaf nets; check_clock at global routing: skew 135.3 ps, insertion 700.3 ps (R14: 113.9, 659.6); dropped"
 E19,2026-12-23,2c5c1d5,12,I/O ECO on R14: probe pins to the east fifth; repair in the port cones; every signal net routed again; final and GDS (8 threads),,72954,531.8 x 131.8,-204.2,-90230,-66.5,0,0,"first try stopped in DRT with DRT-1231 on kept frozen wires; second: 164 buffers, 7 resized (0.20%); router 25117 3656 2691 39 7 7 0 in 54 min; SO14eco: frozen, equiv, gatesim, DRC, LVS, routing pass; port paths meet (probe in +9.9 ps)"
+R16,2026-12-23,7d929d2,12,R15's global route; detailed routing with the routed-database ECO to follow (stopped in the router's third pass),,,531.8 x 131.8,,,,0,,"first router pass 15351 violations; stopped for R17 and R18, which repair before the router"
+R17,2026-12-23,7d929d2 (flow fa74563),12,R15's global route; first timing repair at global routing; detailed routing to zero violations; final and GDS,,72954,531.8 x 131.8,-150.2,-26300,-40.8,0,0,"repair: 127 design buffers, 81 resized, 458 hold buffers, global route again without overflow (12 min); at global routing setup -149.0 ps, FF hold -40.3 ps; router 23205 3209 2197 29 0 in 47.2 min at 19.2 GB; SO17: equiv, gatesim, power (119.6 mW), IR, rtl, DRC, LVS, routing, mutants pass; setup -150.2 ps on 851 endpoints, FF hold -40.8 ps on 135, 309 slew pins at SS; check_clock skew 151.4 ps SS / 131.7 ps FF, insertion 634.2 ps SS"
+R18,2026-12-23,7d929d2 (flow c55111b),12,R17's first repair and the second timing repair at global routing; detailed routing to zero violations; final and GDS,73323,72954,531.8 x 131.8,-52.1,-525,-11.3,0,0,"second repair: 1315 resized (1213 Vt swaps), 302 delay cells, incremental global route; at global routing setup +10.8 ps, FF hold -4.1 ps; router 23329 3205 2124 41 1 1 0 in 59.2 min at 19.4 GB; SO18: equiv, gatesim, power, IR, rtl, DRC, LVS, routing, port register skew pass; setup -52.1 ps on 40 endpoints (queue drain to bank write words), FF hold -11.3 ps on 14, 269 slew pins at SS, 293 clock pins over 60 ps at TT; check_clock skew 149.4 ps SS / 130.1 ps FF, insertion 631.6 ps SS; SLVT 4.59%; scan_flush 16 chains pass"

@@ -11,7 +11,7 @@ the presence that silent clean evictions leave stale. It is built in ASAP7 at
 
 ![Routed slice](doc/images/final.png)
 
-The picture is the routed slice of run R14 (`make route_image`): the 16
+The picture is the routed slice of run R18 (`make route_image`): the 16
 SRAMs along the north edge, the logic in the central gap between bank 1
 and bank 2 and in the south band below it, and the long horizontal wires
 over the SRAMs to the outer banks.
@@ -24,30 +24,34 @@ are `doc/integration.rst`.
 ## Status
 
 The design is **not signed off**, and release 1.0 is not tagged. The
-latest routed database of the frozen revision is R14 (commit fed7bfc): R13's
-placement and clock tree with the SRAM clock branches tapped outside every
-gated tree. It routed with no violation after seven passes in 57 minutes.
-The whole sign-off run on it (SO14) passes every functional and physical
-check: equivalence, the bench on RTL and netlist, coverage, mutants, the
-comparison with the RTL, crossings, structure, placement, the power grid
-and IR drop (0.90% at 120.6 mW on the workload), routing, DRC and LVS.
-What stays open is timing and the clock:
+latest routed database of the frozen revision is R18: the current RTL
+(7d929d2) through the current flow (c55111b) with both timing repairs at
+global routing, routed with no violation in 59 minutes. Its whole sign-off
+run SO18 passes every functional and physical check: equivalence, the
+bench on RTL and netlist, coverage, mutants, crossings, structure,
+placement, the power grid and IR drop, routing, DRC and LVS, and port
+register skew now passes too. What stays open:
 
-- setup at SS misses by 187.3 ps on 1,535 endpoints, on the R3 to R4
-  decode and the update queue's bypass words, and hold at FF by 68.3 ps on
-  963 endpoints, behind the late gated clocks;
-- the clk tree's skew is 123.5 ps with extracted parasitics, because the
-  tree stage balances on a placement estimate that routing exceeds by up to
-  96 ps, unevenly (CK5 record);
-- 266 pins exceed 320 ps of slew at SS, and no repair has run on R14's
-  routed nets.
+- setup at SS misses by 52.1 ps on 40 endpoints, all but one of them a
+  bank's write word behind the update queue's drain choice, whose single
+  select register drives the whole word through five placement buffers;
+- hold at FF misses by 11.3 ps on 14 endpoints (SRAM data inputs and scan
+  inputs behind late leaves); hold at SS and TT is met;
+- the clk tree's skew is 149.4 ps and its insertion 631.6 ps with
+  extracted parasitics, because the tree stage balances on a placement
+  estimate that routing exceeds unevenly (CK1 and CK5 records), and 293
+  clock pins exceed 60 ps of slew at TT;
+- 269 pins exceed 320 ps of slew at SS.
 
-Since R14 the RTL registers the selects of the queue's bypass words a
-cycle ahead (7d929d2). Its first run, R15, took those endpoints from 370
-failing to 36 at global routing, but its new placement gave a worse clock
-(174.7 ps of skew at global routing), so it was not routed (R15 record).
-`signoff/pending` lists every open item with its best figure and cause.
-The steps that led here:
+Until R17 the flow skipped the repair after global routing. It now runs
+two repairs there (R17 record). The first sets the global route's clock
+arrivals as latencies and repairs with placement estimates. The second times
+the design on the global route itself and sizes, swaps Vt and puts delay
+cells. Together they took R15's global route from -255.6 ps of setup and
+-98.7 ps of FF hold to +10.8 and -4.1 ps, in about half an hour, where the
+timing ECO on the routed database (`FLOW_ECO=1`) costs a second detailed
+route. `signoff/pending` lists every open item with its best figure and
+cause. The steps that led here:
 
 - The gap's traffic was measured (`make gap_crossings`, run G1). The gap is
   not short of edge tracks but full inside, half of it the update queue.
@@ -68,40 +72,43 @@ The steps that led here:
   to M7 (D11, R12).
 - `scan_en` is a clocked input in shift, buffered by a planned tree (ST1),
   and each clock gate clone takes its test enable from the nearest leaf.
-- The I/O ECO revision `sf_slice_eco` now builds to GDS from R14 (E19):
-  its sign-off run SO14eco passes every check but the timing, clock-slew
-  and slew misses that it inherits from the frozen revision.
-- The routed-database ECO (`flow/eco.tcl`) repairs against the extracted
-  clock arrivals and routes the whole design again. On R12 it took setup
-  at SS from -269.4 to -215.8 ps and hold at FF from -141.9 to -69.2 ps
-  (E18, its own extraction, no `signoff` run). It has not run on R14.
+- The I/O ECO revision `sf_slice_eco` builds to GDS from R14 (E19): its
+  sign-off run SO14eco passes every check but the timing, clock-slew and
+  slew misses that it inherits from the frozen revision. It has not yet
+  been signed off on R18.
+- `make signoff` runs the frozen revision's sign-off, own checks and views
+  beside the I/O ECO's build. A clean run takes about five hours on this
+  machine (the flow to GDS about three, the ECO's route one), and none has
+  run yet.
+
 ## Targets and results
 
 Each figure names its run (`runs/runs.csv` lists them, `runs/*.rst`
 records each). Runs up to SO6 used the RTL of commit 0d65e08, R7 to R14
-that of commit 7d9a22f, and R15 the current RTL (7d929d2). R14 and SO14
-ran the flow of commit fed7bfc, which differs from the current flow only in
-the I/O ECO's route and in synthesis keeping state machine encodings.
+that of commit 7d9a22f, and R15 to R18 the current RTL (7d929d2). R18 and
+SO18 ran the flow of commit c55111b (the first repair at global routing
+ran from the script of fa74563, which gives the same database). The I/O
+ECO figures are from R14 (commit fed7bfc) and E19.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -187.3 ps at SS on 1,535 of 24,322 endpoints (TNS -81.4 ns), worst from R3 through the R4 decode, then the update queue's bypass tag words (-171.7 ps on 385); no repair has run on the routed database | SO14 |
-| hold, also at FF | no negative slack | -68.3 ps at FF on 963 endpoints, -45.7 ps at TT on 129, -13.3 ps at SS on 9, into registers behind the queue entries' gates | SO14 |
-| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass, constraints pass | SO14 |
-| scan shift | 100 MHz on every clock | 16 chains shift on the routed database (`make scan_flush`); `scan_en` is a clocked input with 5,000 ps, and shift fails only on the hold misses above | R14, SO14 |
-| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew over its 47.15 ps window on 32 of 224 port registers at SS (54.3 ps) | SO14 |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -52.1 ps at SS on 40 of 24,408 endpoints (TNS -0.53 ns), all in a bank's write word behind the queue's drain choice but one | SO18 |
+| hold, also at FF | no negative slack | -11.3 ps at FF on 14 endpoints (SRAM data and scan inputs); met at TT and SS | SO18 |
+| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass, constraints pass | SO18 |
+| scan shift | 100 MHz on every clock | 16 chains shift on R18's routed database (`make scan_flush`); `scan_en` is a clocked input with 5,000 ps, and shift fails only on the FF hold misses above | R18, SO18 |
+| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window (`clocks`) | SO18 |
 | lookup latency | at most 7 cycles | 6 cycles | B2 |
 | lookup rate | one per cycle spread across banks (at least 99%) | 100% | B2 |
-| final netlist against the RTL | equivalent, and the testbench passes on it | equivalent (`equiv`), the 24 netlist runs pass (`gatesim`), and the netlist matches the RTL (`rtl`, 654 of 36,561 points on random cycles) | SO14 |
+| final netlist against the RTL | equivalent, and the testbench passes on it | equivalent (`equiv`), the 24 netlist runs pass (`gatesim`), and the netlist matches the RTL (`rtl`) | SO18 |
 | outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 | P10 |
-| starting utilization | 46% | 46.3% on the netlist at the floorplan (32,446 um2 with SRAMs and taps) | P10 |
+| starting utilization | 46% | 46.1% on the netlist at the floorplan | R15 |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
-| signal layers | M1 to M7 | routed on M2 to M7 with no router violation after seven passes; `routing` and `lvs` pass | R14, SO14 |
-| static IR drop | 3% per rail at 3 mW per macro | 0.90% (6.3 mV) at 120.6 mW on the workload | SO14 |
-| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass on R14 (only markers in rules that stock blocks break too); R13's DRC also passed on a second seed's 152 windows | SO14, SO13 |
-| SLVT share | at most 28% of cells | 3.05% of 74,473 cells | R14 |
-| clock skew and insertion (own check) | 60 ps, 400 ps | with R14's SPEF: 123.5 ps and 658.5 ps at SS, 122.1 ps and 468.9 ps at FF (R12: 234.0 and 742.1 ps at SS); clock-pin slew at TT up to 119.5 ps against 60 ps | R14, SO14 |
-| cells | about 50,000 (12 to 16 ways) | 62,535 synthesized at 12 ways | S5 |
+| signal layers | M1 to M7 | routed on M2 to M7 with no router violation; `routing` and `lvs` pass | R18, SO18 |
+| static IR drop | 3% per rail at 3 mW per macro | passes (`ir`); 0.90% at 120.6 mW on R14 | SO18, SO14 |
+| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass (only markers in rules that stock blocks break too) | SO18 |
+| SLVT share | at most 28% of cells | 4.59% of 73,323 logic cells (`make check_vt`) | R18 |
+| clock skew and insertion (own check) | 60 ps, 400 ps | with R18's SPEF: 149.4 ps and 631.6 ps at SS, 130.1 ps and 451.1 ps at FF; clock-pin slew at TT up to 162.8 ps against 60 ps on 293 pins | R18, SO18 |
+| cells | about 50,000 (12 to 16 ways) | 64,470 synthesized at 12 ways | SO18 |
 | I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R14: probe pins at x 444.4 to 487.1 um (east of 428.9 um), 0.20% of instances added; routed to GDS with no violation; frozen comparison, equivalence, DRC and LVS pass; every port path meets (probe in +9.9 ps at SS); the frozen revision's setup (-204.2 ps), hold (-66.5 ps) and slew misses carry over | E19, SO14eco |
 
 ## RTL freeze
@@ -134,7 +141,7 @@ package) for `make model`.
 |---|---|
 | `make ci` | the landing checks (the test command that CI runs): lock, RTL bench with mutants and coverage, the flow through global placement with its checks, the early sign-off on the placed database, the floorplan and scan targets, the SLVT share, the scan shift and four-state reset simulations |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make place`, `make cts`, `make final` | the flow under `build/flow` to placement, to the clock tree, and to the routed database and GDS; `FLOW_ROUTE_PASSES=N` bounds the detailed router's passes (stock 64), `FLOW_ROUTE_ANTENNA=0` leaves out the antenna repair after it; with `FLOW_ECO=1`, the timing ECO on the routed database (`flow/eco.tcl`) runs before the final stage |
+| `make place`, `make cts`, `make final` | the flow under `build/flow` to placement, to the clock tree, and to the routed database and GDS; `FLOW_ROUTE_PASSES=N` bounds the detailed router's passes (stock 64), `FLOW_ROUTE_ANTENNA=0` leaves out the antenna repair after it; `make grt` includes the two timing repairs at global routing (`flow/eco.tcl`, `flow/grt_timing.tcl`); with `FLOW_ECO=1`, the timing repair on the routed database (`flow/eco.tcl`) runs before the final stage |
 | `make scan_flush`, `make reset_xcheck` | shift through every scan chain of a database (`SCAN_ODB`), and the four-state reset simulation of the synthesized netlist; each with a `_case` target that must fail on a bad input |
 | `make route_image`, `make channel_usage` | the routed layout picture under `doc/images`, and the routing track use at the channel mouths from the final GDS |
 | `make check_vt`, `make check_clock` | SLVT share, and clock skew, insertion delay and the SRAM paths that the SRAM clock branches protect, of a database (`CHECK_ODB`, `CHECK_CORNER`); each with a `_case` target |
@@ -154,7 +161,7 @@ package) for `make model`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench, reference model, harnesses of the scan and reset simulations, simulation models of the kit's macro and clock gate |
 | `model/` | Murphi models of the probe protocol and of the pipeline |
-| `flow/` | ORFS configuration, SDC by mode, floorplan, pin, power-grid and scan scripts, the clock-tree hooks with the SRAM clock branches, the global-routing hook, and the ECO stage on the routed database with its hold chains |
+| `flow/` | ORFS configuration, SDC by mode, floorplan, pin, power-grid and scan scripts, the clock-tree hooks with the SRAM clock branches, the global-routing hook, the timing repairs at global routing and on the routed database, with their hold chains |
 | `scripts/` | the project's own checks: placement, floorplan and scan targets, scan shift, four-state reset, SLVT share, clock tree, the channel-mouth routing report, and CI |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, review table |
