@@ -24,10 +24,11 @@ are `doc/integration.rst`.
 ## Status
 
 The design is **not signed off**, and release 1.0 is not tagged. The
-latest routed database of the frozen revision is R18: the current RTL
+latest routed database of the frozen revision is R18, the current RTL
 (7d929d2) through the current flow (c55111b) with both timing repairs at
 global routing, routed with no violation in 59 minutes. Its whole sign-off
-run SO18 passes every functional and physical check: equivalence, the
+run SO18 ends SIGNOFF OPEN, since every miss is on the pending list. It
+passes every functional and physical check: equivalence, the
 bench on RTL and netlist, coverage, mutants, crossings, structure,
 placement, the power grid and IR drop, routing, DRC and LVS, and port
 register skew now passes too. What stays open:
@@ -104,7 +105,7 @@ ECO figures are from R14 (commit fed7bfc) and E19.
 | starting utilization | 46% | 46.1% on the netlist at the floorplan | R15 |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
 | signal layers | M1 to M7 | routed on M2 to M7 with no router violation; `routing` and `lvs` pass | R18, SO18 |
-| static IR drop | 3% per rail at 3 mW per macro | passes (`ir`); 0.90% at 120.6 mW on R14 | SO18, SO14 |
+| static IR drop | 3% per rail at 3 mW per macro | passes (`ir`) at 119.7 mW on the workload; 0.90% at 120.6 mW on R14 | SO18, SO14 |
 | DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass (only markers in rules that stock blocks break too) | SO18 |
 | SLVT share | at most 28% of cells | 4.59% of 73,323 logic cells (`make check_vt`) | R18 |
 | clock skew and insertion (own check) | 60 ps, 400 ps | with R18's SPEF: 149.4 ps and 631.6 ps at SS, 130.1 ps and 451.1 ps at FF; clock-pin slew at TT up to 162.8 ps against 60 ps on 293 pins | R18, SO18 |
