@@ -148,3 +148,9 @@ at SRAM data inputs and scan inputs behind late leaves.
 Both repairs now run in the flow's global-route stage (``make grt``), in
 sessions of their own, before the detailed router. The post-route ECO
 stays available with ``FLOW_ECO=1`` and is off by default.
+
+The I/O ECO ran on R18 as E20 (``make eco_io`` with its work folder on
+R18, 8 threads): 155 buffers and 12 resized cells, every signal net routed
+again to zero violations (23,191, 3,293, 2,168, 38, 7, 7, 0). ``make
+eco_checks`` passes on it, and each bad case fails. No sign-off run and no
+``make eco_ports`` have read E20 yet.

@@ -71,3 +71,4 @@ E19,2026-12-23,2c5c1d5,12,I/O ECO on R14: probe pins to the east fifth; repair i
 R16,2026-12-23,7d929d2,12,R15's global route; detailed routing with the routed-database ECO to follow (stopped in the router's third pass),,,531.8 x 131.8,,,,0,,"first router pass 15351 violations; stopped for R17 and R18, which repair before the router"
 R17,2026-12-23,7d929d2 (flow fa74563),12,R15's global route; first timing repair at global routing; detailed routing to zero violations; final and GDS,,72954,531.8 x 131.8,-150.2,-26300,-40.8,0,0,"repair: 127 design buffers, 81 resized, 458 hold buffers, global route again without overflow (12 min); at global routing setup -149.0 ps, FF hold -40.3 ps; router 23205 3209 2197 29 0 in 47.2 min at 19.2 GB; SO17: equiv, gatesim, power (119.6 mW), IR, rtl, DRC, LVS, routing, mutants pass; setup -150.2 ps on 851 endpoints, FF hold -40.8 ps on 135, 309 slew pins at SS; check_clock skew 151.4 ps SS / 131.7 ps FF, insertion 634.2 ps SS"
 R18,2026-12-23,7d929d2 (flow c55111b),12,R17's first repair and the second timing repair at global routing; detailed routing to zero violations; final and GDS,73323,72954,531.8 x 131.8,-52.1,-525,-11.3,0,0,"second repair: 1315 resized (1213 Vt swaps), 302 delay cells, incremental global route; at global routing setup +10.8 ps, FF hold -4.1 ps; router 23329 3205 2124 41 1 1 0 in 59.2 min at 19.4 GB; SO18: equiv, gatesim, power, IR, rtl, DRC, LVS, routing, port register skew pass; setup -52.1 ps on 40 endpoints (queue drain to bank write words), FF hold -11.3 ps on 14, 269 slew pins at SS, 293 clock pins over 60 ps at TT; check_clock skew 149.4 ps SS / 130.1 ps FF, insertion 631.6 ps SS; SLVT 4.59%; scan_flush 16 chains pass"
+E20,2026-12-23,7d929d2 (flow c55111b),12,I/O ECO on R18 (make eco_io with the work folder on R18); every signal net routed again; final (8 threads),,72954,531.8 x 131.8,,,,0,0,"155 buffers, 12 resized; router 23191 3293 2168 38 7 7 0; eco_checks pass: 0.19% of frozen instances added or changed, 75 probe ports east of 428.890 um, SLVT 4.59%, each bad case fails; no signoff run on it yet, and make eco_ports not run"

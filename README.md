@@ -75,8 +75,10 @@ cause. The steps that led here:
   and each clock gate clone takes its test enable from the nearest leaf.
 - The I/O ECO revision `sf_slice_eco` builds to GDS from R14 (E19): its
   sign-off run SO14eco passes every check but the timing, clock-slew and
-  slew misses that it inherits from the frozen revision. It has not yet
-  been signed off on R18.
+  slew misses that it inherits from the frozen revision. On R18 the same
+  ECO (E20) routed with no violation and its own checks pass (0.19% of
+  instances, probe pins in the east fifth, SLVT 4.59%), but no sign-off
+  run has read it yet.
 - `make signoff` runs the frozen revision's sign-off, own checks and views
   beside the I/O ECO's build. A clean run takes about five hours on this
   machine (the flow to GDS about three, the ECO's route one), and none has
