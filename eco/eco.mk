@@ -14,7 +14,7 @@ ECO_ODB = $(ECO_RESULTS)/6_final.odb
 ECO_CORES ?= 8
 ECO_ROUTE_PASSES ?=
 
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(ECO_WORK) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
@@ -24,7 +24,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 eco_io: $(ECO_RESULTS)/6_final.gds
 
 # The ECO script writes the routed, filled database, and the stock final
-# stage and GDS of the variant take it from there.
+# stage and GDS of the variant take it from there, in that order (-j1 in
+# ECO_ORFS, as in the flow's ORFS).
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROZEN)/6_final.odb flow/eco_io.tcl eco/port_paths.tcl \
     eco/sf_slice_eco.func.sdc flow/sf_slice.common.sdc
 	ECO_FROZEN_ODB=$< $(if $(ECO_ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(shell expr $(ECO_ROUTE_PASSES) - 1)) \

@@ -17,7 +17,11 @@ FLOW_DONT_USE = *x1p*_ASAP7* A2O1A1*xp* AOI*xp* OAI*xp* O2A1O1*xp* INVxp* \
   SDFH*_ASAP7_75t_SL ICG* DFFHQx4* HB*
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_L *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# -j1: several recipes name two or more of the flow's goals in order (for
+# example do-finish do-gds), which a job server inherited from a parallel
+# make would run side by side. The release run's `make -j2` of the two
+# revisions did that to the ECO's do-6_report and do-gds.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME)
 
 .PHONY: synth floorplan place place_ci cts grt route eco final place_image cts_image route_image channel_usage check_floorplan check_floorplan_case check_place check_place_case
