@@ -72,3 +72,5 @@ R16,2026-12-23,7d929d2,12,R15's global route; detailed routing with the routed-d
 R17,2026-12-23,7d929d2 (flow fa74563),12,R15's global route; first timing repair at global routing; detailed routing to zero violations; final and GDS,,72954,531.8 x 131.8,-150.2,-26300,-40.8,0,0,"repair: 127 design buffers, 81 resized, 458 hold buffers, global route again without overflow (12 min); at global routing setup -149.0 ps, FF hold -40.3 ps; router 23205 3209 2197 29 0 in 47.2 min at 19.2 GB; SO17: equiv, gatesim, power (119.6 mW), IR, rtl, DRC, LVS, routing, mutants pass; setup -150.2 ps on 851 endpoints, FF hold -40.8 ps on 135, 309 slew pins at SS; check_clock skew 151.4 ps SS / 131.7 ps FF, insertion 634.2 ps SS"
 R18,2026-12-23,7d929d2 (flow c55111b),12,R17's first repair and the second timing repair at global routing; detailed routing to zero violations; final and GDS,73323,72954,531.8 x 131.8,-52.1,-525,-11.3,0,0,"second repair: 1315 resized (1213 Vt swaps), 302 delay cells, incremental global route; at global routing setup +10.8 ps, FF hold -4.1 ps; router 23329 3205 2124 41 1 1 0 in 59.2 min at 19.4 GB; SO18: equiv, gatesim, power, IR, rtl, DRC, LVS, routing, port register skew pass; setup -52.1 ps on 40 endpoints (queue drain to bank write words), FF hold -11.3 ps on 14, 269 slew pins at SS, 293 clock pins over 60 ps at TT; check_clock skew 149.4 ps SS / 130.1 ps FF, insertion 631.6 ps SS; SLVT 4.59%; scan_flush 16 chains pass"
 E20,2026-12-23,7d929d2 (flow c55111b),12,I/O ECO on R18 (make eco_io with the work folder on R18); every signal net routed again; final (8 threads),,72954,531.8 x 131.8,,,,0,0,"155 buffers, 12 resized; router 23191 3293 2168 38 7 7 0; eco_checks pass: 0.19% of frozen instances added or changed, 75 probe ports east of 428.890 um, SLVT 4.59%, each bad case fails; no signoff run on it yet, and make eco_ports not run"
+R20,2026-12-23,7d929d2 (flow bea659c),12,release run: make signoff from a clean checkout with an empty build folder; flow to GDS; frozen sign-off SO20 with own checks and views,73323,72954,531.8 x 131.8,-52.1,-525,-11.3,0,0,"flow 1 h 54 min on 8 threads; repeats R18 stage for stage (repairs 1315 resized and 302 delay cells; router 23329 3205 2124 41 1 1 0 in 31.6 min at 19.1 GB); SO20: SIGNOFF OPEN, 25 checks pass, every figure as SO18 (power 119.7 mW, IR VDD 1.52%); own checks pass but check_clock (skew 149.4 ps SS, insertion 631.6 ps); views written"
+E21,2026-12-23,7d929d2 (flow bea659c; final stage a4295f7),12,release run's I/O ECO on R20; every net routed again; final and GDS after the make fix (make -j2 signoff_revised); SO20eco,,72954,531.8 x 131.8,-160.4,-10130,-106.5,0,0,"155 buffers, 12 resized, one resized cell moved (0.20%); router 23191 3293 2168 38 7 7 0 in 34 min at 21.8 GB; first GDS step failed (do-6_report and do-gds side by side under make -j2); SO20eco: SIGNOFF FAIL on frozen placement (input625 moved 1.13 um), slack, clocks (329.4 ps clock-pin slew at TT) and electrical open; eco_checks pass; eco_ports: probe in -42.8 ps on 3 ports"

@@ -11,7 +11,8 @@ the presence that silent clean evictions leave stale. It is built in ASAP7 at
 
 ![Routed slice](doc/images/final.png)
 
-The picture is the routed slice of run R18 (`make route_image`): the 16
+The picture is the routed slice of run R18 (`make route_image`), which
+the release run R20 repeats stage for stage: the 16
 SRAMs along the north edge, the logic in the central gap between bank 1
 and bank 2 and in the south band below it, and the long horizontal wires
 over the SRAMs to the outer banks.
@@ -23,26 +24,56 @@ are `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not tagged. The
-latest routed database of the frozen revision is R18, the current RTL
-(7d929d2) through the current flow (c55111b) with both timing repairs at
-global routing, routed with no violation in 59 minutes. Its whole sign-off
-run SO18 ends SIGNOFF OPEN, since every miss is on the pending list. It
-passes every functional and physical check: equivalence, the
-bench on RTL and netlist, coverage, mutants, crossings, structure,
-placement, the power grid and IR drop, routing, DRC and LVS, and port
-register skew now passes too. What stays open:
+The design is **not signed off**, and release 1.0 is **not tagged**. The
+release run (`runs/R20-release.rst`) ran `make signoff` from a clean
+checkout of commit bea659c with an empty build folder. Its verdicts:
+
+| revision | database | sign-off run | verdict |
+|---|---|---|---|
+| `sf_slice` (frozen) | R20, routed with no violation | SO20 | **SIGNOFF OPEN**: 25 checks pass; slack, clocks and electrical open, each on the pending list |
+| `sf_slice_eco` (I/O ECO) | E21 on R20, routed with no violation | SO20eco | **SIGNOFF FAIL**: `frozen` fails on one moved cell; slack, clocks and electrical open, each on the pending list |
+
+Why there is no tag: the release run built both routed databases and the
+frozen revision's sign-off, own checks and views, but the ECO's GDS step
+failed on a fault of the make files (two of the flow's steps ran side by
+side under the parallel make of the two revisions). After the fix (commit
+a4295f7), `make -j2 signoff_revised` in the same build folder finished the
+ECO from its routed database and ran SO20eco. That is not one `make
+signoff`, and the ECO revision does not pass, so 1.0 waits for a run that
+does both.
+
+What stays open on the frozen revision (R20 repeats R18 stage for stage,
+and every SO20 figure equals SO18's):
 
 - setup at SS misses by 52.1 ps on 40 endpoints, all but one of them a
   bank's write word behind the update queue's drain choice, whose single
   select register drives the whole word through five placement buffers;
-- hold at FF misses by 11.3 ps on 14 endpoints (SRAM data inputs and scan
-  inputs behind late leaves); hold at SS and TT is met;
+  the RTL change of run R19 (four copies of the choice) answers it and is
+  judged at global routing only (below);
+- hold at FF misses by 11.3 ps on 14 endpoints (SRAM data inputs behind
+  late leaves); hold at SS and TT is met;
 - the clk tree's skew is 149.4 ps and its insertion 631.6 ps with
   extracted parasitics, because the tree stage balances on a placement
   estimate that routing exceeds unevenly (CK1 and CK5 records), and 293
   clock pins exceed 60 ps of slew at TT;
 - 269 pins exceed 320 ps of slew at SS.
+
+What the I/O ECO revision adds (E21, SO20eco):
+
+- `frozen` fails: the legalization after the port repair moved one
+  resized frozen cell, the probe input buffer `input625`, by 1.13 um. The
+  requirements allow moved instances within the 3%, but the revision's
+  own `keep` includes `placement`; the script must keep resized cells in
+  place;
+- the ECO routes every net again (since E19's DRT-1231 on kept wires),
+  the clock tree's nets too, and repairs nothing after that route. Setup
+  at SS is -160.4 ps on 297 endpoints, hold at FF -106.5 ps on 295, and
+  the worst clock-pin slew at TT 329.4 ps on the same clock cells, all
+  worse than the frozen revision. Run E22 keeps the clock wires (R20
+  record);
+- three probe inputs miss setup at SS by up to 42.8 ps on the routed
+  database (`make eco_ports`), 406.5 um from their registers: the repair
+  before the route aimed at no margin.
 
 Until R17 the flow skipped the repair after global routing. It now runs
 two repairs there (R17 record). The first sets the global route's clock
@@ -73,46 +104,55 @@ cause. The steps that led here:
   to M7 (D11, R12).
 - `scan_en` is a clocked input in shift, buffered by a planned tree (ST1),
   and each clock gate clone takes its test enable from the nearest leaf.
-- The I/O ECO revision `sf_slice_eco` builds to GDS from R14 (E19): its
-  sign-off run SO14eco passes every check but the timing, clock-slew and
-  slew misses that it inherits from the frozen revision. On R18 the same
-  ECO (E20) routed with no violation and its own checks pass (0.19% of
-  instances, probe pins in the east fifth, SLVT 4.59%), but no sign-off
-  run has read it yet.
-- `make signoff` runs the frozen revision's sign-off, own checks and views
-  beside the I/O ECO's build. A clean run takes about five hours on this
-  machine (the flow to GDS about three, the ECO's route one), and none has
-  run yet.
+- The drain choice is held in four copies per bank (R19, the fourth RTL
+  change after the freeze). At global routing the write words leave the
+  critical set (1 endpoint within 60 ps where R18 had 112), but FF hold
+  there is worse (-20.6 ps against -4.1 ps); R19 is not routed, and no
+  figure of the table below comes from it.
+- A clean `make signoff` takes about four hours on this machine: the flow
+  to GDS about two, the frozen sign-off 41 minutes beside the ECO's route
+  (46 minutes), and the ECO's sign-off about 40 minutes after it.
+
+## Release 1.0
+
+Release 1.0 is to hold both revisions from one `make signoff` on a clean
+checkout: the frozen revision's GDS, views and sign-off, the I/O ECO
+revision built from its routed database with its own sign-off, the
+project's own checks on both, and this README's table from that run. It
+is not tagged yet, for the two reasons in Status.
 
 ## Targets and results
 
 Each figure names its run (`runs/runs.csv` lists them, `runs/*.rst`
-records each). Runs up to SO6 used the RTL of commit 0d65e08, R7 to R14
-that of commit 7d9a22f, and R15 to R18 the current RTL (7d929d2). R18 and
-SO18 ran the flow of commit c55111b (the first repair at global routing
-ran from the script of fa74563, which gives the same database). The I/O
-ECO figures are from R14 (commit fed7bfc) and E19.
+records each). The frozen revision's figures come from the release run:
+R20 is the flow of commit bea659c on the RTL of commit 7d929d2, and SO20
+its whole sign-off run; its own checks ran in the same `make signoff`.
+The I/O ECO's figures are from E21 on R20 and SO20eco (flow of bea659c,
+its final stage and sign-off run from commit a4295f7). Runs up to SO6 used
+the RTL of commit 0d65e08, R7 to R14 that of commit 7d9a22f, and R15 to
+R20 the RTL of 7d929d2; R19 alone has the four drain copies.
 
-| target | specification | measured | run |
+| target | specification | `sf_slice` (R20, SO20) | `sf_slice_eco` (E21, SO20eco) |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -52.1 ps at SS on 40 of 24,408 endpoints (TNS -0.53 ns), all in a bank's write word behind the queue's drain choice but one | SO18 |
-| hold, also at FF | no negative slack | -11.3 ps at FF on 14 endpoints (SRAM data and scan inputs); met at TT and SS | SO18 |
-| ring clock `ring_clk` | 100 MHz, asynchronous | crossings pass, constraints pass | SO18 |
-| scan shift | 100 MHz on every clock | 16 chains shift on R18's routed database (`make scan_flush`); `scan_en` is a clocked input with 5,000 ps, and shift fails only on the FF hold misses above | R18, SO18 |
-| port budgets | lookup 40%, probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window (`clocks`) | SO18 |
-| lookup latency | at most 7 cycles | 6 cycles | B2 |
-| lookup rate | one per cycle spread across banks (at least 99%) | 100% | B2 |
-| final netlist against the RTL | equivalent, and the testbench passes on it | equivalent (`equiv`), the 24 netlist runs pass (`gatesim`), and the netlist matches the RTL (`rtl`) | SO18 |
-| outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 | P10 |
-| starting utilization | 46% | 46.1% on the netlist at the floorplan | R15 |
-| pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | CI |
-| signal layers | M1 to M7 | routed on M2 to M7 with no router violation; `routing` and `lvs` pass | R18, SO18 |
-| static IR drop | 3% per rail at 3 mW per macro | passes (`ir`) at 119.7 mW on the workload; 0.90% at 120.6 mW on R14 | SO18, SO14 |
-| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass (only markers in rules that stock blocks break too) | SO18 |
-| SLVT share | at most 28% of cells | 4.59% of 73,323 logic cells (`make check_vt`) | R18 |
-| clock skew and insertion (own check) | 60 ps, 400 ps | with R18's SPEF: 149.4 ps and 631.6 ps at SS, 130.1 ps and 451.1 ps at FF; clock-pin slew at TT up to 162.8 ps against 60 ps on 293 pins | R18, SO18 |
-| cells | about 50,000 (12 to 16 ways) | 64,470 synthesized at 12 ways | SO18 |
-| I/O ECO revision | lookup at 50%, probe pins in the east fifth | on R14: probe pins at x 444.4 to 487.1 um (east of 428.9 um), 0.20% of instances added; routed to GDS with no violation; frozen comparison, equivalence, DRC and LVS pass; every port path meets (probe in +9.9 ps at SS); the frozen revision's setup (-204.2 ps), hold (-66.5 ps) and slew misses carry over | E19, SO14eco |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -52.1 ps at SS on 40 of 24,408 endpoints (TNS -0.53 ns), all in a bank's write word behind the queue's drain choice but one; open | -160.4 ps at SS on 297 endpoints (TNS -10.1 ns), worst bank 3's read select to R3; open |
+| hold, also at FF | no negative slack | -11.3 ps at FF on 14 endpoints (SRAM data inputs); met at TT and SS; open | -106.5 ps at FF on 295, -88.2 ps at TT on 68, -58.8 ps at SS on 23, on the queue entries' scan inputs; open |
+| ring clock `ring_clk` | 100 MHz, asynchronous | crossings and constraints pass | crossings and constraints pass |
+| scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`, 868 shifts); shift setup +618.9 ps at SS; shift hold fails only on the FF hold misses above | shift setup passes; shift hold as the hold row |
+| port budgets | lookup 40% (ECO 50%), probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window at every corner (`clocks`) | in the SDC (`sdc` passes); routed port paths (`make eco_ports` on E21): lookup in +64.5 ps, out +182.9 ps, probe out +81.1 ps; probe in -42.8 ps on 3 of 26 ports; open |
+| lookup latency | at most 7 cycles | 6 cycles (`bench`) | 6 cycles |
+| lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench`) | 100% |
+| final netlist against the RTL | equivalent, and the testbench passes on it | `equiv`, `gatesim` (24 runs) and `rtl` pass | `equiv` against the frozen final netlist, `gatesim` and `rtl` pass |
+| outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 (`goals`) | the same |
+| starting utilization | 46% | 46.1% on the netlist at the floorplan (R15; R20 has the same netlist) | the same |
+| pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | probe pins x 444.4 to 487.1 um, east of 428.9 um (`make eco_checks`) |
+| signal layers | M1 to M7 | routed on M2 to M7 with no router violation; `routing` and `lvs` pass | routed with no router violation; `routing` and `lvs` pass |
+| static IR drop | 3% per rail at 3 mW per macro | VDD 1.52%, VSS 1.31% at 119.7 mW on the workload (`ir`, `power`) | VDD 1.53%, VSS 1.32% at 119.8 mW |
+| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass (only markers in rules that stock blocks break too) | both pass |
+| SLVT share | at most 28% of cells | 4.59% (`make check_vt`) | 4.59% (`make eco_checks`) |
+| instances added or moved by the ECO | at most 3% | - | 167 of 82,519 (0.20%), one of them moved (`make eco_checks`); `frozen` fails on that move |
+| clock tree frozen in the ECO | no clock cell added, removed, resized or moved | - | `frozen` clock_tree passes; the clock nets were routed again, worst clock-pin slew at TT 329.4 ps |
+| clock skew and insertion (own check) | 60 ps, 400 ps | 149.4 ps and 631.6 ps at SS, 130.1 ps and 451.1 ps at FF (`make check_clock`); clock-pin slew at TT up to 162.8 ps on 293 pins; open | not measured by the own check; see the row above |
+| cells | about 50,000 (12 to 16 ways) | 64,470 synthesized at 12 ways | 73,851 in the frozen final netlist that the ECO starts from |
 
 ## RTL freeze
 
@@ -126,7 +166,14 @@ finding C1). The bench, coverage and mutants hold on them (B2). A third,
 7d929d2, registers the selects of the update queue's R4 bypass words from
 the queue's next state, after the whole sign-off run SO13 found the tag
 word select the worst setup path of R13 (-238.2 ps at SS); it is cycle for
-cycle the same, and the bench, coverage and mutants pass on it. The
+cycle the same, and the bench, coverage and mutants pass on it. A fourth
+holds each bank's registered drain choice in four copies, each driving a
+quarter of the write word, after SO18 (and SO20) found the write words
+behind one copy the worst setup paths (-52.1 ps at SS); it is cycle for
+cycle the same, the bench, coverage and mutants pass on it (R19 record),
+and it was taken to global routing only, so equivalence and every routed
+figure wait for its first full run. The release run's figures are from
+the RTL before it (7d929d2). The
 testbench, the flow, the constraints and the sign-off configuration are not
 frozen.
 
@@ -151,7 +198,7 @@ package) for `make model`.
 | `make gap_crossings` | nets across the central gap's edges by bus and unit, and cells in the gap and the south bands, from a placed database (`GAP_ODB`); with a `_case` target |
 | `make place_ci` | CI's flow through global placement, without the placer's timing- and routability-driven passes, under `build/flow/results/asap7/sf_slice/ci` |
 | `make handoff REVISION=sf_slice` | the hand-off views of a revision under `build/handoff/REVISION` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, pin order) |
-| `make eco_io`, `make eco_signoff`, `make eco_checks` | the I/O ECO revision from the frozen routed database to GDS, its sign-off run, and its own checks (instance share, probe pin positions, SLVT share) |
+| `make eco_io`, `make eco_signoff`, `make eco_checks`, `make eco_ports` | the I/O ECO revision from the frozen routed database to GDS, its sign-off run, its own checks (instance share, probe pin positions, SLVT share), and the slack and pin-to-register distance of the lookup and probe port paths on the frozen and the ECO database |
 | `make model` | the two Murphi models (outside CI, about 8 minutes) |
 | `make signoff` | both revisions to GDS (the frozen flow, then the I/O ECO on its routed database), the whole sign-off run of each with `--record`, the own checks of both (`make own_checks`, `make eco_checks`) and the hand-off views of both; it goes on past a failing step and fails at the end |
 
