@@ -19,7 +19,9 @@ and ran the revised revision's sign-off, checks and views (Status). R20
 repeats R18 stage for stage (the same repair counts and router passes),
 so the figures of the frozen revision are R18's. The pin positions, the
 outline and the views below were read from R20's final database and its
-hand-off views. Every figure names its run.
+hand-off views. Both revisions are of the RTL of commit 7d929d2; the
+later RTL change (four copies of the queue's drain choice, run R19) has
+no routed database and no views yet. Every figure names its run.
 
 Outline
 -------
