@@ -238,9 +238,17 @@ orfs_write_db $::env(RESULTS_DIR)/6_0_eco_io_grt.odb
 # with DRT-1231 at a frozen flop's scan enable pin (run E19), and on R12 a
 # route that kept the untouched wires ended its first pass with 3,785,525
 # violations (try E14). Cells, places and the clock tree stay as they are.
+# The clock tree's nets keep their frozen wires: routed again with the
+# other nets, the ECO of run E21 took the worst clock-pin slew at TT from
+# 162.8 ps (SO20) to 329.4 ps (SO20eco) on the same clock cells.
 set destroyed 0
+set kept_clock 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    incr kept_clock
     continue
   }
   set wire [$net getWire]
@@ -249,7 +257,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-utl::info FLW 957 "Wires removed before the full route: $destroyed"
+utl::info FLW 957 "Wires removed before the full route: $destroyed (clock nets kept: $kept_clock)"
 
 # The layer adjustments are the flow's (flow/pre_global_route.tcl).
 set_global_routing_layer_adjustment M2 0.60

@@ -193,3 +193,49 @@ aimed at no margin and read +3.6 ps at global routing.
 
 ``make handoff REVISION=sf_slice_eco`` wrote every view of the revision
 from E21.
+
+DRC with a second draw
+----------------------
+
+``signoff run ... --only drc --seed 2`` on R20 and on E21, after the run
+(152 other windows each, 46 minutes): both pass, with 113,855 and 114,749
+markers in rules that stock blocks break too.
+
+E22: the ECO with the clock wires kept (after the release run)
+--------------------------------------------------------------
+
+The clock tree's cells are frozen, so SO20eco's worse clock slew and hold
+pointed at the clock nets' wires, which ``flow/eco_io.tcl`` removed and
+routed again with every other net. E22 is the same ECO on R20's routed
+database (``make eco_io`` with the work folder on R20, 8 threads) with the
+1,993 clock nets' wires kept and the other 73,168 nets routed again. The
+repair and pin move were the same as E21's (155 buffers, 12 resized, the
+same cell moved). The router ended without a violation after seven passes
+(25,441, 2,185, 997, 17, 2, 2, 0) in 31 minutes, with no DRT-1231. Then
+``signoff run signoff/sf_slice_eco.toml -D work=... --only
+frozen,slack,clocks,electrical`` and ``make eco_ports``:
+
+===============================  ==================  ==================  ==================
+figure                           SO20 (frozen)       SO20eco (E21)       E22
+===============================  ==================  ==================  ==================
+setup at SS                      -52.1 ps on 40      -160.4 ps on 297    -165.8 ps on 323
+hold at FF                       -11.3 ps on 14      -106.5 ps on 295    -7.4 ps on 24
+hold at TT and SS                met                 -88.2, -58.8 ps     met
+clock-pin slew at TT             162.8 ps, 293 pins  329.4 ps, 372 pins  162.7 ps, 289 pins
+slew over 320 ps at SS           269 pins            417 pins            368 pins
+capacitance                      passes              23.73 fF, one pin   passes
+probe in, setup at SS            (own pins)          -42.8 ps (3)        -36.8 ps (3)
+frozen                           not applicable      placement fails     placement fails
+===============================  ==================  ==================  ==================
+
+Keeping the clock wires gives back the frozen revision's clock slew and
+removes the hold misses that the ECO made (FF hold -7.4 ps, on R3's scan
+inputs). Setup stays as E21's: its worst path, ``u_bank_3.read_select`` to
+``u_waycheck.r3_east_data[55]``, crosses from bank 3 into the gap on wires
+that the full route chose again, and the ECO repairs nothing after its
+route. ``flow/eco_io.tcl`` keeps the clock wires from the commit of this
+section on; the release's ECO figures above are E21's. Still
+to do in the script: legalize resized cells in place (``frozen``), a
+setup repair after the route within the 3% rule, and margin on the probe
+input repair.
+

@@ -75,3 +75,4 @@ E20,2026-12-23,7d929d2 (flow c55111b),12,I/O ECO on R18 (make eco_io with the wo
 R20,2026-12-23,7d929d2 (flow bea659c),12,release run: make signoff from a clean checkout with an empty build folder; flow to GDS; frozen sign-off SO20 with own checks and views,73323,72954,531.8 x 131.8,-52.1,-525,-11.3,0,0,"flow 1 h 54 min on 8 threads; repeats R18 stage for stage (repairs 1315 resized and 302 delay cells; router 23329 3205 2124 41 1 1 0 in 31.6 min at 19.1 GB); SO20: SIGNOFF OPEN, 25 checks pass, every figure as SO18 (power 119.7 mW, IR VDD 1.52%); own checks pass but check_clock (skew 149.4 ps SS, insertion 631.6 ps); views written"
 E21,2026-12-23,7d929d2 (flow bea659c; final stage a4295f7),12,release run's I/O ECO on R20; every net routed again; final and GDS after the make fix (make -j2 signoff_revised); SO20eco,,72954,531.8 x 131.8,-160.4,-10130,-106.5,0,0,"155 buffers, 12 resized, one resized cell moved (0.20%); router 23191 3293 2168 38 7 7 0 in 34 min at 21.8 GB; first GDS step failed (do-6_report and do-gds side by side under make -j2); SO20eco: SIGNOFF FAIL on frozen placement (input625 moved 1.13 um), slack, clocks (329.4 ps clock-pin slew at TT) and electrical open; eco_checks pass; eco_ports: probe in -42.8 ps on 3 ports"
 R19,2026-12-23,four drain copies (R19 record),12,synthesis to global routing with four copies of each bank's drain choice (6 threads; nice 19 beside the release run),,,531.8 x 131.8,7.6,0,-20.6,0,,"global-routing parasitics after both repairs; write words within 60 ps: 1 (R20: 112); 1001 resized and 1262 delay cells, 8 hold endpoints still negative; bench, coverage and mutants pass on the RTL; not routed"
+E22,2026-12-24,7d929d2 (flow of this record),12,I/O ECO on R20 with the clock nets' wires kept; every other net routed again; final and GDS; partial sign-off (frozen slack clocks electrical) and eco_ports,,72954,531.8 x 131.8,-165.8,-13920,-7.4,0,0,"1993 clock nets kept, 73168 routed again; router 25441 2185 997 17 2 2 0 in 31 min; clock-pin slew at TT 162.7 ps on 289 pins (E21: 329.4 on 372); FF hold -7.4 ps on 24 (E21: -106.5 on 295); setup -165.8 ps on 323; frozen placement fails on the same moved cell; probe in -36.8 ps on 3"

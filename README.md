@@ -69,8 +69,11 @@ What the I/O ECO revision adds (E21, SO20eco):
   the clock tree's nets too, and repairs nothing after that route. Setup
   at SS is -160.4 ps on 297 endpoints, hold at FF -106.5 ps on 295, and
   the worst clock-pin slew at TT 329.4 ps on the same clock cells, all
-  worse than the frozen revision. Run E22 keeps the clock wires (R20
-  record);
+  worse than the frozen revision. Run E22, after the release run, kept
+  the clock nets' wires: clock slew and hold came back to the frozen
+  revision's (162.7 ps, FF hold -7.4 ps) and capacitance passes, while
+  setup stays at -165.8 ps (R20 record). `flow/eco_io.tcl` now keeps
+  them;
 - three probe inputs miss setup at SS by up to 42.8 ps on the routed
   database (`make eco_ports`), 406.5 um from their registers: the repair
   before the route aimed at no margin.
