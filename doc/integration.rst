@@ -352,7 +352,9 @@ E21 added 155 buffers and resized 12 cells, 167 of 82,519 frozen cells
 (0.20%), and moved one of the resized cells by 1.13 um, which the
 revision's own ``keep`` forbids (SO20eco, Status). It routes every net
 again, the clock tree's nets included, so its timing differs from the
-frozen revision's on paths that it did not edit.
+frozen revision's on paths that it did not edit. The script keeps the
+clock nets' wires since run E22, which gave back the frozen clock slew and
+hold; the views here are E21's.
 
 Both revisions have the same ports and the same cell name, ``sf_slice``, so
 the top's netlist is the same either way and the top loads the views of
