@@ -150,13 +150,6 @@ in a one-hot register of 16 bits a bank, so that the 16:1 drain select
 starts from a flop on its way across up to 250 um to the bank's write data
 register. (Computed from the entry counters in the same cycle, the select
 was the worst setup path of the first routed run, R6: -110 ps at SS.)
-The one-hot register is held in four copies a bank, each driving the select
-of a quarter of the write word: copy 0 the controls, the set and presence
-bits 63 to 0, copies 1 to 3 presence bits 127 to 64 and tag bits 63 to 0 and
-127 to 64. With one copy, a select bit fanned out to 268 select gates
-spread along the bank, and its placement buffer chain was the worst setup
-path of sign-off run SO18 (-52.1 ps at SS on 40 endpoints, 39 of them write
-words). Assertions hold the copies equal.
 The selects of the R4 bypass words are registered the same way. An entry's
 hit on each macro word for the operation that will stand in R2 is worked out
 from the queue as it will stand after the edge, so the 16:1 selects into the

@@ -170,14 +170,7 @@ module sf_update_queue
   // write issue
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [ENTRIES-1:0] bank_waiting_entries;
-    // Four copies of the registered drain choice, one per quarter of the
-    // write word, so that no single select register drives the 16:1
-    // select of the whole word across the bank (sign-off run SO18: -52.1 ps
-    // at SS on the write words behind one copy). Copy 0 drives the
-    // controls, the set, presence_word[63:0] and the queue's own state;
-    // copies 1 to 3 drive presence_word[127:64], tag_word[63:0] and
-    // tag_word[127:64]. The keep attribute stops synthesis from merging them.
-    logic [3:0][ENTRIES-1:0] bank_oldest;
+    logic [ENTRIES-1:0] bank_oldest;
     logic [7:0]         set;
     logic               presence_write;
     logic               tag_write;
@@ -192,12 +185,11 @@ module sf_update_queue
       end
     end
 
-    (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         bank_oldest <= '0;
       end else begin
-        bank_oldest <= {4{oldest_next[b]}};
+        bank_oldest <= oldest_next[b];
       end
     end
 
@@ -211,19 +203,17 @@ module sf_update_queue
       presence_word = '0;
       tag_word = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        set = set | ({8{bank_oldest[0][e]}} & entry_set[e]);
-        presence_write = presence_write | (bank_oldest[0][e] & entry_presence_write[e]);
-        tag_write = tag_write | (bank_oldest[0][e] & entry_tag_write[e]);
-        tag_macro = tag_macro | ({2{bank_oldest[0][e]}} & entry_tag_macro[e]);
-        presence_word[63:0] = presence_word[63:0] | ({64{bank_oldest[0][e]}} & entry_presence_word[e][63:0]);
-        presence_word[127:64] = presence_word[127:64] | ({64{bank_oldest[1][e]}} & entry_presence_word[e][127:64]);
-        tag_word[63:0] = tag_word[63:0] | ({64{bank_oldest[2][e]}} & entry_tag_word[e][63:0]);
-        tag_word[127:64] = tag_word[127:64] | ({64{bank_oldest[3][e]}} & entry_tag_word[e][127:64]);
+        set = set | ({8{bank_oldest[e]}} & entry_set[e]);
+        presence_write = presence_write | (bank_oldest[e] & entry_presence_write[e]);
+        tag_write = tag_write | (bank_oldest[e] & entry_tag_write[e]);
+        tag_macro = tag_macro | ({2{bank_oldest[e]}} & entry_tag_macro[e]);
+        presence_word = presence_word | ({128{bank_oldest[e]}} & entry_presence_word[e]);
+        tag_word = tag_word | ({128{bank_oldest[e]}} & entry_tag_word[e]);
       end
     end
 
-    assign oldest[b] = bank_oldest[0];
-    assign write_load[b] = (|bank_oldest[0]) & ~bank_read[b];
+    assign oldest[b] = bank_oldest;
+    assign write_load[b] = (|bank_oldest) & ~bank_read[b];
     assign write_set[b] = set;
     assign write_presence[b] = presence_write;
     assign write_tag[b] = tag_write;
@@ -237,10 +227,7 @@ module sf_update_queue
       if (!rst) begin
         assert (bank_waiting[b] == count_ones(bank_waiting_entries));
         for (int e = 0; e < ENTRIES; e++) begin
-          assert (bank_oldest[0][e] == (bank_waiting_entries[e] & (entry_ahead[e] == 4'd0)));
-        end
-        for (int c = 1; c < 4; c++) begin
-          assert (bank_oldest[c] == bank_oldest[0]);
+          assert (bank_oldest[e] == (bank_waiting_entries[e] & (entry_ahead[e] == 4'd0)));
         end
       end
     end

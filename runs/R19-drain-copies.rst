@@ -68,3 +68,20 @@ R19 was not routed. Hold at FF after the second repair is worse (-20.6 ps
 with 8 endpoints the hold chains could not reach), and the cause was not
 read. Not yet run: detailed routing, the final stage, and the sign-off
 checks that need them (equiv, gatesim, rtl, slack on extracted parasitics).
+
+Hold repair after the tree, and the RTL taken back
+---------------------------------------------------
+
+Read afterwards from R19's flow log (stage ``4_1_cts``) against R20's:
+the hold repair after the tree found 5,547 endpoints under its 15 ps
+margin (R20: 2,217), the worst -86.9 ps at ``u_ingress.r0_data[35]`` (a
+lookup input register), and put 5,370 hold buffers (R20: 193, +1.6% of
+area) in 3,912 seconds (R20: 393); the setup repair at the second global
+routing repair took 1,971 seconds (R20: 14). R19 ran on 6 threads at
+nice 19 beside the release run and R20 on 8, so the times are not
+comparable, and global placement and the tree can differ with the thread
+count as well as with the RTL; which of the two raised the hold count was
+not separated. With the flow about an hour and a half longer on it, a
+release run on this RTL would not end within one working session, so the
+RTL of the release is that of 7d929d2 again (the change reverted), and
+R19 stays the measurement of the change at global routing.

@@ -107,11 +107,14 @@ cause. The steps that led here:
   to M7 (D11, R12).
 - `scan_en` is a clocked input in shift, buffered by a planned tree (ST1),
   and each clock gate clone takes its test enable from the nearest leaf.
-- The drain choice is held in four copies per bank (R19, the fourth RTL
-  change after the freeze). At global routing the write words leave the
-  critical set (1 endpoint within 60 ps where R18 had 112), but FF hold
-  there is worse (-20.6 ps against -4.1 ps); R19 is not routed, and no
-  figure of the table below comes from it.
+- Four copies of the drain choice per bank (R19, a fourth RTL change
+  after the freeze) took the write words out of the critical set at
+  global routing (1 endpoint within 60 ps where R18 had 112), but the
+  flow's hold repair after the tree found 5,547 endpoints under the margin
+  (R20: 2,217) and put 5,370 hold buffers (R20: 193) in 65 minutes, and
+  FF hold at global routing was -20.6 ps against -4.1 ps. The change is
+  taken back out of the RTL for release 1.0 (R19 record); the cause of
+  the hold rise is not read yet.
 - A clean `make signoff` takes about four hours on this machine: the flow
   to GDS about two, the frozen sign-off 41 minutes beside the ECO's route
   (46 minutes), and the ECO's sign-off about 40 minutes after it.
@@ -170,13 +173,13 @@ finding C1). The bench, coverage and mutants hold on them (B2). A third,
 the queue's next state, after the whole sign-off run SO13 found the tag
 word select the worst setup path of R13 (-238.2 ps at SS); it is cycle for
 cycle the same, and the bench, coverage and mutants pass on it. A fourth
-holds each bank's registered drain choice in four copies, each driving a
+held each bank's registered drain choice in four copies, each driving a
 quarter of the write word, after SO18 (and SO20) found the write words
-behind one copy the worst setup paths (-52.1 ps at SS); it is cycle for
-cycle the same, the bench, coverage and mutants pass on it (R19 record),
-and it was taken to global routing only, so equivalence and every routed
-figure wait for its first full run. The release run's figures are from
-the RTL before it (7d929d2). The
+behind one copy the worst setup paths (-52.1 ps at SS); it was cycle for
+cycle the same and the bench, coverage and mutants passed on it (R19
+record), but it was taken back out after the flow's hold repair after
+the tree grew from 193 to 5,370 hold buffers on it. The RTL is that of
+7d929d2 again. The
 testbench, the flow, the constraints and the sign-off configuration are not
 frozen.
 
