@@ -115,70 +115,146 @@ set editable_cells [lsort -unique $editable_cells]
 set editable_nets [lsort -unique $editable_nets]
 utl::info FLW 952 "Repair scope: [llength $editable_cells] cells, [llength $editable_nets] nets"
 
-# The flags are set in the database, where the resizer reads them, and the
-# frozen ones come back after the repair.
-set frozen_dont_touch {}
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {[$object isDoNotTouch]} {
-    lappend frozen_dont_touch $object
-  }
-  $object setDoNotTouch 1
-}
-foreach object [concat $editable_cells $editable_nets] {
-  $object setDoNotTouch 0
-}
-
-# Buffers and sizing on placement estimates
-# The moved pins' nets have no extracted wires any more, so the repair
-# works on estimates. The slack is read again after global routing, and on
-# extracted wires after the final stage (eco_ports).
+# The repair runs in two rounds: on placement estimates, and again on
+# global-routing estimates, which read the long trips to the east fifth
+# longer (a try on R20 with one round, stopped after global routing: probe
+# outputs +107.6 ps on placement estimates after the repair, +23.9 ps after
+# global routing; with the second round, E23 on R20, probe inputs -2.3 ps
+# after round 1 and +24.2 ps after round 2 on global-routing estimates). Each round's margin covers what the extracted
+# wires add to the estimate: in E21 the probe inputs read +3.6 ps at
+# global routing and -42.8 ps on extracted wires after the route.
+set repair_margin 60
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*DFF* SDF* DHL* DLL* ICG*}]
-estimate_parasitics -placement
-port_paths_report "pins moved, placement estimates"
-
-log_cmd repair_design -max_wire_length 100 -verbose
-log_cmd repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffer_removal -verbose
-port_paths_report "after repair, placement estimates"
-
-foreach object [concat [$block getInsts] [$block getNets]] {
-  $object setDoNotTouch 0
-}
-foreach object $frozen_dont_touch {
-  $object setDoNotTouch 1
-}
-
-# Legalization of new and resized cells
-# Every other cell is LOCKED while the placer runs, so only what the repair
-# added or resized can move, and PLACED again afterwards.
-set locked {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-    continue
-  }
-  if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
-    incr resized
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-utl::info FLW 953 "Repair added $added cells and resized $resized"
-
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# Cells whose larger size did not fit at their frozen place, barred from
+# sizing in the rounds after
+set barred {}
+
+# The dont_touch flags are set in the database, where the resizer reads
+# them, and the frozen ones come back after the repair.
+proc eco_repair {round repair_design} {
+  global block before editable_cells editable_nets barred repair_margin
+  set frozen_dont_touch {}
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[$object isDoNotTouch]} {
+      lappend frozen_dont_touch $object
+    }
+    $object setDoNotTouch 1
+  }
+  foreach object [concat $editable_cells $editable_nets] {
+    $object setDoNotTouch 0
+  }
+  # What an earlier round added stays in the scope, with its nets.
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          $net setDoNotTouch 0
+        }
+      }
+    }
+  }
+  foreach inst $barred {
+    $inst setDoNotTouch 1
+  }
+  if {$repair_design} {
+    log_cmd repair_design -max_wire_length 100 -verbose
+  }
+  log_cmd repair_timing -setup -setup_margin $repair_margin -skip_gate_cloning -skip_buffer_removal -verbose
+  port_paths_report "after repair round $round"
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    $object setDoNotTouch 0
+  }
+  foreach object $frozen_dont_touch {
+    $object setDoNotTouch 1
+  }
 }
-check_placement -verbose
+
+# Legalization of new and resized cells
+# Every other frozen cell is LOCKED while the placer runs, and PLACED again
+# afterwards. A frozen cell keeps its place: a resized cell that the placer
+# moved, because its new size did not fit where it stood (input625 by
+# 1.13 um in E21), takes its frozen size and place back and is barred from
+# sizing, and the placer runs again with it locked too, so that only added
+# cells move.
+proc eco_legalize {round} {
+  global block before barred
+  set locked {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+      continue
+    }
+    if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 953 "Round $round: $added cells added and $resized resized since the frozen database"
+  log_cmd detailed_placement
+
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] location orient master
+    if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+      continue
+    }
+    if {[lsearch -exact $locked $inst] >= 0} {
+      utl::error FLW 958 "Locked frozen cell $name moved"
+    }
+    set dx [ord::dbu_to_microns [expr {[lindex [$inst getLocation] 0] - [lindex $location 0]}]]
+    set dy [ord::dbu_to_microns [expr {[lindex [$inst getLocation] 1] - [lindex $location 1]}]]
+    utl::info FLW 959 [format "Round %d: resized cell %s (%s) moved by %.3f um, %.3f um: back to %s at its frozen place" \
+      $round $name [[$inst getMaster] getName] $dx $dy $master]
+    replace_cell $name $master
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    lappend barred $inst
+    incr reverted
+  }
+  if {$reverted} {
+    log_cmd detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Round 1, on placement estimates: the moved pins' nets have no extracted
+# wires any more. The slack is read again after global routing, and on
+# extracted wires after the final stage (eco_ports).
+estimate_parasitics -placement
+port_paths_report "pins moved, placement estimates"
+eco_repair 1 1
+eco_legalize 1
+
+# Round 2, on global-routing estimates
+global_route -end_incremental
+estimate_parasitics -global_routing
+port_paths_report "after round 1, global-routing estimates"
+global_route -start_incremental
+eco_repair 2 0
+eco_legalize 2
 
 # Changed cells and their nets
 set changed 0
