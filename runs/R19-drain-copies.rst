@@ -79,9 +79,16 @@ lookup input register), and put 5,370 hold buffers (R20: 193, +1.6% of
 area) in 3,912 seconds (R20: 393); the setup repair at the second global
 routing repair took 1,971 seconds (R20: 14). R19 ran on 6 threads at
 nice 19 beside the release run and R20 on 8, so the times are not
-comparable, and global placement and the tree can differ with the thread
-count as well as with the RTL; which of the two raised the hold count was
-not separated. With the flow about an hour and a half longer on it, a
-release run on this RTL would not end within one working session, so the
+comparable. The thread count is not the cause of the count: the same
+RTL taken to the tree on 8 threads, beside release run R21, found the
+same 5,547 endpoints, and was stopped in its hold repair.
+A probe of the two trees after their repair (``4_cts.odb``, placement
+estimates, FF) reads the worst clk hold skew as 308.6 ps on R19, from
+``u_update_queue.g_entry[0].tag_word[57]`` (404.4 ps of latency) to
+``u_bank_0.tag_word[57]`` (668.4 ps), against 173.5 ps on R20: the tree
+built on R19's placement gives bank 0's write-word registers about
+180 ps more latency than R20's worst leaf. Why the placement of the four
+copies leads the tree there was not read. With the flow about an hour
+and a half longer on it, a release run on this RTL would not end within one working session, so the
 RTL of the release is that of 7d929d2 again (the change reverted), and
 R19 stays the measurement of the change at global routing.

@@ -113,8 +113,11 @@ cause. The steps that led here:
   flow's hold repair after the tree found 5,547 endpoints under the margin
   (R20: 2,217) and put 5,370 hold buffers (R20: 193) in 65 minutes, and
   FF hold at global routing was -20.6 ps against -4.1 ps. The change is
-  taken back out of the RTL for release 1.0 (R19 record); the cause of
-  the hold rise is not read yet.
+  taken back out of the RTL for release 1.0 (R19 record). The same
+  count on 8 threads rules out the thread count; the tree built on R19's
+  placement gives bank 0's write-word registers about 180 ps more
+  latency (worst hold skew 308.6 ps at FF against 173.5 ps), and why the
+  placement leads the tree there is not read.
 - A clean `make signoff` takes about four hours on this machine: the flow
   to GDS about two, the frozen sign-off 41 minutes beside the ECO's route
   (46 minutes), and the ECO's sign-off about 40 minutes after it.
