@@ -7,21 +7,18 @@ the home node (south) and the snoop network (north). It holds 16
 the central gap between bank 1 and bank 2 and in the south band beneath
 the SRAMs. The slice is **not signed off** (see Status).
 
-The databases described are those of the release run: ``make signoff``
-from a clean checkout of commit bea659c with an empty build folder. Its
-flow run R20 built the frozen revision to GDS, and its whole sign-off run
-SO20 read it. The same run's I/O ECO, E21, built the revised revision on
-R20's routed database, and SO20eco read it. E21's GDS step first failed
-on a fault of the make files (two of the flow's steps ran side by side);
-after the fix (commit a4295f7) ``make -j2 signoff_revised`` in the same
-build folder wrote E21's final database and GDS from its routed database
-and ran the revised revision's sign-off, checks and views (Status). R20
-repeats R18 stage for stage (the same repair counts and router passes),
-so the figures of the frozen revision are R18's. The pin positions, the
-outline and the views below were read from R20's final database and its
-hand-off views. Both revisions are of the RTL of commit 7d929d2; the
-later RTL change (four copies of the queue's drain choice, run R19) has
-no routed database and no views yet. Every figure names its run.
+The databases described are those of release run 1.0: one ``make
+signoff`` from a clean checkout of commit bca4913 with an empty build
+folder. Its flow run R21 built the frozen revision to GDS, and its whole
+sign-off run SO21 read it. The same invocation's I/O ECO, E24, built the
+revised revision on R21's routed database, and SO21eco read it; both
+revisions' views were written in it. R21 repeats R20 and R18 stage for
+stage (the same repair counts and router passes), so the frozen
+revision's figures are also R20's and R18's. The pin positions, the
+outline and the views below were read from R21's and E24's final
+databases and their hand-off views. Both revisions are of the RTL of
+commit 7d929d2 (the later four copies of the queue's drain choice, run
+R19, were taken out again). Every figure names its run.
 
 Outline
 -------
@@ -29,14 +26,14 @@ Outline
 =====================  ===============================  ==================
 figure                 value                            run
 =====================  ===============================  ==================
-die (um)               (0, 0) to (536.112, 136.080)     R20
-core (um)              (2.160, 2.160) to                R20
+die (um)               (0, 0) to (536.112, 136.080)     R21
+core (um)              (2.160, 2.160) to                R21
                        (533.952, 133.920)
-die area               72,954.1 um2                     SO20
-core area              70,068.9 um2                     SO20
-SRAM row (um)          x 2.160 to 533.952,              R13, R20
+die area               72,954.1 um2                     SO21
+core area              70,068.9 um2                     SO21
+SRAM row (um)          x 2.160 to 533.952,              R13, R21
                        y 49.920 to 133.920
-central gap (um)       x 193.1 to 343.1 (150.0 wide)    R13, R20
+central gap (um)       x 193.1 to 343.1 (150.0 wide)    R13, R21
 =====================  ===============================  ==================
 
 The core is 531.792 x 131.760 um (4.04 to 1) inside a margin of 2.16 um,
@@ -60,7 +57,7 @@ east.
 Frozen revision
 ~~~~~~~~~~~~~~~
 
-Read from R20's hand-off pin list (``sf_slice.pins.tsv``). R13 to R18
+Read from R21's hand-off pin list (``sf_slice.pins.tsv``). R13 to R18
 had the same pins.
 
 =====  ==========================================  =======  =====  ====================  =====
@@ -95,7 +92,7 @@ pins into the east fifth of the north edge, east of x 428.9 um.
 order, centred on the westmost channel top kept free in the east fifth
 (x 459.736 to 471.736 um), and writes ``probe_pin_order.tsv`` in the
 revision's results folder. The rows below are that file as E13 wrote it on
-R12. E19 on R14 and E21 on R20 wrote the same pin order.
+R12. E19 on R14, E21 on R20 and E24 on R21 wrote the same pin order.
 
 =====  ==========================================  =======  =====  ====================  =====
 edge   ports, in edge order                        dir      layer  first to last (um)    pitch
@@ -125,7 +122,7 @@ bounded to 943 ps from launch with no hold check, so the top needs no
 relation between the two clocks.
 
 The ``clk`` tree starts at the west pin and runs through a buffered trunk
-into the central gap (Specification, Clocks, resets and modes). With R20's
+into the central gap (Specification, Clocks, resets and modes). With R21's
 extracted parasitics (``make check_clock``, run by ``make signoff``):
 
 ======  =============================  ========  ==================  ========
@@ -137,12 +134,12 @@ FF      321.0, 350.7, 451.1 ps         130.1 ps  98.8 to 117.8 ps    19.0 ps
 ======  =============================  ========  ==================  ========
 
 Both ``clk`` figures fail the clock check's limits of 60 ps of skew and
-400 ps of insertion (R20). The port budgets count from the mean arrival at
+400 ps of insertion (R21). The port budgets count from the mean arrival at
 the slice's registers, so the top must deliver ``clk`` to the pin earlier
 than to its own registers by about that mean: 518.2 ps at SS and 350.7 ps
-at FF (R20). The sign-off's own mean over the 225 ``clk`` port registers
+at FF (R21). The sign-off's own mean over the 225 ``clk`` port registers
 is 484.0 ps at SS and 327.9 ps at FF, and every port register lies within
-its skew window (SO20).
+its skew window (SO21).
 
 Either reset may be asserted at any time, alone or with the other, and no
 order between them is required. Each takes effect within two cycles of its
@@ -166,7 +163,7 @@ global placement (``flow/scan_stitch.tcl``), chain 0 over the ``ring_clk``
 registers and chains 1 to 15 in bands from south to north. Their order is
 in ``scan_chains.tsv`` in the flow's results folder. Each scan flop shifts
 through its inverting output (SDFH, QN), so a chain with an odd number of
-flops returns its input inverted. Shifting every chain of R20's final
+flops returns its input inverted. Shifting every chain of R21's final
 database (``make scan_flush``, 868 shifts, run by ``make signoff``) gave:
 
 ==========================  ========  ==========  ============
@@ -178,8 +175,8 @@ chains                      clock     flops each  at scan_out
 14, 15
 ==========================  ========  ==========  ============
 
-That is 11,218 scan flops, every scan flop of the netlist (R20). The flush
-is a functional simulation without delays. In SO20 shift setup passes at
+That is 11,218 scan flops, every scan flop of the netlist (R21). The flush
+is a functional simulation without delays. In SO21 shift setup passes at
 every corner (worst +618.9 ps at SS), and shift hold misses at FF on the
 same 14 endpoints as functional hold, by up to 11.3 ps (SRAM data
 inputs); shift hold at SS and TT passes.
@@ -208,34 +205,34 @@ every port and ``scan_en``, shift          both      50%, 5 ns          50%, 5 n
 
 The scan ports get a nominal 10% in functional mode, where they carry
 nothing, so only the shift budget binds. ``rst_n`` and ``ring_rst_n`` have
-only the 943 ps bound above. In SO20 the constraints pass, and every one
+only the 943 ps bound above. In SO21 the constraints pass, and every one
 of the 225 ``clk`` port registers lies inside the skew window that
 sign-off allows (47.15 ps from the mean at SS), the worst
 ``u_probe_egress.probe_req_valid`` 41.3 ps late at SS, so the budgets hold
-as written. The frozen revision's worst port paths in SO20 are an output
+as written. The frozen revision's worst port paths in SO21 are an output
 setup slack of +175.6 ps at SS (``probe_req_valid``) and an output hold
 slack of +40.5 ps at FF (``lookup_rsp_valid``).
 
-The ECO revision's routed port paths (E21 on R20, extracted, ``make
-eco_ports`` after the release run), worst slack per group with the
+The ECO revision's routed port paths (E24 on R21, extracted, ``make
+eco_ports`` after release run 1.0), worst slack per group with the
 revision's constraints, and the distance from each pin to its register:
 
 =========  ===  =============  ================  ===================  ========
-interface  dir  frozen pins,   E21 at global     E21 routed,          distance
+interface  dir  frozen pins,   E24 at global     E24 routed,          distance
                 extracted      routing (est.)    extracted            (um)
 =========  ===  =============  ================  ===================  ========
-lookup     in   +73.3 ps       +60.5 ps          +64.5 ps             48.3
-lookup     out  +166.6 ps      +159.3 ps         +182.9 ps            80.1
-probe      in   +62.7 ps       +3.6 ps           -42.8 ps (3 of 26)   406.5
-probe      out  +175.3 ps      +25.3 ps          +81.1 ps             312.0
+lookup     in   +73.3 ps       +77.3 ps          +86.1 ps             48.3
+lookup     out  +166.6 ps      +159.3 ps         +168.6 ps            80.1
+probe      in   +62.7 ps       +24.2 ps          +28.2 ps             406.5
+probe      out  +175.3 ps      +61.3 ps          +64.2 ps             312.0
 =========  ===  =============  ================  ===================  ========
 
-FF hold is at least +32.5 ps in every group. The 50% lookup budget leaves
-+64.5 ps at the lookup input registers and +182.9 ps at the outputs. Three
-probe inputs miss setup at SS by up to 42.8 ps: the ECO's repair before
-its route aimed at no margin, and the route took 46 ps more than the
-global-routing estimate (pending list). E19 on R14 had met every group
-(probe in +9.9 ps); the E13 and E19 records give the earlier trials.
+FF hold is at least +21.3 ps in every group. The 50% lookup budget leaves
++86.1 ps at the lookup input registers and +168.6 ps at the outputs. The
+ECO's repair runs twice before its route with 60 ps of margin, the second
+time on global-routing estimates; E21, with one round and no margin, had
+left three probe inputs 42.8 ps short on the routed database. The E13,
+E19 and E21 records give the earlier trials.
 
 Supplies, power and IR drop
 ---------------------------
@@ -244,7 +241,7 @@ Supplies, power and IR drop
 west across the core from x 2.160 to 533.952 um, one strap of each net
 every 10.8 um: 12 ``VDD`` straps centred at y 5.960 to 125.560 um and 13
 ``VSS`` straps at y 3.360 to 133.760 um (R13). The top joins every strap
-from its M9. SO20 measured, on R20:
+from its M9. SO21 measured, on R21:
 
 =====================  ===============  ===============  ============
 figure                 value            share of the     left for the
@@ -255,11 +252,11 @@ static drop, ``VDD``   1.52% (10.6 mV)  51%              1.48%
 static drop, ``VSS``   1.31% (9.2 mV)   44%              1.69%
 =====================  ===============  ===============  ============
 
-The ECO revision (SO20eco on E21) draws 119.8 mW, with a static drop of
-1.53% on ``VDD`` and 1.32% on ``VSS`` at the same place. Of the frozen
+The ECO revision (SO21eco on E24) draws 119.8 mW, with a static drop of
+1.55% on ``VDD`` and 1.34% on ``VSS`` at the same place. Of the frozen
 revision's power, the 16 SRAMs take 96.6 mW (48.6 mW from the fakeram Liberty
 and 3 mW per macro from the sign-off configuration) and the clock network
-12.1 mW (SO20's power figures). The drop is the block's
+12.1 mW (SO21's power figures). The drop is the block's
 own, with ideal supplies at its M8 pin shapes. The specification's limit
 is 3% per rail (21 mV at 0.7 V). In a hierarchy the drops of the levels
 add, so the slice uses half of the chip's ``VDD`` budget and 44% of its
@@ -274,7 +271,7 @@ Keep-outs and routing layers
 ----------------------------
 
 Signals are routed on M2 to M7 (``flow/config.mk``), with M1 inside the
-cells, and SO20's routing check passes against the sign-off limit of M7 as
+cells, and SO21's routing check passes against the sign-off limit of M7 as
 the top signal layer. M8 carries the supply straps only. The power
 grid (``flow/pdn.tcl``) uses these layers:
 
@@ -292,7 +289,7 @@ M8     straps, the supply pins                  1.6 um    10.8 um
 
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``,
 so that the layers that the slice uses, M1 to M8, are obstructed over the
-block, and the top routes over the slice on M9 and above. R20's abstract
+block, and the top routes over the slice on M9 and above. R21's abstract
 obstructs M1 to M8 (and the implant layers) from x 0 to 533.952 um over
 the full height, so the 2.16 um strip along the east edge is left open.
 Neither the specification nor the flow gives a halo around the slice.
@@ -315,18 +312,18 @@ sign-off and the hand-off models read at SS and at FF alike, with twice the
 cell derate (10%) on it. Every figure that includes an SRAM arc is
 therefore an estimate:
 
-* slack into and out of the SRAMs: in R20 (``make check_clock``) SRAM
-  input hold at FF misses by 11.3 ps (these are SO20's 14 hold misses),
+* slack into and out of the SRAMs: in R21 (``make check_clock``) SRAM
+  input hold at FF misses by 11.3 ps (these are SO21's 14 hold misses),
   SRAM input setup at SS passes by 27.7 ps and SRAM output setup at SS by
-  99.0 ps. SO20's worst setup path (-52.1 ps, the update queue's drain
+  99.0 ps. SO21's worst setup path (-52.1 ps, the update queue's drain
   choice to a bank's write word) touches no SRAM;
 * the SRAMs' power and the IR drop that follows (96.6 of 119.7 mW,
-  VDD 1.52%, VSS 1.31%, SO20);
+  VDD 1.52%, VSS 1.31%, SO21);
 * any arc of the hand-off Liberty models through an SRAM. Every lookup and
   probe port goes straight to or from a flip-flop beside its pin
   (Specification, Floorplan), so the port arcs include none.
 
-DRC and LVS take the SRAMs as black boxes with their LEF pins (SO20).
+DRC and LVS take the SRAMs as black boxes with their LEF pins (SO21).
 
 Revisions
 ---------
@@ -334,8 +331,8 @@ Revisions
 ==========================  ==================================  ==================================
                             ``sf_slice`` (frozen)               ``sf_slice_eco`` (I/O ECO)
 ==========================  ==================================  ==================================
-database                    the flow's routed database (R20)    ``flow/eco_io.tcl`` on the frozen
-                                                                routed database (E21 on R20)
+database                    the flow's routed database (R21)    ``flow/eco_io.tcl`` on the frozen
+                                                                routed database (E24 on R21)
 lookup budget               40%, 377.2 ps                       50%, 471.5 ps
 probe pins                  middle of the north edge            east fifth of the north edge
 functional SDC              ``flow/sf_slice.func.sdc``          ``eco/sf_slice_eco.func.sdc``
@@ -347,14 +344,14 @@ Liberty library names       ``sf_slice_ss``, ``sf_slice_ff``    ``sf_slice_eco_s
 The ECO revision keeps the ports, clock tree, logic up to sizes and
 buffers, outline, pin order, every pin but the probe pins and the cell
 places. It may add or move at most 3% of the instances (``make
-eco_checks``) and must be equivalent to the frozen final netlist. On R20,
-E21 added 155 buffers and resized 12 cells, 167 of 82,519 frozen cells
-(0.20%), and moved one of the resized cells by 1.13 um, which the
-revision's own ``keep`` forbids (SO20eco, Status). It routes every net
-again, the clock tree's nets included, so its timing differs from the
-frozen revision's on paths that it did not edit. The script keeps the
-clock nets' wires since run E22, which gave back the frozen clock slew and
-hold; the views here are E21's.
+eco_checks``) and must be equivalent to the frozen final netlist. On R21,
+E24 added 156 buffers and resized 43 cells in place, 199 of 82,519
+frozen cells (0.24%), and moved none: the 7 resized cells that the
+legalization would have moved took their frozen size and place back
+(``frozen`` passes in SO21eco). It keeps the 1,993 clock nets' wires and
+routes every other net again, so its timing differs from the frozen
+revision's on paths that it did not edit (Status). The views here are
+E24's.
 
 Both revisions have the same ports and the same cell name, ``sf_slice``, so
 the top's netlist is the same either way and the top loads the views of
@@ -400,38 +397,37 @@ The SDC's port delays name a register clock pin inside the slice, which
 takes the slice instance's path in flat timing at the top. The Liberty
 models leave out the outside driver, which would otherwise sit in every
 arc, and there is no shift-mode model. Both corners' libraries include the
-typical SRAM view. In the release run, ``make handoff REVISION=sf_slice``
-wrote every view of the frozen revision from R20 (scripts at commit
-bea659c), and ``make handoff REVISION=sf_slice_eco`` wrote every view of
-the ECO revision from E21 (scripts at commit a4295f7).
+typical SRAM view. In release run 1.0, ``make handoff REVISION=sf_slice``
+wrote every view of the frozen revision from R21, and ``make handoff
+REVISION=sf_slice_eco`` every view of the ECO revision from E24, both
+with the scripts of commit bca4913.
 
 Status
 ------
 
-Neither revision is signed off. SO20 on R20 ends SIGNOFF OPEN: it passes
+Neither revision is signed off. SO21 on R21 ends SIGNOFF OPEN: it passes
 equivalence, the bench on RTL and netlist, the comparison with the RTL,
 coverage, mutants, crossings, structure, placement, the power grid and
 IR drop, routing, DRC, LVS, the constraints and port register skew, and
-its three open classes are on the pending list. SO20eco on E21 ends
-SIGNOFF FAIL, on the moved cell in ``frozen``, with the same three classes
-open and worse than the frozen revision's:
+its three open classes are on the pending list. SO21eco on E24 ends
+SIGNOFF OPEN as well: it passes the same checks and ``frozen`` (ports,
+clock tree, logic, outline, pin order, pins and placement), and has the
+same three classes open:
 
 ==================  ====================================  ====================================
-class               ``sf_slice`` (SO20)                   ``sf_slice_eco`` (SO20eco)
+class               ``sf_slice`` (SO21)                   ``sf_slice_eco`` (SO21eco)
 ==================  ====================================  ====================================
-setup               -52.1 ps at SS on 40 of 24,408        -160.4 ps at SS on 297 endpoints
-                    endpoints (TNS -0.53 ns)              (TNS -10.1 ns)
-hold                -11.3 ps at FF on 14 endpoints;       -106.5 ps at FF on 295, -88.2 ps at
-                    met at SS and TT                      TT on 68, -58.8 ps at SS on 23
-electrical          slew over 320 ps on 269 pins at SS    slew over 320 ps on 417 pins at SS;
-                                                          capacitance 23.7 fF on one pin
-                                                          against 23.04 fF
-clocks              clock-pin slew at TT over 60 ps on    the same on 372 pins, worst 329.4 ps
+setup               -52.1 ps at SS on 40 of 24,408        -150.2 ps at SS on 234 endpoints
+                    endpoints (TNS -0.53 ns)              (TNS -6.6 ns)
+hold                -11.3 ps at FF on 14 endpoints;       -12.0 ps at FF on 29 endpoints;
+                    met at SS and TT                      met at SS and TT
+electrical          slew over 320 ps on 269 pins at SS    slew over 320 ps on 286 pins at SS
+clocks              clock-pin slew at TT over 60 ps on    the same on 292 pins, worst 165.6 ps
                     293 pins, worst 162.8 ps
 clock skew and      149.4 ps and 631.6 ps at SS, 130.1    not measured
 insertion (own)     ps and 451.1 ps at FF, against 60
                     and 400 ps (``make check_clock``)
-frozen              not applicable                        fails: one resized cell moved
+frozen              not applicable                        passes
 ==================  ====================================  ====================================
 
 The pending list of the sign-off configuration gives each item with its

@@ -55,6 +55,26 @@ port                   dir  width  clock      function
 ``scan_out``           out  16                scan chain outputs
 =====================  ===  =====  =========  ==================================================
 
+Both revisions of the block, the frozen ``sf_slice`` and the I/O ECO
+revision ``sf_slice_eco``, have these ports with the same names, widths,
+clocks and behaviour, and the same cell name. They differ only where the
+ports stand and in the lookup ports' budgets:
+
+================================  ==========================  ==========================
+                                  ``sf_slice``                ``sf_slice_eco``
+================================  ==========================  ==========================
+``lookup_*`` input and output     40% of ``clk`` (377.2 ps)   50% of ``clk`` (471.5 ps)
+delay, func mode
+``probe_req_*``, ``probe_rsp_*``  middle of the north edge    east fifth of the north
+pins                                                          edge, x 444.444 to
+                                                              487.068 um, the same order
+every other pin                   as in the integration       the same
+                                  notes
+================================  ==========================  ==========================
+
+The integration notes list the pins of both revisions in edge order, with
+layer and pitch.
+
 A lookup request is transferred in a cycle in which ``lookup_req_valid`` and
 ``lookup_req_ready`` are both 1. ``lookup_req_ready`` does not depend on
 ``lookup_req_valid`` in the same cycle. The requester may drop or change a

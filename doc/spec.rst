@@ -574,6 +574,45 @@ writes waiting for an idle bank cycle. Under a load spread across the four
 banks, each bank reads in about a quarter of the cycles, so a write waits
 about a cycle on average and ready is rarely withheld.
 
+I/O ECO revision
+----------------
+
+The block ships in two revisions from one RTL: the frozen ``sf_slice``,
+which the flow builds, and ``sf_slice_eco``, which the I/O ECO builds from
+the frozen revision's routed database (``make eco_io``, script
+``flow/eco_io.tcl``). The ECO raises the lookup ports' input and output
+delays from 40% to 50% of ``clk`` in func mode (``eco/sf_slice_eco.func.sdc``)
+and moves the 75 probe pins into the east fifth of the north edge. As
+built (release run 1.0, run E24 on R21):
+
+* The probe pins keep the frozen bus order and the frozen layer and pitch
+  (M5, 0.576 um) and are centred over the westmost channel top that the
+  floorplan kept free in the east fifth, x 444.444 to 487.068 um. They
+  stand 406.5 um (inputs) and 312.0 um (outputs) from their registers.
+* Only the port paths change: the cells and nets within three levels of
+  each lookup and probe port (647 cells and 652 nets) may be sized or
+  buffered, and no register or clock gate may be resized. The repair runs
+  twice with 60 ps of setup margin, first on placement estimates, then on
+  global-routing estimates; E24 added 156 buffers and resized 43 cells.
+* No frozen cell moves. The placer runs with every frozen cell locked but
+  those resized; a resized cell that it would move takes its frozen size
+  and place back and is not sized again (7 cells in E24).
+* The clock tree is untouched, cells and wires: the 1,993 clock nets keep
+  their frozen routes. Every other signal net is routed again, since
+  keeping the frozen wires of the untouched nets stopped the router (E19)
+  or left millions of violations (E14).
+* Limits: at most 3% of the frozen instances added or moved (E24: 0.19%
+  added, none moved), the SLVT share within 28% (4.66%), and the netlist
+  equivalent to the frozen final netlist. ``signoff/sf_slice_eco.toml``
+  checks the frozen database against the ECO's (ports, clock tree, logic,
+  outline, pin order, pins but the probe pins, placement), and ``make
+  eco_checks`` measures the share, the pin positions and the SLVT share.
+
+The second routing of the untouched nets does not reproduce the frozen
+routes, and nothing is repaired after it, so the revision's setup slack
+at SS (-150.2 ps in SO21eco) is worse than the frozen revision's (-52.1 ps);
+that item is on the pending list with its cause.
+
 Verification plan
 -----------------
 

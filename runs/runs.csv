@@ -76,3 +76,6 @@ R20,2026-12-23,7d929d2 (flow bea659c),12,release run: make signoff from a clean 
 E21,2026-12-23,7d929d2 (flow bea659c; final stage a4295f7),12,release run's I/O ECO on R20; every net routed again; final and GDS after the make fix (make -j2 signoff_revised); SO20eco,,72954,531.8 x 131.8,-160.4,-10130,-106.5,0,0,"155 buffers, 12 resized, one resized cell moved (0.20%); router 23191 3293 2168 38 7 7 0 in 34 min at 21.8 GB; first GDS step failed (do-6_report and do-gds side by side under make -j2); SO20eco: SIGNOFF FAIL on frozen placement (input625 moved 1.13 um), slack, clocks (329.4 ps clock-pin slew at TT) and electrical open; eco_checks pass; eco_ports: probe in -42.8 ps on 3 ports"
 R19,2026-12-23,four drain copies (R19 record),12,synthesis to global routing with four copies of each bank's drain choice (6 threads; nice 19 beside the release run),,,531.8 x 131.8,7.6,0,-20.6,0,,"global-routing parasitics after both repairs; write words within 60 ps: 1 (R20: 112); 1001 resized and 1262 delay cells, 8 hold endpoints still negative; bench, coverage and mutants pass on the RTL; not routed"
 E22,2026-12-24,7d929d2 (flow of this record),12,I/O ECO on R20 with the clock nets' wires kept; every other net routed again; final and GDS; partial sign-off (frozen slack clocks electrical) and eco_ports,,72954,531.8 x 131.8,-165.8,-13920,-7.4,0,0,"1993 clock nets kept, 73168 routed again; router 25441 2185 997 17 2 2 0 in 31 min; clock-pin slew at TT 162.7 ps on 289 pins (E21: 329.4 on 372); FF hold -7.4 ps on 24 (E21: -106.5 on 295); setup -165.8 ps on 323; frozen placement fails on the same moved cell; probe in -36.8 ps on 3"
+E23,2026-12-24,7d929d2 (flow of bca4913's ECO script while it was written),12,try of the two-round ECO repair on R20; final and GDS by hand; partial sign-off (frozen slack clocks electrical) and eco_ports,,72954,531.8 x 131.8,-150.2,-6593,-12.0,0,0,"the script file was edited during the run and the run ended with a Tcl error after writing its database (OpenROAD reads a script in pieces); figures are a preview only, and E24 repeated every count of it; 7 resized cells back to their frozen size and place, 0 moved; frozen passes"
+R21,2026-12-24,7d929d2 (flow bca4913),12,release run 1.0: one make signoff from a clean checkout with an empty build folder; flow to GDS; SO21 with own checks and views,73323,72954,531.8 x 131.8,-52.1,-525,-11.3,0,0,"flow 1 h 46 min on 8 threads; repeats R20 and R18 stage for stage (router 23329 3205 2124 41 1 1 0 in 28.8 min, peak 18.8 GB); SO21: SIGNOFF OPEN, 25 checks pass, every figure as SO20; own checks pass but check_clock (skew 149.4 ps SS, insertion 631.6 ps); DRC passes with --seed 2; views written"
+E24,2026-12-24,7d929d2 (flow bca4913),12,release run 1.0's I/O ECO on R21 (same make signoff); clock nets' wires kept; two repair rounds; every other net routed again; SO21eco with eco_checks and views,,72954,531.8 x 131.8,-150.2,-6593,-12.0,0,0,"156 buffers, 43 resized, 7 resized cells back to their frozen size and place, 0 moved (0.24%); router 25183 2083 1020 12 2 2 0 in 31 min at 21.7 GB; SO21eco: SIGNOFF OPEN, 26 checks pass with frozen; slack (setup -150.2 ps on 234), clocks (165.6 ps on 292) and electrical (286 slew pins SS) open; eco_checks pass; DRC passes with --seed 2"

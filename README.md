@@ -12,7 +12,7 @@ the presence that silent clean evictions leave stale. It is built in ASAP7 at
 ![Routed slice](doc/images/final.png)
 
 The picture is the routed slice of run R18 (`make route_image`), which
-the release run R20 repeats stage for stage: the 16
+release run 1.0 (R21) repeats stage for stage: the 16
 SRAMs along the north edge, the logic in the central gap between bank 1
 and bank 2 and in the south band below it, and the long horizontal wires
 over the SRAMs to the outer banks.
@@ -24,32 +24,35 @@ are `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is **not tagged**. The
-release run (`runs/R20-release.rst`) ran `make signoff` from a clean
-checkout of commit bea659c with an empty build folder. Its verdicts:
+The design is **not signed off**: neither revision reaches SIGNOFF PASS.
+Release 1.0 is tagged (`v1.0`) on the build of one `make signoff` from a
+clean checkout of commit bca4913 with an empty build folder, run R21
+(`runs/R21-release.rst`). That one invocation built the frozen revision
+to GDS, built the I/O ECO revision from its routed database to GDS, ran
+the `signoff` command on both configurations with `--record`, the
+project's own checks on both, and wrote both revisions' hand-off views.
+Its verdicts:
 
 | revision | database | sign-off run | verdict |
 |---|---|---|---|
-| `sf_slice` (frozen) | R20, routed with no violation | SO20 | **SIGNOFF OPEN**: 25 checks pass; slack, clocks and electrical open, each on the pending list |
-| `sf_slice_eco` (I/O ECO) | E21 on R20, routed with no violation | SO20eco | **SIGNOFF FAIL**: `frozen` fails on one moved cell; slack, clocks and electrical open, each on the pending list |
+| `sf_slice` (frozen) | R21, routed with no violation | SO21 | **SIGNOFF OPEN**: 25 checks pass; slack, clocks and electrical open, each on the pending list |
+| `sf_slice_eco` (I/O ECO) | E24 on R21, routed with no violation | SO21eco | **SIGNOFF OPEN**: 26 checks pass, `frozen` among them; slack, clocks and electrical open, each on the pending list |
 
-Why there is no tag: the release run built both routed databases and the
-frozen revision's sign-off, own checks and views, but the ECO's GDS step
-failed on a fault of the make files (two of the flow's steps ran side by
-side under the parallel make of the two revisions). After the fix (commit
-a4295f7), `make -j2 signoff_revised` in the same build folder finished the
-ECO from its routed database and ran SO20eco. That is not one `make
-signoff`, and the ECO revision does not pass, so 1.0 waits for a run that
-does both.
+Both revisions' GDS, LEF, Liberty (SS and FF), netlists, SPEF and SDC
+come from that run (`make handoff`, `doc/integration.rst`). The own
+checks that fail in it are check_clock (skew and insertion, pending
+rows `clock_skew` and `clock_insertion`), so `make signoff` ends with a
+failing step, as it must while those rows are open.
 
-What stays open on the frozen revision (R20 repeats R18 stage for stage,
-and every SO20 figure equals SO18's):
+What stays open on the frozen revision (R21 repeats R20 and R18 stage for
+stage, and every SO21 figure equals SO20's and SO18's):
 
 - setup at SS misses by 52.1 ps on 40 endpoints, all but one of them a
   bank's write word behind the update queue's drain choice, whose single
   select register drives the whole word through five placement buffers;
-  the RTL change of run R19 (four copies of the choice) answers it and is
-  judged at global routing only (below);
+  four copies of the choice (R19) answered it at global routing but
+  raised the hold repair after the tree 28-fold, and were taken out again
+  (below);
 - hold at FF misses by 11.3 ps on 14 endpoints (SRAM data inputs behind
   late leaves); hold at SS and TT is met;
 - the clk tree's skew is 149.4 ps and its insertion 631.6 ps with
@@ -58,25 +61,24 @@ and every SO20 figure equals SO18's):
   clock pins exceed 60 ps of slew at TT;
 - 269 pins exceed 320 ps of slew at SS.
 
-What the I/O ECO revision adds (E21, SO20eco):
+What the I/O ECO revision adds (E24, SO21eco):
 
-- `frozen` fails: the legalization after the port repair moved one
-  resized frozen cell, the probe input buffer `input625`, by 1.13 um. The
-  requirements allow moved instances within the 3%, but the revision's
-  own `keep` includes `placement`; the script must keep resized cells in
-  place;
-- the ECO routes every net again (since E19's DRT-1231 on kept wires),
-  the clock tree's nets too, and repairs nothing after that route. Setup
-  at SS is -160.4 ps on 297 endpoints, hold at FF -106.5 ps on 295, and
-  the worst clock-pin slew at TT 329.4 ps on the same clock cells, all
-  worse than the frozen revision. Run E22, after the release run, kept
-  the clock nets' wires: clock slew and hold came back to the frozen
-  revision's (162.7 ps, FF hold -7.4 ps) and capacitance passes, while
-  setup stays at -165.8 ps (R20 record). `flow/eco_io.tcl` now keeps
-  them;
-- three probe inputs miss setup at SS by up to 42.8 ps on the routed
-  database (`make eco_ports`), 406.5 um from their registers: the repair
-  before the route aimed at no margin.
+- the ports meet their budgets on the routed database (`make eco_ports`
+  on E24, after the run): lookup
+  in +86.1 ps, lookup out +168.6 ps, probe in +28.2 ps, probe out
+  +64.2 ps at SS, and FF hold at least +21.3 ps;
+- 199 of 82,519 frozen cells added or changed (0.24%), none moved: a
+  resized cell that the legalization would move goes back to its frozen
+  size and place and is barred from the second repair round;
+- the ECO routes every net but the clock nets again (keeping the frozen
+  wires failed in E19 and E14), and repairs nothing after that route.
+  Setup at SS is -150.2 ps on 234 endpoints, worst from bank 3's read
+  select into R3: on that path the net of one placement buffer
+  (`place23818`) carries 41.9 fF after the ECO's route against 22.3 fF in
+  the frozen route, and the next stage takes 199.8 ps against 99.3 ps.
+  Hold at FF is -12.0 ps on 29 endpoints; clock-pin slew at TT is the
+  frozen revision's tree (165.6 ps on 292 pins); slew is over 320 ps on
+  286 pins at SS.
 
 Until R17 the flow skipped the repair after global routing. It now runs
 two repairs there (R17 record). The first sets the global route's clock
@@ -118,49 +120,64 @@ cause. The steps that led here:
   placement gives bank 0's write-word registers about 180 ps more
   latency (worst hold skew 308.6 ps at FF against 173.5 ps), and why the
   placement leads the tree there is not read.
-- A clean `make signoff` takes about four hours on this machine: the flow
-  to GDS about two, the frozen sign-off 41 minutes beside the ECO's route
-  (46 minutes), and the ECO's sign-off about 40 minutes after it.
+- A clean `make signoff` took 3 hours 23 minutes in R21 on this machine:
+  the flow to GDS 1 hour 46 minutes on 8 threads, the frozen sign-off
+  (37 minutes), own checks and views beside the ECO (50 minutes to its
+  GDS), and the ECO's sign-off (40 minutes), checks and views after it.
 
 ## Release 1.0
 
-Release 1.0 is to hold both revisions from one `make signoff` on a clean
-checkout: the frozen revision's GDS, views and sign-off, the I/O ECO
-revision built from its routed database with its own sign-off, the
-project's own checks on both, and this README's table from that run. It
-is not tagged yet, for the two reasons in Status.
+Tag `v1.0` marks the commit that records release run R21. Its build
+inputs (RTL, flow, constraints, ECO script, sign-off configuration) are
+those of commit bca4913, from which `make signoff` ran on a clean
+checkout; the commits after it change only records and documents. 1.0
+contains:
+
+- the frozen revision `sf_slice`: RTL of 7d929d2, its flow to GDS, R21's
+  sign-off SO21 (SIGNOFF OPEN) and own checks;
+- the I/O ECO revision `sf_slice_eco`: `flow/eco_io.tcl` on R21's routed
+  database to GDS (E24), its sign-off SO21eco (SIGNOFF OPEN, `frozen`
+  passes) and own checks (`make eco_checks`);
+- both revisions' hand-off views (`make handoff`, under
+  `build/handoff/REVISION/`, not committed) and the integration notes;
+- `signoff/pending`, which lists every open item of both revisions with
+  its figure and cause.
+
+Neither revision is signed off in 1.0; the open items are the Status
+lists above.
 
 ## Targets and results
 
 Each figure names its run (`runs/runs.csv` lists them, `runs/*.rst`
-records each). The frozen revision's figures come from the release run:
-R20 is the flow of commit bea659c on the RTL of commit 7d929d2, and SO20
-its whole sign-off run; its own checks ran in the same `make signoff`.
-The I/O ECO's figures are from E21 on R20 and SO20eco (flow of bea659c,
-its final stage and sign-off run from commit a4295f7). Runs up to SO6 used
-the RTL of commit 0d65e08, R7 to R14 that of commit 7d9a22f, and R15 to
-R20 the RTL of 7d929d2; R19 alone has the four drain copies.
+records each). The figures of both revisions come from release run 1.0:
+R21 is the flow of commit bca4913 on the RTL of commit 7d929d2, SO21 its
+whole sign-off run, E24 the I/O ECO on R21 and SO21eco its whole
+sign-off run, all in one `make signoff`, with the own checks of both
+revisions in it; `make eco_ports` and DRC with a second seed ran on its
+databases afterwards. Runs up to SO6 used the RTL of commit 0d65e08, R7
+to R14 that of commit 7d9a22f, and R15 to R21 the RTL of 7d929d2; R19
+alone has the four drain copies.
 
-| target | specification | `sf_slice` (R20, SO20) | `sf_slice_eco` (E21, SO20eco) |
+| target | specification | `sf_slice` (R21, SO21) | `sf_slice_eco` (E24, SO21eco) |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -52.1 ps at SS on 40 of 24,408 endpoints (TNS -0.53 ns), all in a bank's write word behind the queue's drain choice but one; open | -160.4 ps at SS on 297 endpoints (TNS -10.1 ns), worst bank 3's read select to R3; open |
-| hold, also at FF | no negative slack | -11.3 ps at FF on 14 endpoints (SRAM data inputs); met at TT and SS; open | -106.5 ps at FF on 295, -88.2 ps at TT on 68, -58.8 ps at SS on 23, on the queue entries' scan inputs; open |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -52.1 ps at SS on 40 of 24,408 endpoints (TNS -0.53 ns), all in a bank's write word behind the queue's drain choice but one; open | -150.2 ps at SS on 234 endpoints (TNS -6.6 ns), worst bank 3's read select to R3, after the ECO's route of every signal net; open |
+| hold, also at FF | no negative slack | -11.3 ps at FF on 14 endpoints (SRAM data inputs); met at TT and SS; open | -12.0 ps at FF on 29 endpoints (SRAM data inputs); met at TT (+2.2 ps) and SS (+12.6 ps); open |
 | ring clock `ring_clk` | 100 MHz, asynchronous | crossings and constraints pass | crossings and constraints pass |
-| scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`, 868 shifts); shift setup +618.9 ps at SS; shift hold fails only on the FF hold misses above | shift setup passes; shift hold as the hold row |
-| port budgets | lookup 40% (ECO 50%), probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window at every corner (`clocks`) | in the SDC (`sdc` passes); routed port paths (`make eco_ports` on E21): lookup in +64.5 ps, out +182.9 ps, probe out +81.1 ps; probe in -42.8 ps on 3 of 26 ports; open |
+| scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`, 868 shifts); shift setup +618.9 ps at SS; shift hold fails only on the FF hold misses above | shift setup +619.8 ps at SS; shift hold as the hold row |
+| port budgets | lookup 40% (ECO 50%), probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window at every corner (`clocks`) | in the SDC (`sdc` passes); routed port paths (`make eco_ports` on E24, SS): lookup in +86.1 ps, out +168.6 ps, probe in +28.2 ps, probe out +64.2 ps; FF hold at least +21.3 ps |
 | lookup latency | at most 7 cycles | 6 cycles (`bench`) | 6 cycles |
 | lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench`) | 100% |
 | final netlist against the RTL | equivalent, and the testbench passes on it | `equiv`, `gatesim` (24 runs) and `rtl` pass | `equiv` against the frozen final netlist, `gatesim` and `rtl` pass |
-| outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 (`goals`) | the same |
-| starting utilization | 46% | 46.1% on the netlist at the floorplan (R15; R20 has the same netlist) | the same |
+| outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 (`goals`) | the same (`frozen` outline passes) |
+| starting utilization | 46% | 46.1% on the netlist at the floorplan (R15; R21 has the same netlist) | the same |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | probe pins x 444.4 to 487.1 um, east of 428.9 um (`make eco_checks`) |
 | signal layers | M1 to M7 | routed on M2 to M7 with no router violation; `routing` and `lvs` pass | routed with no router violation; `routing` and `lvs` pass |
-| static IR drop | 3% per rail at 3 mW per macro | VDD 1.52%, VSS 1.31% at 119.7 mW on the workload (`ir`, `power`) | VDD 1.53%, VSS 1.32% at 119.8 mW |
-| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass (only markers in rules that stock blocks break too) | both pass |
-| SLVT share | at most 28% of cells | 4.59% (`make check_vt`) | 4.59% (`make eco_checks`) |
-| instances added or moved by the ECO | at most 3% | - | 167 of 82,519 (0.20%), one of them moved (`make eco_checks`); `frozen` fails on that move |
-| clock tree frozen in the ECO | no clock cell added, removed, resized or moved | - | `frozen` clock_tree passes; the clock nets were routed again, worst clock-pin slew at TT 329.4 ps |
-| clock skew and insertion (own check) | 60 ps, 400 ps | 149.4 ps and 631.6 ps at SS, 130.1 ps and 451.1 ps at FF (`make check_clock`); clock-pin slew at TT up to 162.8 ps on 293 pins; open | not measured by the own check; see the row above |
+| static IR drop | 3% per rail at 3 mW per macro | VDD 1.52% (10.6 mV) at 119.7 mW on the workload (`ir`, `power`) | VDD 1.55% (10.8 mV) at 119.8 mW |
+| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass (only markers in rules that stock blocks break too); DRC passes with `--seed 2` too | both pass; DRC passes with `--seed 2` too |
+| SLVT share | at most 28% of cells | 4.59% (`make check_vt`) | 4.66% (`make eco_checks`) |
+| instances added or moved by the ECO | at most 3% | - | 156 added of 82,519 frozen instances (0.19%, `make eco_checks`), none moved; 199 added or changed, 43 of them resized in place (`FLW-0954`); `frozen` placement passes |
+| clock tree frozen in the ECO | no clock cell added, removed, resized or moved | - | `frozen` clock_tree passes; the 1,993 clock nets keep their frozen wires |
+| clock skew and insertion (own check) | 60 ps, 400 ps | 149.4 ps and 631.6 ps at SS, 130.1 ps and 451.1 ps at FF (`make check_clock`); clock-pin slew at TT up to 162.8 ps on 293 pins; open | not measured by the own check; clock-pin slew at TT up to 165.6 ps on 292 pins (`clocks`); open |
 | cells | about 50,000 (12 to 16 ways) | 64,470 synthesized at 12 ways | 73,851 in the frozen final netlist that the ECO starts from |
 
 ## RTL freeze
