@@ -52,7 +52,10 @@ stage, and every SO21 figure equals SO20's and SO18's):
   select register drives the whole word through five placement buffers;
   four copies of the choice (R19) answered it at global routing but
   raised the hold repair after the tree 28-fold, and were taken out again
-  (below);
+  (below). A probe after the release run (V1) swapped Vt alone on R21's
+  routed database and reached +1.24 ps with 43 swaps, which keep every
+  footprint and route; the swapped nets were estimated, not extracted,
+  and a stage that does this is not written yet;
 - hold at FF misses by 11.3 ps on 14 endpoints (SRAM data inputs behind
   late leaves); hold at SS and TT is met;
 - the clk tree's skew is 149.4 ps and its insertion 631.6 ps with
@@ -76,6 +79,7 @@ What the I/O ECO revision adds (E24, SO21eco):
   select into R3: on that path the net of one placement buffer
   (`place23818`) carries 41.9 fF after the ECO's route against 22.3 fF in
   the frozen route, and the next stage takes 199.8 ps against 99.3 ps.
+  The same Vt-swap probe (V1) reached +0.45 ps on E24 with 117 swaps.
   Hold at FF is -12.0 ps on 29 endpoints; clock-pin slew at TT is the
   frozen revision's tree (165.6 ps on 292 pins); slew is over 320 ps on
   286 pins at SS.
