@@ -80,4 +80,4 @@ E23,2026-12-24,7d929d2 (flow of bca4913's ECO script while it was written),12,tr
 R21,2026-12-24,7d929d2 (flow bca4913),12,release run 1.0: one make signoff from a clean checkout with an empty build folder; flow to GDS; SO21 with own checks and views,73323,72954,531.8 x 131.8,-52.1,-525,-11.3,0,0,"flow 1 h 46 min on 8 threads; repeats R20 and R18 stage for stage (router 23329 3205 2124 41 1 1 0 in 28.8 min, peak 18.8 GB); SO21: SIGNOFF OPEN, 25 checks pass, every figure as SO20; own checks pass but check_clock (skew 149.4 ps SS, insertion 631.6 ps); DRC passes with --seed 2; views written"
 E24,2026-12-24,7d929d2 (flow bca4913),12,release run 1.0's I/O ECO on R21 (same make signoff); clock nets' wires kept; two repair rounds; every other net routed again; SO21eco with eco_checks and views,,72954,531.8 x 131.8,-150.2,-6593,-12.0,0,0,"156 buffers, 43 resized, 7 resized cells back to their frozen size and place, 0 moved (0.24%); router 25183 2083 1020 12 2 2 0 in 31 min at 21.7 GB; SO21eco: SIGNOFF OPEN, 26 checks pass with frozen; slack (setup -150.2 ps on 234), clocks (165.6 ps on 292) and electrical (286 slew pins SS) open; eco_checks pass; DRC passes with --seed 2"
 E25,2026-12-24,7d929d2 (flow bca4913; script copy outside the repository),12,try: E24's ECO script with -critical_nets_percentage 10 on the full global route (8 threads),,72954,531.8 x 131.8,,,,0,,"the global route's reports came out the same as E24's (only the runtime differs) and the router's first pass ended with the same 25183 violations, so the option gives the router no other guides on this database; stopped in the router's second pass; the setup repair after the ECO's route stays to be written"
-V1,2026-12-24,7d929d2 (flow bca4913; probe script outside the repository),12,probe: setup repair by Vt swap alone on the routed databases of release run 1.0 (R21 and E24) with their extracted SPEF at both corners; clock nets and their cells and every register and clock gate dont_touch; nothing written back (4 threads),,72954,531.8 x 131.8,,,,,,"before: R21 -52.07 ps (TNS -525.0), E24 -150.23 ps (TNS -6592.6), as SO21 and SO21eco; after: R21 +1.24 ps with 43 Vt swaps, E24 +0.45 ps with 117; a run with size-ups too on E24: +0.02 ps with 116 cells (18 up); the swapped cells' nets are re-estimated, not extracted, and hold after the swaps was not read; ASAP7's R, L and SL cells share footprint and pin shapes (LEF), so the routes stay as they are"
+V1,2026-12-24,7d929d2 (flow bca4913; probe script outside the repository),12,probe: setup repair by Vt swap alone on the routed databases of release run 1.0 (R21 and E24) with their extracted SPEF at both corners; clock nets and their cells and every register and clock gate dont_touch; nothing written back (4 threads),,72954,531.8 x 131.8,,,,,,"before: R21 -52.07 ps (TNS -525.0), E24 -150.23 ps (TNS -6592.6), as SO21 and SO21eco; after: R21 +1.24 ps with 43 Vt swaps, E24 +0.45 ps with 117; a run with size-ups too on E24: +0.02 ps with 116 cells (18 up); ASAP7's R, L and SL cells share footprint and pin shapes (LEF), but in these sessions the swaps also dropped the detailed wires of the swapped cells' nets (83 nets without a wire in a copy of R21 written after the swaps; the global router's incremental mode was on, which the resizer needed, and which step dropped them was not read), so the figures after the swaps rest on estimates for those nets; the same swaps in a trial flow stage on a copy of R21: extraction before them read -52.07 ps and -11.31 ps as SO21, and the stage stopped on the unrouted nets; a swap that keeps the wires is not written"

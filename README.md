@@ -54,8 +54,9 @@ stage, and every SO21 figure equals SO20's and SO18's):
   raised the hold repair after the tree 28-fold, and were taken out again
   (below). A probe after the release run (V1) swapped Vt alone on R21's
   routed database and reached +1.24 ps with 43 swaps, which keep every
-  footprint and route; the swapped nets were estimated, not extracted,
-  and a stage that does this is not written yet;
+  footprint; but the swaps in that session dropped the swapped cells'
+  wires (83 nets), so the figure rests on estimates for those nets, and a
+  stage that swaps and keeps the wires is not written yet;
 - hold at FF misses by 11.3 ps on 14 endpoints (SRAM data inputs behind
   late leaves); hold at SS and TT is met;
 - the clk tree's skew is 149.4 ps and its insertion 631.6 ps with
