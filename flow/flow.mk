@@ -104,11 +104,12 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(if $(filter 0,$(FLOW_ROUTE_ANTENNA)),SKIP_ANTENNA_REPAIR_POST_DRT=1) \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell
 
-# With FLOW_ECO=1 the timing repair on the routed database (flow/eco.tcl)
-# stands between the router and the final stage, whose input 5_route.odb is
-# then its output. It routes the whole design again, which took about an
-# hour on R12 (E18), so it is off by default, and the final stage reads the
-# routed, filled database as ORFS leaves it.
+# Between the router and the final stage stands the setup repair by Vt
+# swap on the extracted routed database (stage 5_4_vt): flow/vt_swap.tcl
+# finds the swaps and flow/vt_apply.tcl makes them, keeping every place and
+# wire. With FLOW_ECO=1 the timing repair on the routed database
+# (flow/eco.tcl) stands there instead. It routes the whole design again,
+# which took about an hour on R12 (E18), so it is off by default.
 FLOW_ECO ?= 0
 ifeq ($(FLOW_ECO),1)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
@@ -117,8 +118,12 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 else
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/vt_swap.tcl flow/vt_apply.tcl
+	rm -f $(FLOW_RESULTS)/5_4_vt.odb $(FLOW_RESULTS)/5_4_vt_swaps.tsv
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap run
+	$(ORFS) RUN_SCRIPT=flow/vt_apply.tcl RUN_LOG_NAME_STEM=5_4_vt_apply run
+	cp $(FLOW_RESULTS)/5_4_vt.odb $@
+	cp $(FLOW_RESULTS)/5_4_vt.sdc $(FLOW_RESULTS)/5_route.sdc
 endif
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow/pre_final_report.tcl

@@ -81,3 +81,4 @@ R21,2026-12-24,7d929d2 (flow bca4913),12,release run 1.0: one make signoff from 
 E24,2026-12-24,7d929d2 (flow bca4913),12,release run 1.0's I/O ECO on R21 (same make signoff); clock nets' wires kept; two repair rounds; every other net routed again; SO21eco with eco_checks and views,,72954,531.8 x 131.8,-150.2,-6593,-12.0,0,0,"156 buffers, 43 resized, 7 resized cells back to their frozen size and place, 0 moved (0.24%); router 25183 2083 1020 12 2 2 0 in 31 min at 21.7 GB; SO21eco: SIGNOFF OPEN, 26 checks pass with frozen; slack (setup -150.2 ps on 234), clocks (165.6 ps on 292) and electrical (286 slew pins SS) open; eco_checks pass; DRC passes with --seed 2"
 E25,2026-12-24,7d929d2 (flow bca4913; script copy outside the repository),12,try: E24's ECO script with -critical_nets_percentage 10 on the full global route (8 threads),,72954,531.8 x 131.8,,,,0,,"the global route's reports came out the same as E24's (only the runtime differs) and the router's first pass ended with the same 25183 violations, so the option gives the router no other guides on this database; stopped in the router's second pass; the setup repair after the ECO's route stays to be written"
 V1,2026-12-24,7d929d2 (flow bca4913; probe script outside the repository),12,probe: setup repair by Vt swap alone on the routed databases of release run 1.0 (R21 and E24) with their extracted SPEF at both corners; clock nets and their cells and every register and clock gate dont_touch; nothing written back (4 threads),,72954,531.8 x 131.8,,,,,,"before: R21 -52.07 ps (TNS -525.0), E24 -150.23 ps (TNS -6592.6), as SO21 and SO21eco; after: R21 +1.24 ps with 43 Vt swaps, E24 +0.45 ps with 117; a run with size-ups too on E24: +0.02 ps with 116 cells (18 up); ASAP7's R, L and SL cells share footprint and pin shapes (LEF), but in these sessions the swaps also dropped the detailed wires of the swapped cells' nets (83 nets without a wire in a copy of R21 written after the swaps; the global router's incremental mode was on, which the resizer needed, and which step dropped them was not read), so the figures after the swaps rest on estimates for those nets; the same swaps in a trial flow stage on a copy of R21: extraction before them read -52.07 ps and -11.31 ps as SO21, and the stage stopped on the unrouted nets; a swap that keeps the wires is not written"
+V2,2026-12-24,7d929d2 (flow of the commit that adds flow/vt_swap.tcl),12,the new Vt-swap stage (5_4_vt) and the final stage on a copy of R21's routed database (make final with the build folder on the copy); partial sign-off (slack clocks electrical routing lvs equiv parasitics),73323,72954,531.8 x 131.8,1.2,0,-11.3,0,,"extraction before the swaps: -52.07 ps setup and -11.31 ps FF hold, as SO21; 43 Vt swaps, nets with a wire 75257 before and after; sign-off: setup at func SS +1.2 ps (TT +190.5, FF +260.8), hold as SO21 (FF -11.3 ps on 14), routing, LVS, equiv and parasitics pass, clocks and electrical as SO21; DRC, IR, power and the rest not run; not in a release run"

@@ -52,11 +52,14 @@ stage, and every SO21 figure equals SO20's and SO18's):
   select register drives the whole word through five placement buffers;
   four copies of the choice (R19) answered it at global routing but
   raised the hold repair after the tree 28-fold, and were taken out again
-  (below). A probe after the release run (V1) swapped Vt alone on R21's
-  routed database and reached +1.24 ps with 43 swaps, which keep every
-  footprint; but the swaps in that session dropped the swapped cells'
-  wires (83 nets), so the figure rests on estimates for those nets, and a
-  stage that swaps and keeps the wires is not written yet;
+  (below). Since the tag, the flow has a stage after the router that
+  repairs setup by Vt swaps alone, keeping every place and wire
+  (`flow/vt_swap.tcl` finds the swaps on the extracted database,
+  `flow/vt_apply.tcl` makes them in a session of its own, since the
+  resizer drops the wires it touches, run V1). On a copy of R21 (V2) it
+  swapped 43 cells, and a partial sign-off read setup at SS +1.2 ps, hold
+  as before, and routing, LVS and equivalence passing; it has not been
+  through a release run;
 - hold at FF misses by 11.3 ps on 14 endpoints (SRAM data inputs behind
   late leaves); hold at SS and TT is met;
 - the clk tree's skew is 149.4 ps and its insertion 631.6 ps with
