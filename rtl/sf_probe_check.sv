@@ -36,6 +36,7 @@ module sf_probe_check
   input  logic [WAYS-1:0]                victim_ways,
   input  logic [WAYS-1:0]                invalid_ways,
   output logic                           mark_go,
+  output logic                           mark_retry,
   output logic [PROBE_ENTRIES-1:0]       allocate,
   output logic [PROBE_ENTRIES-1:0][2:0]  allocate_agent,
   output logic [PROBE_ENTRIES-1:0]       fill,
@@ -55,6 +56,7 @@ module sf_probe_check
   logic [ENTRIES-1:0][5:0] rank;
   logic [2:0]              sharer_count;
   logic [5:0]              has_rank;
+  logic [5:0]              free_ranks;
   logic [5:0]              entry_rank;
   logic [5:0][2:0]         sharers_below;
   logic [5:0][2:0]         agent_of_rank;
@@ -77,8 +79,9 @@ module sf_probe_check
     end
   end
 
-  // A mark takes one free entry per sharer in agent order. Ranks are kept
-  // one-hot, and only the first six can be taken.
+  // A mark takes one free entry per sharer in agent order, and only when there
+  // is one for every sharer. Ranks are kept one-hot, and only the first six
+  // can be taken.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       free_below[e] = count_ones(~table_valid & ((16'd1 << e) - 16'd1));
@@ -87,12 +90,14 @@ module sf_probe_check
 
   always_ff @(posedge clk) begin
     free <= ~table_valid;
+    for (int r = 0; r < AGENTS; r++) begin
+      free_ranks[r] <= count_ones(~table_valid) > 5'(r);
+    end
     for (int e = 0; e < ENTRIES; e++) begin
       rank[e] <= {6{~table_valid[e]}} & (6'd1 << free_below[e]);
     end
   end
 
-  assign mark_go = mark_request & ~|named & |free;
 
   always_comb begin
     sharer_count = '0;
@@ -116,6 +121,9 @@ module sf_probe_check
       has_rank[r] = sharer_count > 3'(r);
     end
   end
+
+  assign mark_go = mark_request & ~|named & ~|(has_rank & ~free_ranks);
+  assign mark_retry = mark_request & ~mark_go;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin

@@ -56,6 +56,7 @@ module sf_registers (
   localparam logic [7:0] ADDRESS_COUNTERS = 8'h10;
 
   logic        request_synced;
+  logic        request_seen;
   logic [3:0]  settle_count;
   logic        quiet;
   logic        request_new;
@@ -90,6 +91,10 @@ module sf_registers (
   logic [16:0] counter_sums [COUNTERS];
 
   // Request toggle synchronizer
+  // The toggle takes one stage more than ring_reset_seen. A ring reset returns
+  // the toggle to 0 on a ring_clk edge no earlier than ring_reset_n falls, so
+  // with the extra stage we are quiet no later than the cycle in which that
+  // change can first be seen.
   sync_cell #(
     .WIDTH(1)
   ) request_sync (
@@ -98,10 +103,14 @@ module sf_registers (
     .data_out(request_synced)
   );
 
+  always_ff @(posedge clk) begin
+    request_seen <= request_synced;
+  end
+
   // Quiet window around resets
-  // We stay quiet for 15 cycles after either reset ends. A ring reset returns the
-  // request toggle to 0 on its first ring_clk edge, up to 10 ns after the pin
-  // falls, and we must have followed that change before we act on toggles again.
+  // We stay quiet for 15 cycles after either reset ends. A request launched
+  // after a ring reset needs four ring_clk edges from its release, and a
+  // request toggle seen while quiet is answered as an error.
   always_ff @(posedge clk) begin
     if (rst || ring_reset_seen) begin
       settle_count <= SETTLE_CYCLES;
@@ -111,7 +120,7 @@ module sf_registers (
   end
 
   assign quiet = rst || ring_reset_seen || settle_count != 4'd0;
-  assign request_new = request_synced != acknowledge_toggle;
+  assign request_new = request_seen != acknowledge_toggle;
   assign access = request_new && !quiet;
   assign write_access = access && request_write;
 
@@ -181,7 +190,7 @@ module sf_registers (
   // bit change only with it, so they stay stable until the ring node takes them,
   // and a toggle that we follow while quiet is answered as an error.
   always_ff @(posedge clk) begin
-    acknowledge_toggle <= request_synced;
+    acknowledge_toggle <= request_seen;
   end
 
   always_ff @(posedge clk) begin

@@ -104,6 +104,9 @@ module sf_slice
   logic [PROBE_ENTRIES-1:0]    table_fill;
   logic [PROBE_ENTRIES-1:0]    table_mark_stale;
   logic [PROBE_ENTRIES-1:0]    table_release;
+  logic                        mark_done;
+  logic                        mark_retry;
+  logic [3:0]                  mark_retry_way;
   logic [PROBE_ENTRIES-1:0]    table_tag_write;
   logic [23:0]                 table_tag;
   logic [4:0]                  table_used;
@@ -163,16 +166,23 @@ module sf_slice
     .reset_out_n (ring_reset_n)
   );
 
-  reset_sync u_reset_sync_main_seen (
-    .clk         (ring_clk),
-    .reset_in_n  (rst_n),
-    .reset_out_n (main_reset_seen_n)
+  // Each domain's reset reaches the other through two stages of the receiving
+  // clock, so that its assertion, like its release, falls on that clock's edge
+  // and no multi-bit register or state there can load a mix of two values.
+  sync_cell #(
+    .WIDTH (1)
+  ) u_main_reset_seen_sync (
+    .clk      (ring_clk),
+    .data_in  (main_reset_n),
+    .data_out (main_reset_seen_n)
   );
 
-  reset_sync u_reset_sync_ring_seen (
-    .clk         (clk),
-    .reset_in_n  (ring_rst_n),
-    .reset_out_n (ring_reset_seen_n)
+  sync_cell #(
+    .WIDTH (1)
+  ) u_ring_reset_seen_sync (
+    .clk      (clk),
+    .data_in  (ring_reset_n),
+    .data_out (ring_reset_seen_n)
   );
 
   assign rst = ~main_reset_n;
@@ -338,6 +348,9 @@ module sf_slice
     .table_fill           (table_fill),
     .table_mark_stale     (table_mark_stale),
     .table_release        (table_release),
+    .mark_done            (mark_done),
+    .mark_retry           (mark_retry),
+    .mark_retry_way       (mark_retry_way),
     .table_tag_write      (table_tag_write),
     .table_tag            (table_tag),
     .r3_valid             (r3_valid),
@@ -440,10 +453,15 @@ module sf_slice
     .table_fill           (table_fill),
     .table_mark_stale     (table_mark_stale),
     .table_release        (table_release),
+    .mark_done            (mark_done),
+    .mark_retry           (mark_retry),
+    .mark_retry_way       (mark_retry_way),
     .table_tag_write      (table_tag_write),
     .table_tag            (table_tag),
     .push_valid           (probe_push_valid),
     .push_data            (probe_push_data),
+    .probe_departed       (probe_req_valid),
+    .departed_entry       (probe_req_data[47:44]),
     .check_data           (check_data),
     .check_live           (check_live),
     .pop_valid            (pop_valid),

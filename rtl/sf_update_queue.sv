@@ -127,7 +127,7 @@ module sf_update_queue
   // error injection
   assign inject_tag_target = inject_arm & ~inject_presence & push_tag_write & (push_tag_macro == inject_way[3:2]);
   // Way numbers past WAYS name presence bytes that hold no way, so they never match.
-  assign inject_presence_target = inject_arm & inject_presence & push_presence_write & (inject_way < 4'(WAYS));
+  assign inject_presence_target = inject_arm & inject_presence & push_presence_write & (5'(inject_way) < 5'(WAYS));
   assign inject_done = inject_tag_target | inject_presence_target;
 
   assign inject_tag_position = {inject_way[1:0], inject_bit};

@@ -26,6 +26,9 @@ module sf_walker
   output logic                             walker_valid,
   output operation_t                       walker_operation,
   input  logic                             walker_enter,
+  input  logic                             mark_done,
+  input  logic                             mark_retry,
+  input  logic [3:0]                       mark_retry_way,
   output logic [PROBE_ENTRIES-1:0]         table_valid,
   output logic [PROBE_ENTRIES-1:0][1:0]    table_bank,
   output logic [PROBE_ENTRIES-1:0][7:0]    table_set,
@@ -47,6 +50,8 @@ module sf_walker
   input  logic [23:0]                      table_tag,
   output logic                             push_valid,
   output logic [47:0]                      push_data,
+  input  logic                             probe_departed,
+  input  logic [3:0]                       departed_entry,
   input  logic [23:0]                      check_data,
   output logic                             check_live,
   input  logic                             pop_valid,
@@ -78,7 +83,14 @@ module sf_walker
   logic                    operation_is_mark;
   logic                    load_operation;
   logic [15:0]             mark_pick;
+  logic [3:0]              marks_in_flight;
+  logic                    mark_entered;
+  logic                    retry_wait;
+  logic                    mark_back;
+  logic                    retry_back;
+  logic [3:0]              retry_way;
 
+  logic [ENTRIES-1:0]      entry_queued;
   logic [ENTRIES-1:0]      entry_sent;
   logic [ENTRIES-1:0]      clear_pending;
   logic [ENTRIES-1:0][4:0] entry_sequence;
@@ -123,7 +135,7 @@ module sf_walker
   end
 
   assign operation_is_mark = walker_valid & (walker_operation.kind == KIND_MARK);
-  assign set_done = (phase == PHASE_MARK) & ~|candidates & ~operation_is_mark;
+  assign set_done = (phase == PHASE_MARK) & ~|candidates & ~operation_is_mark & (marks_in_flight == 4'd0);
 
   // sweep
   always_ff @(posedge clk) begin
@@ -136,13 +148,13 @@ module sf_walker
       event_sweep <= set_done & (&sweep_pointer);
       if (set_done) begin
         sweep_pointer <= sweep_pointer + 10'd1;
-        gap_count <= walk_gap;
-      end else if ((phase == PHASE_GAP) & walker_running & (gap_count != 16'd0)) begin
-        gap_count <= gap_count - 16'd1;
+        gap_count <= '0;
+      end else if ((phase == PHASE_GAP) & walker_running & (gap_count < walk_gap)) begin
+        gap_count <= gap_count + 16'd1;
       end
       case (phase)
         PHASE_GAP: begin
-          if (walker_running & (gap_count == 16'd0)) begin
+          if (walker_running & (gap_count >= walk_gap)) begin
             phase <= PHASE_SCAN;
           end
         end
@@ -170,22 +182,57 @@ module sf_walker
   assign clear_pick = lowest_one(clear_pending);
   assign clear_index = one_hot_index(clear_pick);
   assign mark_pick = lowest_one(16'(candidates));
-  assign load_operation = ~walker_valid & ((|clear_pending) | (|candidates));
+  assign load_operation = ~walker_valid & ((|clear_pending) | ((|candidates) & ~retry_wait));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walker_valid <= 1'b0;
-      candidates <= '0;
+    end else if (walker_enter) begin
+      walker_valid <= 1'b0;
+    end else if (load_operation) begin
+      walker_valid <= 1'b1;
+    end
+  end
+
+  // A mark that finds too few free entries for all of its way's sharers, or
+  // an older round of the way still in the table, allocates nothing and comes
+  // back here as a retry. The way stays a candidate and its mark is sent again
+  // once a clear has released entries, so the set is not left until every
+  // mark has gone through and every sharer of a visited way is probed.
+  assign mark_entered = walker_enter & (walker_operation.kind == KIND_MARK);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_back <= 1'b0;
+      retry_back <= 1'b0;
     end else begin
-      if (walker_enter) begin
-        walker_valid <= 1'b0;
-      end else if (load_operation) begin
-        walker_valid <= 1'b1;
-      end
+      mark_back <= mark_done;
+      retry_back <= mark_retry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retry_way <= mark_retry_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidates <= '0;
+      marks_in_flight <= '0;
+      retry_wait <= 1'b0;
+    end else begin
       if (phase == PHASE_DATA) begin
         candidates <= scan_candidates;
       end else if (load_operation & ~|clear_pending) begin
-        candidates <= candidates & ~mark_pick[WAYS-1:0];
+        candidates <= (candidates & ~mark_pick[WAYS-1:0]) | ({WAYS{retry_back}} & WAYS'(16'd1 << retry_way));
+      end else if (retry_back) begin
+        candidates <= candidates | WAYS'(16'd1 << retry_way);
+      end
+      marks_in_flight <= marks_in_flight + 4'(mark_entered) - 4'(mark_back);
+      if (|table_release) begin
+        retry_wait <= 1'b0;
+      end else if (retry_back) begin
+        retry_wait <= 1'b1;
       end
     end
   end
@@ -234,6 +281,7 @@ module sf_walker
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (table_allocate[e]) begin
+        entry_queued[e] <= 1'b0;
         entry_sent[e] <= 1'b0;
         table_answered[e] <= 1'b0;
         table_present[e] <= 1'b0;
@@ -245,6 +293,9 @@ module sf_walker
         table_agent[e] <= table_allocate_agent[e];
       end else begin
         if (send_pick[e]) begin
+          entry_queued[e] <= 1'b1;
+        end
+        if (probe_departed & (departed_entry == 4'(e))) begin
           entry_sent[e] <= 1'b1;
         end
         if (answer & (pop_entry == 4'(e))) begin
@@ -296,7 +347,7 @@ module sf_walker
   assign table_used = count_ones(table_valid);
 
   // egress, one probe per cycle, from a register
-  assign sendable = table_valid & ~entry_sent & ~table_tag_write;
+  assign sendable = table_valid & ~entry_queued & ~table_tag_write;
   assign send_pick = lowest_one(sendable);
 
   always_ff @(posedge clk) begin
@@ -318,7 +369,11 @@ module sf_walker
     push_data <= {send_data, slice_id};
   end
 
-  // response check for the response unit
+  // Response check for the response unit
+  // An entry is live only once its probe has left on probe_req. A probe in the
+  // egress queue waits for DRAIN and a credit, and an answer to an older probe
+  // of the same entry, agent and sequence (one sent before rst_n) must not
+  // close its round.
   assign check_entry = check_data[23:20];
   assign check_live = table_valid[check_entry] & entry_sent[check_entry] & ~table_answered[check_entry] & (table_agent[check_entry] == check_data[19:17]) & (entry_sequence[check_entry] == check_data[15:11]) & (entry_check[check_entry] == check_data[10:0]);
 
@@ -354,6 +409,10 @@ module sf_walker
     if (!rst) begin
       assert (!(answer && clear_pending[pop_entry]));
       assert ((table_allocate & table_valid) == '0);
+      assert (!(mark_retry && !mark_done));
+      assert (!(mark_back && marks_in_flight == 4'd0));
+      assert (!(retry_back && (|table_release)));
+      assert (!(probe_departed && !entry_queued[departed_entry]));
     end
   end
 

@@ -37,6 +37,9 @@ module sf_waycheck
   output logic [PROBE_ENTRIES-1:0]          table_release,
   output logic [PROBE_ENTRIES-1:0]          table_tag_write,
   output logic [23:0]                       table_tag,
+  output logic                              mark_done,
+  output logic                              mark_retry,
+  output logic [3:0]                        mark_retry_way,
   output logic                              r3_valid,
   output logic                              r3_reads,
   output logic                              r4_valid,
@@ -454,6 +457,7 @@ module sf_waycheck
     .victim_ways    (victim_way[WAYS-1:0]),
     .invalid_ways   (invalidated_way),
     .mark_go        (mark_go),
+    .mark_retry     (mark_retry),
     .allocate       (allocate_entry),
     .allocate_agent (table_allocate_agent),
     .fill           (table_fill),
@@ -463,6 +467,8 @@ module sf_waycheck
   );
 
   assign table_allocate = allocate_entry;
+  assign mark_done = mark;
+  assign mark_retry_way = r4_operation.way;
   assign table_allocate_bank = r4_operation.bank;
   assign table_allocate_set = r4_operation.set;
   assign table_allocate_way = r4_operation.way;
