@@ -189,8 +189,9 @@ field          bits      meaning
 =============  ========  ======================================================
 
 A response is taken only if it names a live probe: the entry ``probe_id`` has
-been sent, has not been answered, and holds the same ``agent``, ``sequence``
-and ``check``. Any other response is dropped and counted in
+been sent on ``probe_req`` (a probe that still waits in the slice for
+``DRAIN`` or a credit is not sent), has not been answered, and holds the
+same ``agent``, ``sequence`` and ``check``. Any other response is dropped and counted in
 ``RSP_DROPPED``. At most 16 probes are ever outstanding, so the slice never
 needs to refuse a live response.
 
@@ -251,10 +252,13 @@ that way is outstanding or answered but not yet applied. A fill always wins
 over an absent answer, whichever comes first. A way reused by an allocation
 while its probes are outstanding drops their answers.
 
-A probe round allocates one probe-table entry for each sharer, in agent order,
-as long as entries are free. With no entry free, the way is skipped and taken
-again on a later sweep. A way that still has table entries from an earlier
-round (answered or not) is not probed again until that round has been applied.
+A probe round takes one probe-table entry for each sharer of the way, and
+starts only when an entry is free for every one of them and no entry is left
+from an earlier round of the way (answered or not). Otherwise the walker stays
+at the set and starts the round once a clear has released entries. Every
+recorded sharer of a way that the scan finds valid with no probe pending is
+therefore probed in that sweep, unless a lookup changes the way first, and a
+sweep takes longer while the table is full or credits are held back.
 
 The walker starts only when ``CTRL.walk_enable`` is 1, ``SLICE_ID`` has been
 written since ``rst_n``, and the reset sweep has ended. Probes leave only when
@@ -304,7 +308,7 @@ addr     name                type  fields
 =======  ==================  ====  ============================================================
 0x00     ``CTRL``            rw    [0] walk_enable (reset 0)
 0x01     ``SLICE_ID``        rw    [1:0] slice id (reset 0); [15] reads 1 once written
-0x02     ``WALK_GAP``        rw    [15:0] idle cycles between set scans (reset 0)
+0x02     ``WALK_GAP``        rw    [15:0] idle cycles between set scans (reset 0), a new value also applies to the gap under way
 0x03     ``DRAIN``           rw    [15:0] cycles after ``rst_n`` before the first probe (reset 1024)
 0x04     ``ERR_INJECT``      rw    error injection, below (reset 0)
 0x08     ``STATUS``          ro    [0] reset sweep done, [1] walker enabled and running, [5:2] probe credits held, [10:6] probe-table entries in use

@@ -239,9 +239,11 @@ bank has neither an R1 read nor a write. The scan read drives the bank's scan
 word, outside the pipeline, and the walker captures the valid bits and the
 presence word from the two sides' scan words. Without a decoder a scan can be wrong, so it only picks
 candidates: ways whose stored valid bit is set, with some sharer and no probe
-pending. The walker then sends one mark for each candidate, lowest way first,
-and scans the next set, ``WALK_GAP`` cycles later, when all of them have been
-sent.
+pending. The walker then sends one mark for each candidate, lowest way first. It
+moves on once every mark has reached R5 and none has come back for a retry
+(see Mark), and scans the next set after ``WALK_GAP`` idle cycles. The gap
+counter counts up from 0 against the register's current value, so a write
+to ``WALK_GAP`` also applies to the gap under way.
 
 Probe table
 ~~~~~~~~~~~
@@ -250,7 +252,8 @@ Probe table
 field           bits  meaning
 ==============  ====  ==========================================================
 ``valid``       1     entry in use, from the mark's R5 to the clear's R5
-``sent``        1     probe handed to the egress queue
+``queued``      1     probe handed to the egress queue
+``sent``        1     probe left on ``probe_req``; only then can a response be live
 ``answered``    1     live response received
 ``present``     1     the response's present bit
 ``stale``       1     the way was reallocated or invalidated after the mark
@@ -267,12 +270,21 @@ Mark
 ~~~~
 
 At R5 a mark allocates entries only if the way is valid, has sharers and no
-pending bit, no table entry names the way, and at least one entry is free. It
-then allocates one entry for each sharer in agent order while entries are
-free, takes the tag from the corrected word, sets the pending bit and writes
-the presence word back. Otherwise it writes nothing (beyond error repair), and
-a later sweep tries the way again. The new entries are handed to the egress
-queue after the mark's R6 commit, one per cycle.
+pending bit, no table entry names the way, and an entry is free for every
+sharer. It then allocates one entry for each sharer in agent order, takes the
+tag from the corrected word, sets the pending bit and writes the presence
+word back. The new entries are handed to the egress queue after the mark's
+R6 commit, one per cycle.
+
+A mark whose way qualifies but finds too few free entries, or an entry that
+names the way, writes nothing and is reported back to the walker as a
+retry. The way stays a candidate, and its mark is sent again after the next
+clear has released entries. Rounds are answered within the network's 512
+cycles, so the wait is bounded while credits return. A mark whose way no
+longer qualifies writes nothing (beyond error repair), and a later sweep
+tries the way again. Free entries are counted from the table a stage early,
+which holds because only walker operations take or release entries and the
+operation ahead of a walker operation is never one.
 
 A mark carries no tag. It probes whatever line the way holds at its own R5,
 so a way reallocated between scan and mark is handled, and a scan that read a
@@ -325,12 +337,26 @@ acknowledge. The ring node synchronizes that back and sends the response. The
 held data and address are stable from the toggle until the acknowledge is seen,
 so they cross as qualified data.
 
-Each reset is synchronized in its own domain and also into the other one. While
-either reset is seen on a side, that side acts on nothing and sets its own
-toggle equal to the other side's synchronized toggle. A one-sided reset thus
-neither invents nor replays an access. While ``rst_n`` alone is seen in the
-ring domain, the ring node answers every request for itself at once with error
-set.
+Each reset is synchronized in its own domain by ``reset_sync``, and that
+domain's synchronized reset passes into the other domain through a
+``sync_cell`` of the receiving clock. It is therefore asserted, as well as
+released, on an edge of the receiving clock, and no multi-bit register or
+state there can load a mix of two values. While either reset is seen on a
+side, that side acts on nothing and sets its own toggle equal to the other
+side's synchronized toggle. A one-sided reset thus neither invents nor
+replays an access.
+
+The ``clk`` side takes the request toggle through three stages, one more
+than the ring reset. A ring reset returns the toggle to 0 on a ``ring_clk``
+edge no earlier than the reset is asserted, so the ``clk`` side is quiet no
+later than the cycle in which that change can be seen. It stays quiet for 15
+cycles after either reset is seen to end. The first request after a ring
+reset changes the toggle four ``ring_clk`` edges (40 ns) after the release
+at the earliest, and the quiet window ends about 17 ``clk`` cycles (16 ns)
+after it. Once ``rst_n`` is seen in the ring domain, two ``ring_clk`` edges
+after it is asserted, the ring node answers every request for itself at once
+with error set. A request launched before that is answered with error by the
+``clk`` side, which is quiet under ``rst_n``.
 
 Clocks, resets and modes
 ------------------------
@@ -654,9 +680,11 @@ here and in the interface page:
 Choices that the models had to make are also rules of the design: an evict
 that frees a way writes it as all zeros, a clear takes its group's tag from
 any of its entries, and an agent answers present for an outstanding read but
-not for an outstanding evict. Under a steady load, partial probe rounds start
-with the lowest agents, so higher-numbered agents can wait several sweeps for
-a probe. Neither model can show that, and it is not checked.
+not for an outstanding evict. A probe round starts only with an entry for
+every sharer of its way, and the walker waits at the set until it can start
+it, so no agent of a probeable way waits for a later sweep. Neither model has
+enough ways and entries to show that, so the testbench run
+``+test=walker_full`` checks it.
 
 RTL freeze
 ----------
