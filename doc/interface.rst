@@ -138,9 +138,11 @@ longer records. For ``evict`` and ``query`` misses, every field but
 wherever this page does not give them a value.
 
 Status ``uncorrectable`` means that a tag word of the set had a double-bit
-error. The slice writes every such way as invalid, changes nothing else,
-reports ``sharers_before`` and ``sharers_after`` as all six agents (``6'h3f``),
-and logs the first such way in ``ERR_LOG``. The lost line's address is not
+error. The slice writes the uncorrectable ways of the lowest tag macro that
+holds one as invalid, and later operations on the set find any others. It
+changes nothing else, reports ``sharers_before`` and ``sharers_after`` as all
+six agents (``6'h3f``), and logs the first such way (the lowest, where one
+operation finds several) in ``ERR_LOG``. The lost line's address is not
 known, so recovery (a flush of the agents) is for system software.
 
 Victim choice
@@ -163,14 +165,15 @@ Probe
 A probe asks one agent whether it holds a line. ``probe_req_valid`` is 1 for
 one cycle for each probe, and a probe is sent only while the slice holds a
 credit. After ``rst_n`` the slice holds 8 credits, and each cycle with
-``probe_req_credit`` at 1 returns one. The network must return exactly one
-credit for each probe and must never hold more than 8.
+``probe_req_credit`` at 1 returns one. A credit returned in cycle *c* can
+send a probe in cycle *c* + 3 at the earliest. The network must return
+exactly one credit for each probe and must never hold more than 8.
 
 =============  ========  ================================================
 field          bits      meaning
 =============  ========  ================================================
 ``line``       [35:0]    line address, slice bits from ``SLICE_ID``
-``sequence``   [40:36]   sequence number of the probe-table entry
+``sequence``   [40:36]   sequence number of the probe-table entry: 0 after ``rst_n`` and incremented, modulo 32, at every allocation of the entry, so its first probe carries 1
 ``agent``      [43:41]   agent to probe
 ``probe_id``   [47:44]   probe-table entry, 0 to 15
 =============  ========  ================================================
@@ -300,6 +303,7 @@ Registers
 ~~~~~~~~~
 
 All registers are 16 bits, in the ``clk`` domain, reset by ``rst_n``.
+Reserved bits read 0, and writes to them are ignored.
 Counters saturate at ``16'hffff``, are read-only, and are cleared by
 ``rst_n`` only.
 
@@ -307,11 +311,11 @@ Counters saturate at ``16'hffff``, are read-only, and are cleared by
 addr     name                type  fields
 =======  ==================  ====  ============================================================
 0x00     ``CTRL``            rw    [0] walk_enable (reset 0)
-0x01     ``SLICE_ID``        rw    [1:0] slice id (reset 0); [15] reads 1 once written
+0x01     ``SLICE_ID``        rw    [1:0] slice id (reset 0); [15] reads 1 once written. Changed only while ``walk_enable`` is 0 and no probe-table entry is in use
 0x02     ``WALK_GAP``        rw    [15:0] idle cycles between set scans (reset 0), a new value also applies to the gap under way
-0x03     ``DRAIN``           rw    [15:0] cycles after ``rst_n`` before the first probe (reset 1024)
+0x03     ``DRAIN``           rw    [15:0] no probe leaves until ``DRAIN`` cycles have passed since ``rst_n`` (reset 1024)
 0x04     ``ERR_INJECT``      rw    error injection, below (reset 0)
-0x08     ``STATUS``          ro    [0] reset sweep done, [1] walker enabled and running, [5:2] probe credits held, [10:6] probe-table entries in use
+0x08     ``STATUS``          ro    [0] reset sweep done, [1] walker running (``walk_enable`` 1, ``SLICE_ID`` written since ``rst_n``, reset sweep done), [5:2] probe credits held, [10:6] probe-table entries in use
 0x09     ``ERR_LOG``         ro    [14] valid, [13:12] bank, [11:4] set, [3:0] way of the first uncorrectable tag word
 0x10     ``CORRECTED``       ro    operations that corrected at least one tag bit
 0x11     ``UNCORRECTABLE``   ro    operations that found a double-bit tag error or a presence parity error
@@ -353,8 +357,9 @@ A single-bit error in a tag word is corrected for the operation that reads it,
 counted in ``CORRECTED``, and written back by that operation. A double-bit
 error is reported as ``uncorrectable`` (see the result). A presence byte with
 bad parity is rewritten with all six agents as sharers and no probe pending,
-and counted in ``UNCORRECTABLE``. The walker then prunes the agents that do
-not hold the line.
+and counted in ``UNCORRECTABLE``. The operation that finds it reports and
+acts on the repaired byte (``sharers_before`` ``6'h3f``, no probe pending).
+The walker then prunes the agents that do not hold the line.
 
 Reset
 -----
@@ -369,13 +374,13 @@ While ``rst_n`` is asserted and during the reset sweep that follows it
 Register accesses that reach the ``clk`` domain while ``rst_n`` is asserted,
 or within 16 ``clk`` cycles after it is released, complete with error and
 change nothing. Later ones, the reset sweep included, are done normally, so a
-write sent just before ``rst_n`` may take effect after it; its response tells
-which happened. A lookup or walker operation in flight
+write sent just before ``rst_n`` may take effect after it. An OK response
+means that it was done, possibly before the reset, which then undid it. A lookup or walker operation in flight
 when ``rst_n`` is asserted gives no result. After it, the filter is empty,
 every register holds its reset value, and the slice holds 8 credits. The system
 must therefore reset or flush the agents' caches together with the slice. The
 first lookup can be taken in the first cycle in which ``lookup_req_ready`` is
-1.
+1, which is the 259th cycle after the one in which ``rst_n`` rises.
 
 While ``ring_rst_n`` is asserted, the ring node forwards nothing and the
 register values are kept. A register access that was in progress is either
@@ -396,7 +401,8 @@ register. The outcome in each case:
   same order as the lookups around it. The cycle in which a walker operation
   enters cannot be seen from the ports, so the order between a lookup and the
   walker is free within the rules above (a fill always wins over an absent
-  answer).
+  answer). The order in which rounds start and are applied, against each
+  other, is free.
 * A probe response and a lookup for the same line: the lookup's fill spares
   the agent whether it comes before or after the response.
 * A register write takes effect in the ``clk`` domain before its response

@@ -261,7 +261,7 @@ field           bits  meaning
 bank, set, way  14    the way probed
 ``agent``       3     the agent probed
 ``tag``         24    the corrected tag at the mark's R5
-``sequence``    5     incremented every time the entry is allocated
+``sequence``    5     0 after ``rst_n``, incremented modulo 32 at every allocation, so the first probe carries 1
 ==============  ====  ==========================================================
 
 The entries of one round (same bank, set and way) form a group.
@@ -296,8 +296,8 @@ Response and clear
 A live response (see the interface page) enters the 16-entry response queue.
 The walker takes one response per cycle from it, checks again that the entry
 is live, and sets ``answered`` and ``present``. When the last entry of a group
-is answered, the walker queues a clear for the group's way. Clears are sent
-ahead of marks.
+is answered, the walker queues a clear for the group's way. A waiting clear
+goes ahead of any mark not yet chosen, lowest entry first.
 
 At R5 a clear acts on its group as the table and the set stand then. If the
 way is valid and still holds the group's tag, every agent whose entry is
