@@ -61,11 +61,11 @@
       "+test=walker",
       "+test=credits",
       "+test=errors",
-      "+test=reset_main",
-      "+test=reset_ring",
+      "+test=reset_main+reset_ring",
       "+test=ring",
       "+test=mixed",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=late_answer+walker_full+walk_gap+inject16+reset_edges"
     ]
   },
   "spec": "doc/spec.rst",

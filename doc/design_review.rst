@@ -114,7 +114,8 @@ plusargs (``tb/README.rst`` describes them).
      - A mark that finds no free table entry still sets pending, so the way
        is never probed again.
      - serious
-     - Pending is committed only when at least one entry is allocated.
+     - Pending is committed only when the mark allocates its entries (since
+       S8, one for every sharer).
      - ``test=credits``
    * - S4
      - A way with a correctable tag error is scanned, the mark compares the
@@ -124,6 +125,60 @@ plusargs (``tb/README.rst`` describes them).
      - The mark takes the corrected tag. An operation that corrects a tag
        word writes it back.
      - ``test=errors``
+
+Later cases S7 to S11 were found in the RTL after the first layouts, each
+with a failing case, and the RTL was changed for all five at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S7
+     - A probe is sent, ``rst_n`` pulses, and the first round after it
+       takes the same entry, sequence, agent and line, whose probe waits
+       for ``DRAIN``. The late absent answer to the old probe is taken and
+       removes a sharer that holds the line.
+     - serious
+     - An entry is live only once its probe has left on ``probe_req``, in
+       both response checks.
+     - ``test=late_answer``
+   * - S8
+     - Ways 0 to 2 of a set list all six agents and way 3 one agent. At
+       every visit the first three marks take all 16 entries, and agents 4
+       and 5 of way 2 and way 3's agent are never probed.
+     - serious
+     - A round starts only with an entry for every sharer. A mark that
+       finds too few is retried after the next release, and the walker
+       leaves the set only with no mark in flight.
+     - ``test=walker_full``
+   * - S9
+     - ``WALK_GAP`` is lowered from ``16'hffff`` to 2 during a gap, and
+       the next scan still comes 65,000 cycles later.
+     - minor
+     - The gap counter counts up against the register's current value.
+     - ``test=walk_gap``
+   * - S10
+     - With 16 ways, a presence-byte injection never happens, because the
+       way compare's 4-bit constant is 0.
+     - minor
+     - The compare is 5 bits wide.
+     - ``make bench_ways16`` (``test=inject16``)
+   * - S11
+     - ``ring_rst_n`` falls just before a ``clk`` edge while a
+       ``SLICE_ID`` write is done. The seen-reset signal reaches the
+       register's bits at different times, and ``SLICE_ID`` takes a value
+       never written. ``rst_n`` can likewise put the ring node's state
+       register in any code.
+     - serious
+     - Each reset enters the other domain through a two-stage
+       synchronizer of the receiving clock, and the request toggle takes
+       a third stage on the ``clk`` side.
+     - ``make bench_reset_monitor`` (``test=reset_edges``)
 
 Checked and holding
 -------------------

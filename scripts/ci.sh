@@ -67,9 +67,13 @@ step scan_flush_bad_case make scan_flush_case SCAN_ODB=$placed
 step reset_xcheck make reset_xcheck RESET_NETLIST=$netlist
 step reset_xcheck_bad_case make reset_xcheck_case RESET_NETLIST=$netlist
 
+# the bench builds with 16 ways and with the reset-crossing monitor
+step bench_ways16 make bench_ways16
+step bench_reset_monitor make bench_reset_monitor
+
 wait $function_job $early_job
 
 passed=$(grep -l '^passed' build/ci/*.status | wc -l)
 failed=$(grep -l '^FAILED' build/ci/*.status | wc -l)
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]

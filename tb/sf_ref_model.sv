@@ -573,7 +573,12 @@ endpackage
 
 package sf_ref_model_pkg;
 
+  // ways per set, 12 unless the bench is built with +define+BENCH_WAYS=16
+`ifdef BENCH_WAYS
+  localparam int WAYS = `BENCH_WAYS;
+`else
   localparam int WAYS = 12;
+`endif
   localparam int BANKS = 4;
   localparam int SETS = 256;
   localparam int ENTRIES = BANKS * SETS * WAYS;
@@ -724,7 +729,6 @@ package sf_ref_model_pkg;
 
     // last sequence number sent by each probe-table entry since rst_n
     bit [4:0] entry_sequence[16];
-    bit entry_sequence_seen[16];
 
     // cycles with no lookup taken, as a running count
     int untaken_prefix[];
@@ -816,10 +820,8 @@ package sf_ref_model_pkg;
       records.delete();
       lost_keys.delete();
       unanswered = 0;
-      foreach (entry_sequence[e]) begin
+      foreach (entry_sequence[e])
         entry_sequence[e] = 0;
-        entry_sequence_seen[e] = 0;
-      end
       walker_may_mark = 0;
       walker_since = MAX_CYCLES;
       walk_enable = 0;
@@ -1376,13 +1378,11 @@ package sf_ref_model_pkg;
         return "more than 16 probes outstanding";
 
       // Every allocation of an entry increments its sequence number and sends exactly one probe, so
-      // the next probe of an entry carries the last one's number plus 1. The value after rst_n is not
-      // given, so the first probe of each entry only sets the start.
-      if (entry_sequence_seen[p.probe_id] && p.sequence_number != entry_sequence[p.probe_id] + 5'd1)
-        return $sformatf("probe id %0d carries sequence %0d, but the entry's last probe carried %0d",
-                         p.probe_id, p.sequence_number, entry_sequence[p.probe_id]);
+      // the next probe of an entry carries the last one's number plus 1. The number is 0 after rst_n.
+      if (p.sequence_number != entry_sequence[p.probe_id] + 5'd1)
+        return $sformatf("probe id %0d carries sequence %0d, expected %0d (the entry's last plus 1, from 0 after rst_n)",
+                         p.probe_id, p.sequence_number, entry_sequence[p.probe_id] + 5'd1);
       entry_sequence[p.probe_id] = p.sequence_number;
-      entry_sequence_seen[p.probe_id] = 1;
 
       // a round that starts again at a lower agent follows a finished clear
       foreach (records[i])

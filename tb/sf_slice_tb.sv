@@ -37,7 +37,14 @@ module sf_slice_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // The 16-way build overrides the slice's WAYS. The sign-off build leaves it at its default of 12.
+`ifdef BENCH_WAYS
+  sf_slice #(
+    .WAYS(WAYS)
+  ) dut (
+`else
   sf_slice dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
@@ -213,6 +220,34 @@ module sf_slice_tb;
     #3.37;
     forever #5 ring_clk = ~ring_clk;
   end
+
+  // reset crossings, watched in reset_edges only
+  // The monitor reaches inside the slice, which the sign-off build and the
+  // gate-level netlists do not allow, so only +define+BENCH_RESET_MONITOR
+  // builds it. Each seen-reset flop is updated by a nonblocking assignment, so
+  // its change follows the edge time recorded here within the same time step.
+  bit edge_monitor = 1'b0;
+
+`ifdef BENCH_RESET_MONITOR
+  realtime clk_edge_time = 0.0;
+  realtime ring_edge_time = 0.0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge ring_clk)
+    ring_edge_time = $realtime;
+
+  always @(dut.ring_reset_seen)
+    if (edge_monitor && $realtime != clk_edge_time)
+      fail($sformatf("ring_reset_seen went to %0d at %0.3f ns, not on a clk rising edge (last one at %0.3f ns)",
+                     dut.ring_reset_seen, $realtime, clk_edge_time));
+
+  always @(dut.main_reset_seen)
+    if (edge_monitor && $realtime != ring_edge_time)
+      fail($sformatf("main_reset_seen went to %0d at %0.3f ns, not on a ring_clk rising edge (last one at %0.3f ns)",
+                     dut.main_reset_seen, $realtime, ring_edge_time));
+`endif
 
   // ----------------------------------------------------------------------
   // lookup, probe and reset handling, once per clk cycle
@@ -1663,7 +1698,15 @@ module sf_slice_tb;
     expect_way(1, 0, 0, "reuse of a way whose probe is queued");
     idle(10);
     hold_traffic = 0;
-    wait_sweeps(2, 120000, "walker passes the reused way again");
+    // The walker comes back to the reused way and finds it named by the old
+    // round, whose probe still waits for a credit. It waits at the set for
+    // that round, so SWEEPS stops, where an empty sweep takes about 5,000
+    // cycles.
+    wait_sweeps(1, 120000, "walker starts a sweep after the reuse");
+    idle(1000);
+    reg_read(REG_SWEEPS, status);
+    idle(20000);
+    reg_expect(REG_SWEEPS, status, "walker waits at the reused way while the old round's probe has no credit");
     if (probe_log.size() != start + 8)
       fail("probe with no credit");
     network.hold_answers = 1;
@@ -2411,12 +2454,14 @@ module sf_slice_tb;
     configure(2'd1, 16'd600);
     wait_drain();
 
+    // Two sharers a line, because a round starts only with an entry for every
+    // sharer, and rounds of three would leave entry 15 unused.
     note("every probe-table entry reused, with answers that come late");
     for (int s = 0; s < 16; s++)
       for (int b = 0; b < 4; b++) begin
         bit [35:0] line = make_line(b, s, 24'h900000 + 24'(s * 4 + b));
         lines.push_back(line);
-        for (int k = 0; k < 3; k++)
+        for (int k = 0; k < 2; k++)
           send(OP_READ_SHARED, (s + b + k) % 6, line);
       end
     settle_lookups();
@@ -2506,6 +2551,325 @@ module sf_slice_tb;
         evict_lines(fillers);
       end
     check_registers("tag-only updates behind a presence flip", 0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // a late answer to a probe sent before rst_n, while its entry's new probe waits for DRAIN
+
+  task automatic test_late_answer();
+    bit [35:0] line;
+    probe_req_t old_probe;
+    probe_req_t new_probe;
+    longint old_cycle;
+    bit [15:0] status;
+    int start;
+    reg_write(REG_SLICE_ID, 16'h0002);
+    line = make_line(0, 0, 24'ha1035b);
+    send(OP_READ_SHARED, 4, line);
+    settle_lookups();
+
+    // The probe reaches agent 4 after the flush that comes with rst_n, so its answer is absent.
+    note("first probe out with its answer held, then rst_n");
+    network.hold_answers = 1;
+    network.snapshot_min = 60;
+    network.snapshot_max = 60;
+    start = probe_log.size();
+    walker_on();
+    wait_probe_count(start + 1, 4000, "first probe");
+    old_probe = probe_log[start];
+    old_cycle = probe_log_cycle[start];
+    if (old_probe.line != line || old_probe.agent != 3'd4 || old_probe.probe_id != 4'd0)
+      fail($sformatf("the case needs the first probe on entry 0 for agent 4 and line %09h, seen entry %0d agent %0d line %09h",
+                     line, old_probe.probe_id, old_probe.agent, old_probe.line));
+    pulse_rst_n(4);
+
+    note("SLICE_ID written in the reset sweep, the line read again, then the walker enabled");
+    while (cycle < reset_rise_cycle + 24)
+      @(posedge clk);
+    reg_write(REG_SLICE_ID, 16'h0002);
+    wait_sweep_end();
+    network.snapshot_min = 1;
+    network.snapshot_max = 6;
+    send(OP_READ_SHARED, 4, line);
+    settle_lookups();
+    walker_on();
+    idle(40);
+
+    note("the old answer arrives while the new probe of entry 0 waits for DRAIN");
+    if (network.outstanding() != 1 || probe_log.size() != start + 1)
+      fail("the case needs the old probe's answer alone in the network and no probe since rst_n");
+    if (cycle + 2 - old_cycle >= 512)
+      fail($sformatf("the old answer would come %0d cycles after its probe, past the network's 512", cycle + 2 - old_cycle));
+    network.release_answers(cycle, 1, 1);
+    wait_answers();
+    network.hold_answers = 1;
+    idle(10);
+    reg_expect(REG_RSP_DROPPED, 16'd1, "answer to a probe sent before rst_n, with its entry's new probe not yet sent");
+    reg_read(REG_STATUS, status);
+    if (status[10:6] != 1)
+      fail($sformatf("STATUS shows %0d probe-table entries in use, expected the unanswered new round", status[10:6]));
+    send(OP_QUERY, 0, line, 1);
+    settle_lookups();
+    expect_status(1, ST_HIT, 6'b010000, "agent 4 after the late answer");
+
+    note("the new probe leaves once DRAIN has passed, and its answer closes the round");
+    wait_probe_count(start + 2, 2000, "probe of the new round");
+    new_probe = probe_log[start + 1];
+    if (new_probe.probe_id != old_probe.probe_id || new_probe.sequence_number != old_probe.sequence_number ||
+        new_probe.agent != old_probe.agent || new_probe.line != old_probe.line)
+      fail($sformatf("the case needs the new probe to match the old one (entry %0d sequence %0d), seen entry %0d sequence %0d agent %0d line %09h",
+                     old_probe.probe_id, old_probe.sequence_number, new_probe.probe_id, new_probe.sequence_number,
+                     new_probe.agent, new_probe.line));
+    reg_write(REG_CTRL, 16'h0000);
+    network.release_answers(cycle, 1, 4);
+    wait_answers();
+    idle(40);
+    reg_read(REG_STATUS, status);
+    if (status[10:6] != 0)
+      fail($sformatf("STATUS shows %0d probe-table entries in use after the new probe's answer", status[10:6]));
+    walker_off();
+    send(OP_QUERY, 1, line, 2);
+    settle_lookups();
+    expect_status(2, ST_HIT, 6'b010000, "agent 4 after the new round");
+    check_registers("late answer", 0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // every sharer probed when a set's marks fill the probe table
+
+  task automatic test_walker_full();
+    bit [35:0] lines[4];
+    bit [15:0] first_sweeps;
+    bit [15:0] sweeps;
+    int holder = 2;
+    int start;
+    configure(2'd1, 16'd600);
+    wait_drain();
+
+    note("three ways listing all six agents and a fourth whose one sharer dropped the line");
+    for (int w = 0; w < 4; w++)
+      lines[w] = make_line(3, 200, 24'hb20000 + 24'(w));
+    for (int w = 0; w < 3; w++)
+      for (int a = 0; a < 6; a++)
+        send(OP_READ_SHARED, a, lines[w]);
+    send(OP_READ_SHARED, holder, lines[3]);
+    settle_lookups();
+    for (int w = 0; w < 4; w++)
+      if (model.find_way(lines[w]) != w)
+        fail($sformatf("the case needs line %09h in way %0d, it is in way %0d", lines[w], w, model.find_way(lines[w])));
+    agents.silent_drop(holder, line_key(lines[3]));
+
+    // A round waits at its set until an entry is free for every sharer, so the
+    // first sweep, which scans the set once, must probe all 19 sharer bits.
+    note("walker on, answers 4 to 40 cycles after each probe, every sharer probed in the first sweep");
+    network.snapshot_min = 2;
+    network.snapshot_max = 2;
+    network.answer_min = 2;
+    network.answer_max = 38;
+    reg_read(REG_SWEEPS, first_sweeps);
+    start = probe_log.size();
+    walker_on();
+    sweeps = first_sweeps;
+    while (probes_for(lines[2], 4, start) == 0 || probes_for(lines[2], 5, start) == 0 ||
+           probes_for(lines[3], holder, start) == 0) begin
+      if (sweeps != first_sweeps)
+        fail($sformatf("the first sweep ended with the probe table full, and probes of agent 4 of way 2: %0d, agent 5 of way 2: %0d, agent %0d of way 3: %0d",
+                       probes_for(lines[2], 4, start), probes_for(lines[2], 5, start), holder,
+                       probes_for(lines[3], holder, start)));
+      idle(200);
+      reg_read(REG_SWEEPS, sweeps);
+    end
+    walker_off();
+    network.answer_min = 2;
+    network.answer_max = 60;
+    network.snapshot_min = 1;
+    network.snapshot_max = 6;
+
+    send(OP_QUERY, 0, lines[3], 1);
+    for (int w = 0; w < 3; w++)
+      send(OP_QUERY, w, lines[w], 2 + w);
+    settle_lookups();
+    wait_captured(1);
+    if (captured[1].status == ST_HIT && captured[1].sharers_before != 0)
+      fail($sformatf("way 3's line still lists %06b after its agent was probed", captured[1].sharers_before));
+    for (int w = 0; w < 3; w++)
+      expect_status(2 + w, ST_HIT, 6'h3f, $sformatf("way %0d keeps its six holders", w));
+    evict_lines('{lines[0], lines[1], lines[2]});
+    check_registers("walker_full", 0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // WALK_GAP lowered while the walker waits out a long gap
+
+  task automatic test_walk_gap();
+    bit [35:0] lines[3];
+    bit [35:0] queried[$];
+    int start;
+    configure(2'd3, 16'd600);
+    wait_drain();
+    for (int b = 0; b < 3; b++) begin
+      lines[b] = make_line(b, 0, 24'hc30000 + 24'(b));
+      queried.push_back(lines[b]);
+      send(OP_READ_SHARED, b + 1, lines[b]);
+    end
+    settle_lookups();
+
+    // Lookups in every cycle keep the first set's mark waiting while WALK_GAP is
+    // raised, so the long gap follows that set whatever count the walker starts from.
+    note("the first set scanned, WALK_GAP 16'hffff, then its mark and probe");
+    start = probe_log.size();
+    hold_traffic = 1;
+    idle(4);
+    walker_on();
+    reg_write(REG_WALK_GAP, 16'hffff);
+    idle(20);
+    if (probe_log.size() != start)
+      fail("probe while every cycle carried a lookup");
+    hold_traffic = 0;
+    wait_probe_of(lines[0], 1, start, 2000, "first set with WALK_GAP 16'hffff");
+    idle(100);
+    if (probes_for(lines[1], -1, start) != 0)
+      fail("the second set was probed before 16'hffff idle cycles had passed");
+
+    note("WALK_GAP lowered to 2");
+    reg_write(REG_WALK_GAP, 16'd2);
+    wait_probe_of(lines[1], 2, start, 120, "next set after WALK_GAP was lowered to 2, 100 cycles after the write's response and the probe path");
+    wait_probe_of(lines[2], 3, start, 100, "the set after it with WALK_GAP 2");
+    walker_off();
+    reg_write(REG_WALK_GAP, 16'd0);
+    query_lines(queried);
+    evict_lines(queried);
+    check_registers("walk_gap", 0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // presence-byte injection into ways below and above 12, with full sets
+
+  task automatic test_inject16();
+    int target_way[6] = '{12, 5, 15, 0, 13, 14};
+    int target_bit[6] = '{0, 2, 7, 5, 6, 3};
+    configure(2'd0, 16'd1024);
+    foreach (target_way[k]) begin
+      int way = target_way[k];
+      int bank = k % 4;
+      int set = 90 + k;
+      int reader = (way + 5) % WAYS;
+      bit [35:0] lines[$];
+      bit [15:0] inject_word = 16'h8000 | 16'h4000 | 16'(way << 9) | 16'(target_bit[k] << 4);
+
+      for (int w = 0; w < WAYS; w++) begin
+        lines.push_back(make_line(bank, set, 24'hd40000 + 24'(k * 256 + w)));
+        send(OP_READ_SHARED, w % 6, lines[w]);
+      end
+      settle_lookups();
+      for (int w = 0; w < WAYS; w++)
+        if (model.find_way(lines[w]) != w)
+          fail($sformatf("the case needs line %09h in way %0d", lines[w], w));
+
+      note($sformatf("presence flip armed for way %0d bit %0d, then a read that writes the presence word", way,
+                     target_bit[k]));
+      reg_write(REG_ERR_INJECT, inject_word);
+      send(OP_READ_SHARED, (reader + 1) % 6, lines[reader], 1);
+      settle_lookups();
+      expect_status(1, ST_HIT, 6'(1 << (reader % 6)), "read by a new agent");
+      idle(20);
+      if (way >= WAYS) begin
+        reg_expect(REG_ERR_INJECT, inject_word, $sformatf("way %0d is past the last way, so arm stays set", way));
+        reg_write(REG_ERR_INJECT, 16'h0000);
+        query_lines(lines);
+      end else begin
+        model.inject_presence(bank, set, way);
+        model.err_inject[15] = 0;
+        reg_expect(REG_ERR_INJECT, {1'b0, inject_word[14:0]},
+                   $sformatf("arm returns to 0 once the flip of way %0d bit %0d is written", way, target_bit[k]));
+        send(OP_QUERY, 0, lines[way], 2);
+        send(OP_QUERY, 1, lines[way], 3);
+        settle_lookups();
+        expect_status(2, ST_HIT, 6'h3f, $sformatf("presence byte of way %0d with bit %0d flipped", way, target_bit[k]));
+        if (captured[2].sharers_after != 6'h3f)
+          fail($sformatf("query of a repaired byte: %s", rsp_text(captured[2])));
+        expect_status(3, ST_HIT, 6'h3f, "the repaired byte as written back");
+        reg_expect(REG_UNCORRECTABLE, model.read_register(REG_UNCORRECTABLE), "each parity error counted once");
+      end
+      evict_lines(lines);
+    end
+    check_registers("inject16", 0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // resets falling just before an edge of the other domain's clock
+
+  task automatic test_reset_edges();
+    real leads[2] = '{0.05, 0.3};
+    bit done;
+    bit [15:0] value;
+    longint start;
+    ring_access_t access;
+    ring_access_t cut;
+    configure(2'd2, 16'd800);
+    edge_monitor = 1;
+`ifndef BENCH_RESET_MONITOR
+    $display("reset_edges: built without BENCH_RESET_MONITOR, so the reset crossings are not watched");
+`endif
+
+    note("ring_rst_n falling just before a clk edge in the middle of a SLICE_ID write");
+    foreach (leads[i]) begin
+      bit [15:0] old_id = model.read_register(REG_SLICE_ID);
+      bit [15:0] new_id = 16'(2 * i + 1);
+      ring_send(1, REG_SLICE_ID, new_id, 0);
+      while (ring_phase != 2)
+        @(posedge ring_clk);
+      repeat (i + 1) @(posedge ring_clk);
+      @(posedge clk);
+      #(period_ns - leads[i]) ring_rst_n = 0;
+      repeat (4) @(posedge ring_clk);
+      ring_own_waiting = 0;
+      @(negedge ring_clk);
+      #0.1 ring_rst_n = 1;
+
+      // the first packet after release is handled normally
+      ring_send(0, REG_DRAIN, 0, ring_cycle + 2);
+      ring_wait(200, done);
+      if (!done || ring_own_error || ring_own_data != model.drain)
+        fail($sformatf("first ring access after ring_rst_n: done %0d error %0d data %04h", done, ring_own_error,
+                       ring_own_data));
+      reg_read(REG_SLICE_ID, value);
+      if (value == {1'b1, 13'b0, new_id[1:0]})
+        void'(model.write_register(REG_SLICE_ID, new_id));
+      else if (value != old_id)
+        fail($sformatf("SLICE_ID reads %04h after ring_rst_n cut its write, expected %04h or the write", value, old_id));
+      reg_expect(REG_CTRL, model.read_register(REG_CTRL), "no invented access");
+      reg_expect(REG_WALK_GAP, model.read_register(REG_WALK_GAP), "no invented access");
+      reg_expect(REG_DRAIN, model.read_register(REG_DRAIN), "no invented access");
+    end
+
+    note("rst_n falling just before a ring_clk edge while a ring access waits");
+    foreach (leads[i]) begin
+      bit write = (i == 0);
+      bit [7:0] address = write ? REG_WALK_GAP : REG_DRAIN;
+      ring_send(write, address, 16'h0300 + 16'(i), 0);
+      while (ring_phase != 2)
+        @(posedge ring_clk);
+      repeat (i + 1) @(posedge ring_clk);
+      #(10.0 - leads[i]) rst_n = 0;
+      start = cycle;
+      while (!ring_own_done && cycle - start < 150)
+        @(posedge clk);
+      @(posedge clk);
+      #0.57 rst_n = 1;
+      ring_wait(200, done);
+      cut = own_access(write, address, 16'h0300 + 16'(i));
+
+      // a ring access in the first ring cycle after the release
+      ring_send(0, REG_CTRL, 0, ring_cycle + 1);
+      ring_wait(200, done);
+      access = own_access(0, REG_CTRL, 0);
+      wait_sweep_end();
+      judge_reset_access(cut, $sformatf("access waiting when rst_n fell %0.2f ns before a ring_clk edge", leads[i]));
+      judge_reset_access(access, "read of CTRL in the first ring cycle after rst_n rose");
+    end
+    edge_monitor = 0;
+    check_registers("reset_edges", 0);
   endtask
 
   // ----------------------------------------------------------------------
@@ -2629,6 +2993,11 @@ module sf_slice_tb;
           "ring": test_ring();
           "mixed": test_mixed();
           "reuse": test_reuse();
+          "late_answer": test_late_answer();
+          "walker_full": test_walker_full();
+          "walk_gap": test_walk_gap();
+          "inject16": test_inject16();
+          "reset_edges": test_reset_edges();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end
