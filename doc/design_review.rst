@@ -180,6 +180,42 @@ with a failing case, and the RTL was changed for all five at once.
        a third stage on the ``clk`` side.
      - ``make bench_reset_monitor`` (``test=reset_edges``)
 
+The change for S7 to S11 was reviewed the same way, from the
+requirements, the changed specification and the RTL change, by a reviewer
+who had no part in it. It found the two faults below, both in the
+documents, and found holding the free-entry count taken a stage early (walker
+operations enter at least two cycles apart), the retry's wake-up by the next
+release, the count of marks in flight, the new ``sent`` bit against a
+response in the same cycle, the gap timing, and the reset crossing margins in
+both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A set holds an uncorrectable tag word in a way with no sharers. The
+       mark of another way finds it, only repairs the set, and is not
+       retried, so its sharers wait for the next sweep, where the documents
+       said every probeable sharer is probed in the sweep that scans it.
+     - minor
+     - The documents name the exception. A retry would wait for a release
+       that an empty table never gives.
+     - text only
+   * - D2
+     - An ``rst_n`` pulse of one ``clk`` cycle can fall between two
+       ``ring_clk`` edges and never be seen in the ring domain, where the
+       specification said the ring node then answers at once with error.
+     - minor
+     - The specification says so. The ``clk`` side is quiet and answers
+       such an access with error, as the interface page requires.
+     - text only
+
 Checked and holding
 -------------------
 

@@ -260,8 +260,10 @@ starts only when an entry is free for every one of them and no entry is left
 from an earlier round of the way (answered or not). Otherwise the walker stays
 at the set and starts the round once a clear has released entries. Every
 recorded sharer of a way that the scan finds valid with no probe pending is
-therefore probed in that sweep, unless a lookup changes the way first, and a
-sweep takes longer while the table is full or credits are held back.
+therefore probed in that sweep, unless a lookup changes the way first or
+the set holds an uncorrectable tag word (the mark then only repairs the
+set), and a sweep takes longer while the table is full or credits are held
+back.
 
 The walker starts only when ``CTRL.walk_enable`` is 1, ``SLICE_ID`` has been
 written since ``rst_n``, and the reset sweep has ended. Probes leave only when

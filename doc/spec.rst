@@ -356,7 +356,9 @@ at the earliest, and the quiet window ends about 17 ``clk`` cycles (16 ns)
 after it. Once ``rst_n`` is seen in the ring domain, two ``ring_clk`` edges
 after it is asserted, the ring node answers every request for itself at once
 with error set. A request launched before that is answered with error by the
-``clk`` side, which is quiet under ``rst_n``.
+``clk`` side, which is quiet under ``rst_n``. An ``rst_n`` pulse shorter than
+about one ``ring_clk`` period may not be seen in the ring domain at all, and
+its accesses are answered the same way.
 
 Clocks, resets and modes
 ------------------------
@@ -682,7 +684,9 @@ that frees a way writes it as all zeros, a clear takes its group's tag from
 any of its entries, and an agent answers present for an outstanding read but
 not for an outstanding evict. A probe round starts only with an entry for
 every sharer of its way, and the walker waits at the set until it can start
-it, so no agent of a probeable way waits for a later sweep. Neither model has
+it, so no agent of a probeable way waits for a later sweep (unless a lookup
+changes the way, or the mark finds an uncorrectable tag word in the set,
+which it repairs instead). Neither model has
 enough ways and entries to show that, so the testbench run
 ``+test=walker_full`` checks it.
 

@@ -71,9 +71,14 @@ from = ["u_registers.acknowledge_data", "u_registers.acknowledge_error"]
 reason = "set in the edge that makes the acknowledge toggle equal to the request and held until the next request; the ring node reads them only once the synchronized acknowledge has followed"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_main.reset_out_n", "u_reset_sync_ring.reset_out_n"]
+reason = "each domain's synchronized reset enters the other domain through two sync_cell stages of the receiving clock, so it is asserted and released there on that clock's edges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "asserted asynchronously and released through reset_sync in each domain; the synchronizers are on no scan chain, so shift keeps the scheme"
+reason = "asserted asynchronously and released through reset_sync in its own domain only; the reset_sync flops are on no scan chain, so shift keeps the scheme"
 
 # Structure
 [[allow]]
