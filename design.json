@@ -59,7 +59,7 @@
       "+test=one_bank+reuse",
       "+test=opcodes",
       "+test=walker",
-      "+test=credits",
+      "+test=credits+lone_probe+mark_retry",
       "+test=errors",
       "+test=reset_main+reset_ring",
       "+test=ring",

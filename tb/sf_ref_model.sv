@@ -368,6 +368,7 @@ package sf_agents_pkg;
     bit paused;
     int credits_to_release;
     int junk_left;
+    bit [23:0] forged[$];
     int duplicate_gap;
     int follow_gap;
     bit [23:0] duplicate_word;
@@ -395,6 +396,7 @@ package sf_agents_pkg;
       paused = 0;
       credits_to_release = 0;
       junk_left = 0;
+      forged.delete();
       duplicate_gap = 0;
       follow_gap = 0;
       duplicate_word = 0;
@@ -426,6 +428,7 @@ package sf_agents_pkg;
       credit_due.delete();
       credits_to_release = 0;
       recent_answers.delete();
+      forged.delete();
       foreach (inflight[i])
         inflight[i].stale_epoch = 1;
     endfunction
@@ -539,6 +542,12 @@ package sf_agents_pkg;
         rsp_data = duplicate_word ^ 24'h000400;
         follow_due = -1;
         duplicates_sent++;
+        bogus_sent++;
+        return;
+      end
+      if (forged.size() > 0) begin
+        rsp_valid = 1;
+        rsp_data = forged.pop_front();
         bogus_sent++;
         return;
       end

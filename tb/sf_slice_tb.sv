@@ -2797,6 +2797,195 @@ module sf_slice_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // answers to probes that wait for a credit, and probes that leave alone
+
+  bit [35:0] lone_lines[3];
+  bit [5:0] lone_holders[3] = '{6'h3f, 6'h3f, 6'h0f};
+
+  // One answer for each entry not yet probed in the sweep and each pair of
+  // line and agent not yet probed, with the entry's next sequence number, so
+  // that every entry waiting for a credit is named with its own fields once.
+  task automatic answer_waiting(int from, string what);
+    bit sent[16];
+    bit probed[3][6];
+    int forged = 0;
+    int dropped = model.dropped;
+    foreach (sent[e])
+      sent[e] = 0;
+    foreach (probed[w, a])
+      probed[w][a] = 0;
+    for (int i = from; i < probe_log.size(); i++) begin
+      sent[probe_log[i].probe_id] = 1;
+      for (int w = 0; w < 3; w++)
+        if (probe_log[i].line == lone_lines[w])
+          probed[w][probe_log[i].agent] = 1;
+    end
+    foreach (sent[e])
+      if (!sent[e])
+        for (int w = 0; w < 3; w++)
+          for (int a = 0; a < 6; a++)
+            if (lone_holders[w][a] && !probed[w][a]) begin
+              network.forged.push_back({4'(e), 3'(a), 1'b1, model.entry_sequence[e] + 5'd1, lone_lines[w][22:12]});
+              forged++;
+            end
+    while (network.forged.size() > 0)
+      @(posedge clk);
+    idle(10);
+    if (model.dropped - dropped != forged)
+      fail($sformatf("%s: the model took %0d answers to unsent probes as live", what, forged - model.dropped + dropped));
+    reg_expect(REG_RSP_DROPPED, model.read_register(REG_RSP_DROPPED),
+               $sformatf("%s: %0d answers that name entries whose probes wait for a credit", what, forged));
+  endtask
+
+  // Returns one credit at a time, and only once the last probe is answered, so
+  // each probe leaves with no other probe behind it until its answer is in.
+  task automatic probes_alone(int count, int from, int timeout, string what);
+    for (int k = 0; k < count; k++) begin
+      int seen = probe_log.size();
+      probe_req_t p;
+      network.release_credits(1);
+      wait_probe_count(seen + 1, timeout, what);
+      p = probe_log[seen];
+      wait_answers();
+      idle(10);
+      if (probe_log.size() != seen + 1)
+        fail($sformatf("%s: a probe left with no credit returned", what));
+      reg_expect(REG_RSP_DROPPED, model.read_register(REG_RSP_DROPPED),
+                 $sformatf("%s: answer to entry %0d, the only probe sent since the one before was answered", what,
+                           p.probe_id));
+      answer_waiting(from, what);
+    end
+  endtask
+
+  task automatic wait_entries(int count, string what);
+    bit [15:0] status = 0;
+    longint start = cycle;
+    while (status[10:6] != count) begin
+      reg_read(REG_STATUS, status);
+      if (cycle - start > 40000)
+        fail($sformatf("%s: STATUS shows %0d probe-table entries in use, expected %0d", what, status[10:6], count));
+    end
+  endtask
+
+  task automatic test_lone_probe();
+    int start;
+
+    // DRAIN keeps the probes in the slice until all 16 entries are taken.
+    configure(2'd2, 16'd2500);
+    note("16 sharers in the first set of the sweep, every entry taken before DRAIN has passed");
+    for (int w = 0; w < 3; w++) begin
+      lone_lines[w] = make_line(0, 0, 24'hc10000 + 24'(w * 257));
+      for (int a = 0; a < 6; a++)
+        if (lone_holders[w][a])
+          send(OP_READ_SHARED, a, lone_lines[w]);
+    end
+    settle_lookups();
+    network.withhold_credits = 1;
+    network.hold_answers = 1;
+    start = probe_log.size();
+    walker_on();
+    wait_entries(16, "three rounds of the first set");
+    if (probe_log.size() != start || cycle >= reset_rise_cycle + 2500)
+      fail("the case needs every entry taken before DRAIN has passed");
+
+    note("eight probes on eight credits, then answers that name each entry still waiting for a credit");
+    wait_probe_count(start + 8, 4000, "eight probes once DRAIN has passed");
+    idle(20);
+    if (probe_log.size() != start + 8)
+      fail("probes continued with no credit");
+    answer_waiting(start, "first sweep after the reset credits");
+
+    note("the eight sent probes answered with no credit returned");
+    network.release_answers(cycle, 1, 40);
+    wait_answers();
+    idle(10);
+    reg_expect(REG_RSP_DROPPED, model.read_register(REG_RSP_DROPPED),
+               "answers to the eight probes sent on the reset credits");
+
+    note("the other eight probes one per credit, each answered before the next leaves");
+    probes_alone(8, start, 2000, "first sweep");
+
+    // Entry 0 leaves first and alone, and every later entry waits behind at
+    // least one probe that has left.
+    note("the next sweep takes all 16 entries again, and every probe leaves alone");
+    start = probe_log.size();
+    wait_entries(16, "three rounds of the second sweep");
+    probes_alone(16, start, 2000, "second sweep");
+    walker_off();
+    for (int w = 0; w < 3; w++)
+      send(OP_QUERY, w, lone_lines[w], 1 + w);
+    settle_lookups();
+    for (int w = 0; w < 3; w++)
+      expect_status(1 + w, ST_HIT, lone_holders[w], $sformatf("way %0d keeps every holder that answered present", w));
+    evict_lines('{lone_lines[0], lone_lines[1], lone_lines[2]});
+    check_registers("lone_probe", 0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // a round that waits for entries while a lookup cuts its sharers
+
+  task automatic test_mark_retry();
+    bit [35:0] full[2];
+    bit [35:0] waiting;
+    longint first;
+    int start;
+    configure(2'd3, 16'd600);
+    wait_drain();
+
+    note("two ways of six sharers in the first set of the sweep, six sharers in the second");
+    for (int w = 0; w < 2; w++) begin
+      full[w] = make_line(0, 0, 24'hc20000 + 24'(w));
+      for (int a = 0; a < 6; a++)
+        send(OP_READ_SHARED, a, full[w]);
+    end
+    waiting = make_line(1, 0, 24'hc20010);
+    for (int a = 0; a < 6; a++)
+      send(OP_READ_SHARED, a, waiting);
+    settle_lookups();
+    network.hold_answers = 1;
+    start = probe_log.size();
+    walker_on();
+    wait_probe_count(start + 12, 2000, "twelve probes of the first set");
+    first = probe_log_cycle[start];
+
+    // The walker reaches the second set within a few idle cycles, where four
+    // free entries are too few for its six sharers, so it waits there for a
+    // clear. A read_unique then leaves one sharer, which would fit, but the
+    // round must still wait until a clear has released entries.
+    while (cycle < first + 150)
+      @(posedge clk);
+    if (probes_for(waiting, -1, start) != 0)
+      fail("a round of six sharers started with four free entries");
+    note("read_unique leaves the waiting way one sharer, with every answer still held");
+    send(OP_READ_UNIQUE, 0, waiting, 1);
+    settle_lookups();
+    expect_status(1, ST_HIT, 6'h3f, "read_unique of the waiting way");
+    while (cycle < first + 420) begin
+      @(posedge clk);
+      if (probes_for(waiting, -1, start) != 0)
+        fail("the waiting way's round started before any clear released entries");
+    end
+    if (probe_log.size() != start + 12)
+      fail("probe sent while every answer is held");
+
+    note("answers released, and the waiting way's round follows the clears");
+    network.release_answers(cycle, 1, 20);
+    wait_probe_of(waiting, 0, start, 4000, "round of the waiting way after the clears");
+    if (probes_for(waiting, -1, start) != 1)
+      fail($sformatf("the waiting way has one sharer, but %0d of its probes were sent", probes_for(waiting, -1, start)));
+    walker_off();
+    send(OP_QUERY, 1, waiting, 2);
+    send(OP_QUERY, 2, full[0], 3);
+    send(OP_QUERY, 3, full[1], 4);
+    settle_lookups();
+    expect_status(2, ST_HIT, 6'b000001, "the waiting way after its round");
+    expect_status(3, ST_HIT, 6'h3f, "first way of the first set");
+    expect_status(4, ST_HIT, 6'h3f, "second way of the first set");
+    evict_lines('{full[0], full[1], waiting});
+    check_registers("mark_retry", 0);
+  endtask
+
+  // ----------------------------------------------------------------------
   // resets falling just before an edge of the other domain's clock
 
   task automatic test_reset_edges();
@@ -2998,6 +3187,8 @@ module sf_slice_tb;
           "walk_gap": test_walk_gap();
           "inject16": test_inject16();
           "reset_edges": test_reset_edges();
+          "lone_probe": test_lone_probe();
+          "mark_retry": test_mark_retry();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end
