@@ -20,6 +20,13 @@ databases and their hand-off views. Both revisions are of the RTL of
 commit 7d929d2 (the later four copies of the queue's drain choice, run
 R19, were taken out again). Every figure names its run.
 
+The RTL has since changed (commit ee9c9f5, five defects mended, see the
+specification's walker and clock-crossing sections). The ports, pins,
+outline, clocks and constraints stay as on this page, and the flow lays
+the frozen revision out again on the new RTL (run R22). Until a release
+run has signed off both revisions on it, the figures below are those of
+release 1.0.
+
 Outline
 -------
 

@@ -25,6 +25,17 @@ are `doc/integration.rst`.
 ## Status
 
 The design is **not signed off**: neither revision reaches SIGNOFF PASS.
+
+The RTL is that of commit ee9c9f5, which mends five defects found after
+release 1.0 (S7 to S11 in the design review table, bench record B3): the
+bench, coverage and mutant checks pass on it, and CI passes. Run R22
+(`runs/R22-flow.rst`) lays the frozen revision out again on this RTL with
+the flow of release 1.0 plus the Vt-swap stage after the router. The
+figures below, and the hand-off views of release 1.0, are of the RTL
+before the change. No ECO script or metal patch became unneeded: the I/O
+ECO (`flow/eco_io.tcl`) runs on whichever frozen database the build
+holds.
+
 Release 1.0 is tagged (`v1.0`) on the build of one `make signoff` from a
 clean checkout of commit bca4913 with an empty build folder, run R21
 (`runs/R21-release.rst`). That one invocation built the frozen revision
@@ -206,8 +217,15 @@ quarter of the write word, after SO18 (and SO20) found the write words
 behind one copy the worst setup paths (-52.1 ps at SS); it was cycle for
 cycle the same and the bench, coverage and mutants passed on it (R19
 record), but it was taken back out after the flow's hold repair after
-the tree grew from 193 to 5,370 hold buffers on it. The RTL is that of
-7d929d2 again. The
+the tree grew from 193 to 5,370 hold buffers on it. The fifth, ee9c9f5,
+mends five defects found in the RTL after the layouts, each with a test
+that fails before it (S7 to S11 in the design review table, record B3): a
+probe is live for its answer only once it has left on `probe_req`, a probe
+round starts only with an entry for every sharer (the walker waits at the
+set until it can), `WALK_GAP` applies to the gap under way, presence
+injection matches ways 12 to 15 with 16 ways, and each reset reaches the
+other domain through a synchronizer of the receiving clock. The RTL is
+that of ee9c9f5. The
 testbench, the flow, the constraints and the sign-off configuration are not
 frozen.
 
@@ -223,8 +241,9 @@ package) for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (the test command that CI runs): lock, RTL bench with mutants and coverage, the flow through global placement with its checks, the early sign-off on the placed database, the floorplan and scan targets, the SLVT share, the scan shift and four-state reset simulations |
+| `make ci` | the landing checks (the test command that CI runs): lock, RTL bench with mutants and coverage, the flow through global placement with its checks, the early sign-off on the placed database, the floorplan and scan targets, the SLVT share, the scan shift and four-state reset simulations, and the 16-way and reset-monitor bench builds |
 | `make bench` | the testbench on the RTL through `signoff` |
+| `make bench_ways16`, `make bench_reset_monitor` | the testbench built with 16 ways, and with the monitor of the reset crossings inside the slice, which the sign-off bench check does not allow (both in CI) |
 | `make place`, `make cts`, `make final` | the flow under `build/flow` to placement, to the clock tree, and to the routed database and GDS; `FLOW_ROUTE_PASSES=N` bounds the detailed router's passes (stock 64), `FLOW_ROUTE_ANTENNA=0` leaves out the antenna repair after it; `make grt` includes the two timing repairs at global routing (`flow/eco.tcl`, `flow/grt_timing.tcl`); with `FLOW_ECO=1`, the timing repair on the routed database (`flow/eco.tcl`) runs before the final stage |
 | `make scan_flush`, `make reset_xcheck` | shift through every scan chain of a database (`SCAN_ODB`), and the four-state reset simulation of the synthesized netlist; each with a `_case` target that must fail on a bad input |
 | `make route_image`, `make channel_usage` | the routed layout picture under `doc/images`, and the routing track use at the channel mouths from the final GDS |
