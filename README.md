@@ -11,8 +11,8 @@ the presence that silent clean evictions leave stale. It is built in ASAP7 at
 
 ![Routed slice](doc/images/final.png)
 
-The picture is the routed slice of run R18 (`make route_image`), which
-release run 1.0 (R21) repeats stage for stage: the 16
+The picture is the routed slice of run R22 (`make route_image`), on the
+RTL of ee9c9f5: the 16
 SRAMs along the north edge, the logic in the central gap between bank 1
 and bank 2 and in the south band below it, and the long horizontal wires
 over the SRAMs to the outer banks.
