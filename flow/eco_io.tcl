@@ -112,7 +112,34 @@ foreach {interface direction patterns} $port_groups {
   }
 }
 set editable_cells [lsort -unique $editable_cells]
-set editable_nets [lsort -unique $editable_nets]
+
+# A net that also reaches a cell outside the scope stays as it is. The
+# resizer stops with RSZ-3006 when it buffers a net with a dont_touch load
+# (R22's lookup inputs fan out to hold cells beyond the cone's depth), and
+# taking such a cell into the scope lets it rebuffer the frozen nets on the
+# cell's other pins (ODB-0372).
+set scope_cells [dict create]
+foreach inst $editable_cells {
+  dict set scope_cells [$inst getName] 1
+}
+set kept_nets 0
+set scope_nets {}
+foreach net [lsort -unique $editable_nets] {
+  set outside 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![dict exists $scope_cells [$inst getName]]} {
+      set outside 1
+    }
+  }
+  if {$outside} {
+    incr kept_nets
+  } else {
+    lappend scope_nets $net
+  }
+}
+set editable_nets $scope_nets
+utl::info FLW 960 "Nets kept out of the scope, with a load outside it: $kept_nets"
 utl::info FLW 952 "Repair scope: [llength $editable_cells] cells, [llength $editable_nets] nets"
 
 # The repair runs in two rounds: on placement estimates, and again on
