@@ -102,3 +102,61 @@ synthesis result, and began the floorplan again; it was stopped within a
 minute, before the floorplan wrote a result, but the floorplan log of R22
 was overwritten. The synthesis result's and ``design.json``'s dates were
 set back and ``make signoff`` started again at 22:38.
+
+Sign-off of the frozen revision (SO22)
+--------------------------------------
+
+``make signoff`` ran ``signoff run signoff/sf_slice.toml -j 6 --record``
+on R22 from 22:38 to about 23:40 (DRC alone 59 minutes, beside the I/O
+ECO), then the own checks and the hand-off views. The verdict::
+
+  SIGNOFF OPEN sf_slice (not signed off): 25 passed; open: slack, clocks, electrical
+
+===========================  ===================  ===================
+figure                       SO21 (R21)           SO22 (R22)
+===========================  ===================  ===================
+setup at SS                  -52.1 ps on 40       +0.7 ps (TT +199.8,
+                                                  FF +273.0)
+hold at FF (func)            -11.3 ps on 14       -47.8 ps on 274
+hold at SS / TT (func)       +13.7 / +4.7 ps      -20.8 / -11.7 ps
+hold at FF (shift)           -11.3 ps             -93.8 ps on 306
+clock-pin slew at TT         162.8 ps on 293      259.0 ps on 193
+slew over 320 ps at SS       269 pins             97 pins
+IR drop VDD                  1.52%                1.82% (12.8 mV)
+power (workload, TT)         119.7 mW             120.0 mW
+synthesized cells            64,470               64,486
+===========================  ===================  ===================
+
+Crossings pass with the reset synchronizers listed (9 items). Equivalence,
+the bench on the RTL and on both netlists (gatesim, 24 runs), coverage,
+mutants (26 of 30), routing, LVS, DRC, IR, power and the goals pass. The
+own checks: ``check_floorplan`` 23 of 23, ``scan_flush`` 16 chains in 869
+shifts, ``reset_xcheck`` 20 of 20, ``check_vt`` 5.07% SLVT, each with its
+bad case failing as it must; ``check_clock`` fails, with clk skew 221.7 ps
+and insertion 754.3 ps at SS (217.3 ps and 562.8 ps at FF) and SRAM input
+hold at FF -13.9 ps at ``u_bank_1.g_tag[0].u_tag.u_macro/we_in``.
+
+Setup passes at every corner for the first time in a whole sign-off run,
+on the Vt-swap stage. Every hold miss goes back to the late R3 clock
+gate. DRC with a second seed was not run on R22.
+
+I/O ECO on R22
+--------------
+
+In the same ``make signoff`` the I/O ECO stopped in its first repair
+round::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_108685_/A1' is dont_touch. Cannot insert a buffer.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net net23600
+
+and the ECO's sign-off, own checks and views failed for want of its
+database. A port-path net there reaches hold cells beyond the cone's
+depth, which are outside the repair scope and so dont_touch. Taking every
+load of a scope net into the scope let the resizer rebuffer frozen nets on
+those cells' other pins (``ODB-0372``, a try by hand). The script now
+keeps such nets out of the scope (110 nets on R22). By hand (E26, from
+the fixed script on R22's database): both repair rounds and the
+legalization ran, with 173 of 87,385 frozen cells added or changed
+(0.20%), none moved. E26 was stopped in its router's second pass when
+the session ended, so the ECO revision has no database or sign-off on
+this RTL.

@@ -83,3 +83,5 @@ E25,2026-12-24,7d929d2 (flow bca4913; script copy outside the repository),12,try
 V1,2026-12-24,7d929d2 (flow bca4913; probe script outside the repository),12,probe: setup repair by Vt swap alone on the routed databases of release run 1.0 (R21 and E24) with their extracted SPEF at both corners; clock nets and their cells and every register and clock gate dont_touch; nothing written back (4 threads),,72954,531.8 x 131.8,,,,,,"before: R21 -52.07 ps (TNS -525.0), E24 -150.23 ps (TNS -6592.6), as SO21 and SO21eco; after: R21 +1.24 ps with 43 Vt swaps, E24 +0.45 ps with 117; a run with size-ups too on E24: +0.02 ps with 116 cells (18 up); ASAP7's R, L and SL cells share footprint and pin shapes (LEF), but in these sessions the swaps also dropped the detailed wires of the swapped cells' nets (83 nets without a wire in a copy of R21 written after the swaps; the global router's incremental mode was on, which the resizer needed, and which step dropped them was not read), so the figures after the swaps rest on estimates for those nets; the same swaps in a trial flow stage on a copy of R21: extraction before them read -52.07 ps and -11.31 ps as SO21, and the stage stopped on the unrouted nets; a swap that keeps the wires is not written"
 V2,2026-12-24,7d929d2 (flow of the commit that adds flow/vt_swap.tcl),12,the new Vt-swap stage (5_4_vt) and the final stage on a copy of R21's routed database (make final with the build folder on the copy); partial sign-off (slack clocks electrical routing lvs equiv parasitics),73323,72954,531.8 x 131.8,1.2,0,-11.3,0,,"extraction before the swaps: -52.07 ps setup and -11.31 ps FF hold, as SO21; 43 Vt swaps, nets with a wire 75257 before and after; sign-off: setup at func SS +1.2 ps (TT +190.5, FF +260.8), hold as SO21 (FF -11.3 ps on 14), routing, LVS, equiv and parasitics pass, clocks and electrical as SO21; DRC, IR, power and the rest not run; not in a release run"
 R22,2026-12-24,ee9c9f5 (flow 14c3bb1 with the Vt-swap stage),12,route and final (make final on a clean clone; 8 threads),,72954,531.8 x 131.8,0.7,0,-47.8,0,0,"hold repair after the tree 3288 endpoints and 3281 hold buffers (R21: 2217 and 193): the R3 clock gate hangs on a 164.4 ps leaf and R3 is clocked about 250 ps after its SRAMs; second repair at global routing -221.7 to -4.9 ps in 5551 s (1537 Vt swaps), hold chains 3189 delay cells, 234 endpoints left (-54.2 ps); router 23489 3112 2238 40 4 4 0 in 80.5 min; Vt-swap stage -32.5 to +0.7 ps (estimated swapped nets) with 24 swaps, FF hold -47.8 ps; figures are the flow's own, the sign-off run reads its own"
+SO22,2026-12-24,ee9c9f5,12,whole sign-off run of R22 (make signoff with --record; own checks after it),78717,72954,531.8 x 131.8,0.7,0,-93.8,0,0,"SIGNOFF OPEN, 25 pass; setup met at every corner (SS +0.7 ps); hold open at every corner (FF -47.8 ps on 274, SS -20.8, TT -11.7; shift FF -93.8 scan_en to R3); clock-pin slew TT 259.0 ps on 193; slew SS 97 pins; IR VDD 1.82%; power 120.0 mW; check_clock fails (skew 221.7/217.3, insertion 754.3/562.8 ps); check_vt 5.07%; the I/O ECO in the same run stopped with RSZ-3006"
+E26,2026-12-24,ee9c9f5 (eco_io.tcl with nets reaching beyond the scope kept out),12,I/O ECO on R22 by hand (8 threads),,72954,531.8 x 131.8,,,,,,"110 nets kept out of the scope; both repair rounds and legalization ran: 173 of 87385 frozen cells added or changed (0.20%), none moved; router first pass 25425 violations; stopped in the router's second pass at the end of the session; no database, no sign-off"

@@ -2,19 +2,19 @@ name,figure,value
 sf_slice,bench_lookup_latency_cycles,6
 sf_slice,bench_lookup_rate_pct,100
 sf_slice,bench_one_bank_lookup_rate_pct,56.44
-sf_slice,cell_area_um2,11459
+sf_slice,cell_area_um2,11776.7
 sf_slice,core_area_um2,70068.9
 sf_slice,die_area_um2,72954.1
-sf_slice,excepted_endpoints,368
+sf_slice,excepted_endpoints,360
 sf_slice,exceptions,7
-sf_slice,hold_slack_ns,-0.011306
+sf_slice,hold_slack_ns,-0.09378
 sf_slice,max_delays_ns,0.943
 sf_slice,period_ns,0.943
-sf_slice,power_mw,119.66
-sf_slice,setup_slack_ns,-0.052073
-sf_slice,synth_cells,64470
-sf_slice,timed_endpoints,60622
-sf_slice,wire_length_um,1.16579e+06
+sf_slice,power_mw,120.032
+sf_slice,setup_slack_ns,0.000657
+sf_slice,synth_cells,64486
+sf_slice,timed_endpoints,60725
+sf_slice,wire_length_um,1.1461e+06
 sf_slice_eco,bench_lookup_latency_cycles,6
 sf_slice_eco,bench_lookup_rate_pct,100
 sf_slice_eco,bench_one_bank_lookup_rate_pct,56.44

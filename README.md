@@ -27,14 +27,49 @@ are `doc/integration.rst`.
 The design is **not signed off**: neither revision reaches SIGNOFF PASS.
 
 The RTL is that of commit ee9c9f5, which mends five defects found after
-release 1.0 (S7 to S11 in the design review table, bench record B3): the
-bench, coverage and mutant checks pass on it, and CI passes. Run R22
-(`runs/R22-flow.rst`) lays the frozen revision out again on this RTL with
-the flow of release 1.0 plus the Vt-swap stage after the router. The
-figures below, and the hand-off views of release 1.0, are of the RTL
-before the change. No ECO script or metal patch became unneeded: the I/O
-ECO (`flow/eco_io.tcl`) runs on whichever frozen database the build
-holds.
+release 1.0 (S7 to S11 in the design review table, bench record B3). The
+bench, coverage and mutant checks pass on it, and CI passes. On this RTL:
+
+| revision | database | sign-off run | verdict |
+|---|---|---|---|
+| `sf_slice` (frozen) | R22, routed with no violation | SO22 | **SIGNOFF OPEN**: 25 checks pass, setup among them (+0.7 ps at SS); hold, clock-pin slew and slew open, each item on the pending list |
+| `sf_slice_eco` (I/O ECO) | none on this RTL | not run | **not signed off** on this RTL: the ECO script stopped on R22 (RSZ-3006) in the `make signoff` run; with its fix, E26 ran both repair rounds (0.20% changed, none moved) and was stopped in the router when the session ended |
+
+R22 (`runs/R22-flow.rst`) is the flow of release 1.0 plus the Vt-swap
+stage after the router, from a clean clone with an empty build folder;
+SO22 is the `signoff` run of `make signoff` on it, started from a later
+checkout of the same RTL and flow (tests and documents added), with
+`--record`. The figures in the table of targets below are SO22's for the
+frozen revision. The I/O ECO's figures are still those of release 1.0
+(E24, SO21eco, on the RTL before the change), and so are the hand-off
+views of release 1.0.
+
+What stays open on the frozen revision (SO22):
+
+- hold misses at every corner: -47.8 ps at FF on 274 endpoints, -20.8 ps
+  at SS and -11.7 ps at TT, and in shift -93.8 ps at FF from `scan_en` to
+  the R3 registers' scan enables. The R3 clock gate hangs on a leaf
+  of the tree whose buffer takes 164.4 ps, so the R3 word is clocked about
+  250 ps after the SRAMs that feed it. The hold repair after the tree put
+  3,281 hold buffers (R21: 193), and the hold chains at global routing
+  left 234 endpoints. R19's drain copies met the same kind of fault on
+  bank 0's write words. A trunk tap for the large clock gates, as the SRAM
+  branches have, is the next fix, judged at the tree stage;
+- 193 clock pins over 60 ps of slew at TT, worst 259.0 ps;
+- 97 pins over 320 ps of slew at SS (24 at TT, 20 at FF), worst 544.7 ps;
+- the own check of clock skew and insertion (`clock_skew`,
+  `clock_insertion`).
+
+Setup is met at every corner in SO22 (SS +0.7 ps): the Vt-swap stage took
+the extracted routed database from -32.5 ps to +0.7 ps with 24 swaps and
+no wire touched. For the I/O ECO, `flow/eco_io.tcl` now keeps a port-path
+net whose loads reach beyond the repair scope out of the scope: on R22 the
+lookup inputs fan out to hold cells past the cone's depth, and the
+resizer stopped with RSZ-3006 when it buffered such a net. No ECO script
+or metal patch became unneeded with the new layout: the I/O ECO runs on
+whichever frozen database the build holds.
+
+### Release 1.0, on the RTL before the change
 
 Release 1.0 is tagged (`v1.0`) on the build of one `make signoff` from a
 clean checkout of commit bca4913 with an empty build folder, run R21
@@ -55,8 +90,8 @@ checks that fail in it are check_clock (skew and insertion, pending
 rows `clock_skew` and `clock_insertion`), so `make signoff` ends with a
 failing step, as it must while those rows are open.
 
-What stays open on the frozen revision (R21 repeats R20 and R18 stage for
-stage, and every SO21 figure equals SO20's and SO18's):
+What stayed open on the frozen revision in release 1.0 (R21 repeats R20
+and R18 stage for stage, and every SO21 figure equals SO20's and SO18's):
 
 - setup at SS misses by 52.1 ps on 40 endpoints, all but one of them a
   bank's write word behind the update queue's drain choice, whose single
@@ -168,36 +203,36 @@ lists above.
 ## Targets and results
 
 Each figure names its run (`runs/runs.csv` lists them, `runs/*.rst`
-records each). The figures of both revisions come from release run 1.0:
-R21 is the flow of commit bca4913 on the RTL of commit 7d929d2, SO21 its
-whole sign-off run, E24 the I/O ECO on R21 and SO21eco its whole
-sign-off run, all in one `make signoff`, with the own checks of both
-revisions in it; `make eco_ports` and DRC with a second seed ran on its
-databases afterwards. Runs up to SO6 used the RTL of commit 0d65e08, R7
-to R14 that of commit 7d9a22f, and R15 to R21 the RTL of 7d929d2; R19
-alone has the four drain copies.
+records each). The frozen revision's figures are of R22, the flow on the
+RTL of ee9c9f5, SO22 its whole sign-off run, and the own checks that the
+same `make signoff` ran on it. The I/O ECO revision's figures are still
+those of release run 1.0 (E24 on R21, SO21eco, on the RTL of 7d929d2),
+since the ECO on R22 has not been through a sign-off run. Runs up to SO6
+used the RTL of commit 0d65e08, R7 to R14 that of commit 7d9a22f, R15 to
+R21 that of 7d929d2 (R19 alone with the four drain copies), and R22 that
+of ee9c9f5.
 
-| target | specification | `sf_slice` (R21, SO21) | `sf_slice_eco` (E24, SO21eco) |
+| target | specification | `sf_slice` (R22, SO22) | `sf_slice_eco` (E24, SO21eco) |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | -52.1 ps at SS on 40 of 24,408 endpoints (TNS -0.53 ns), all in a bank's write word behind the queue's drain choice but one; open | -150.2 ps at SS on 234 endpoints (TNS -6.6 ns), worst bank 3's read select to R3, after the ECO's route of every signal net; open |
-| hold, also at FF | no negative slack | -11.3 ps at FF on 14 endpoints (SRAM data inputs); met at TT and SS; open | -12.0 ps at FF on 29 endpoints (SRAM data inputs); met at TT (+2.2 ps) and SS (+12.6 ps); open |
-| ring clock `ring_clk` | 100 MHz, asynchronous | crossings and constraints pass | crossings and constraints pass |
-| scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`, 868 shifts); shift setup +618.9 ps at SS; shift hold fails only on the FF hold misses above | shift setup +619.8 ps at SS; shift hold as the hold row |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | met: +0.7 ps at SS, +199.8 ps at TT, +273.0 ps at FF (after the Vt-swap stage) | -150.2 ps at SS on 234 endpoints (TNS -6.6 ns), worst bank 3's read select to R3, after the ECO's route of every signal net; open |
+| hold, also at FF | no negative slack | -47.8 ps at FF on 274 endpoints, -20.8 ps at SS on 13, -11.7 ps at TT on 18 (R3 clocked about 250 ps after its SRAMs); open | -12.0 ps at FF on 29 endpoints (SRAM data inputs); met at TT (+2.2 ps) and SS (+12.6 ps); open |
+| ring clock `ring_clk` | 100 MHz, asynchronous | crossings (9 items, the reset synchronizers among them) and constraints pass | crossings and constraints pass |
+| scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`, 869 shifts); shift setup +476.5 ps at SS; shift hold -93.8 ps at FF (`scan_en` to R3); open | shift setup +619.8 ps at SS; shift hold as the hold row |
 | port budgets | lookup 40% (ECO 50%), probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window at every corner (`clocks`) | in the SDC (`sdc` passes); routed port paths (`make eco_ports` on E24, SS): lookup in +86.1 ps, out +168.6 ps, probe in +28.2 ps, probe out +64.2 ps; FF hold at least +21.3 ps |
 | lookup latency | at most 7 cycles | 6 cycles (`bench`) | 6 cycles |
 | lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench`) | 100% |
 | final netlist against the RTL | equivalent, and the testbench passes on it | `equiv`, `gatesim` (24 runs) and `rtl` pass | `equiv` against the frozen final netlist, `gatesim` and `rtl` pass |
 | outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 (`goals`) | the same (`frozen` outline passes) |
-| starting utilization | 46% | 46.1% on the netlist at the floorplan (R15; R21 has the same netlist) | the same |
+| starting utilization | 46% | 46.1% on R15's netlist at the floorplan; R22's synthesized netlist has 64,486 cells (R21: 64,470) and `make check_floorplan` passes | the same |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | probe pins x 444.4 to 487.1 um, east of 428.9 um (`make eco_checks`) |
 | signal layers | M1 to M7 | routed on M2 to M7 with no router violation; `routing` and `lvs` pass | routed with no router violation; `routing` and `lvs` pass |
-| static IR drop | 3% per rail at 3 mW per macro | VDD 1.52% (10.6 mV) at 119.7 mW on the workload (`ir`, `power`) | VDD 1.55% (10.8 mV) at 119.8 mW |
-| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass (only markers in rules that stock blocks break too); DRC passes with `--seed 2` too | both pass; DRC passes with `--seed 2` too |
-| SLVT share | at most 28% of cells | 4.59% (`make check_vt`) | 4.66% (`make eco_checks`) |
+| static IR drop | 3% per rail at 3 mW per macro | VDD 1.82% (12.8 mV), VSS 1.71% at 120.0 mW on the workload (`ir`, `power`) | VDD 1.55% (10.8 mV) at 119.8 mW |
+| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass (only markers in rules that stock blocks break too); DRC with `--seed 2` not run on R22 | both pass; DRC passes with `--seed 2` too |
+| SLVT share | at most 28% of cells | 5.07% (`make check_vt`) | 4.66% (`make eco_checks`) |
 | instances added or moved by the ECO | at most 3% | - | 156 added of 82,519 frozen instances (0.19%, `make eco_checks`), none moved; 199 added or changed, 43 of them resized in place (`FLW-0954`); `frozen` placement passes |
 | clock tree frozen in the ECO | no clock cell added, removed, resized or moved | - | `frozen` clock_tree passes; the 1,993 clock nets keep their frozen wires |
-| clock skew and insertion (own check) | 60 ps, 400 ps | 149.4 ps and 631.6 ps at SS, 130.1 ps and 451.1 ps at FF (`make check_clock`); clock-pin slew at TT up to 162.8 ps on 293 pins; open | not measured by the own check; clock-pin slew at TT up to 165.6 ps on 292 pins (`clocks`); open |
-| cells | about 50,000 (12 to 16 ways) | 64,470 synthesized at 12 ways | 73,851 in the frozen final netlist that the ECO starts from |
+| clock skew and insertion (own check) | 60 ps, 400 ps | 221.7 ps and 754.3 ps at SS, 217.3 ps and 562.8 ps at FF (`make check_clock`); SRAM input hold at FF -13.9 ps; clock-pin slew at TT up to 259.0 ps on 193 pins; open | not measured by the own check; clock-pin slew at TT up to 165.6 ps on 292 pins (`clocks`); open |
+| cells | about 50,000 (12 to 16 ways) | 64,486 synthesized at 12 ways; 78,717 placed | 73,851 in the frozen final netlist that the ECO starts from |
 
 ## RTL freeze
 
