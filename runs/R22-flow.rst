@@ -160,3 +160,10 @@ legalization ran, with 173 of 87,385 frozen cells added or changed
 (0.20%), none moved. E26 was stopped in its router's second pass when
 the session ended, so the ECO revision has no database or sign-off on
 this RTL.
+
+With the pending rows keyed to single items (commit ad8c5cb),
+``signoff run signoff/sf_slice.toml --only slack,clocks,electrical`` on
+R22 reads the same three checks as OPEN (slack 36 of 42, clocks 14 of 16,
+electrical 7 of 13 items passed), so every failing item has its own row.
+The frozen revision's hand-off views were written by the same ``make
+signoff`` (step passed) and were not read afterwards.
