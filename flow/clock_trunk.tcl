@@ -102,6 +102,89 @@ proc sf_gated_nets {} {
   return $nets
 }
 
+# Clock nets whose sinks spread wide
+# The tree builder can leave a net of its tree with sinks far apart: a leaf
+# of clock gates 119 um wide, a register leaf 123 um wide, and third-level
+# nets of the gate tree with ten or more buffers over 60 um (R22's routed
+# tree, where those nets carried the latest clock pins, with slews up to
+# 383 ps at TT). Every clock net below the trunk whose sinks span more than
+# span um in x or y has its sinks cut into groups no wider than part um,
+# and each group gets its own buffer at its centre, so that the net's
+# driver sees a few short branches. The SRAM branches are built later and
+# are left out; so are the trunk and nets of two sinks, which are the
+# builder's own branches. It returns the nets split and the buffers put.
+proc sf_split_groups {sinks part} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || max($width, $height) <= $part} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sf_split_groups [lrange $sorted 0 [expr {$half - 1}]] $part] \
+    [sf_split_groups [lrange $sorted $half end] $part]]
+}
+
+proc sf_clock_split {span part master} {
+  set block [ord::get_db_block]
+  set span_dbu [expr {round($span * [$block getDbUnitsPerMicron])}]
+  set part_dbu [expr {round($part * [$block getDbUnitsPerMicron])}]
+  set wide {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "CLOCK" || [string match clk_trunk* $name] || [string match sram_* $name]} {
+      continue
+    }
+    if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] < 3} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) > $span_dbu} {
+      lappend wide [list $name $sinks]
+    }
+  }
+  set put 0
+  foreach entry $wide {
+    lassign $entry name sinks
+    set groups [sf_split_groups $sinks $part_dbu]
+    foreach group $groups {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      incr put
+      set buffer [insert_buffer -load_pins $pins -buffer_cell $master \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clk_split_$put -net_name clk_split_net_$put]
+      [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    }
+    utl::info FLW 946 "clock net $name: [llength $sinks] sinks in [llength $groups] groups"
+  }
+  return [list [llength $wide] $put]
+}
+
 # Latest arrival of clk's rising edge at each register clock pin, by the
 # net that drives it, in ps
 proc sf_leaf_arrivals {} {

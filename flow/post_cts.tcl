@@ -5,6 +5,13 @@ source $::env(SF_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Wide clock nets get a buffer for each group of nearby sinks
+# (flow/clock_trunk.tcl), ahead of the leaf balance, which then sees them.
+lassign [sf_clock_split 60.0 30.0 BUFx16f_ASAP7_75t_L] split_nets split_buffers
+utl::info FLW 944 "$split_nets wide clock nets split with $split_buffers buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # Leaf balance
 # The builder balances nothing across the nets it is given (flow/pre_cts.tcl),
 # so leaves that come early get delay buffers ahead of their drivers, up to

@@ -6,8 +6,9 @@ set_wire_rc -clock -layer M5
 # A gate that drives a few hundred registers needs three or four buffer
 # levels below it, and its enable path loses that time against registers
 # on the main tree. Gates with more than 32 registers are cloned, one clone
-# for each group of up to 32 registers near each other, each placed at its
-# group's centre and sharing the gate's clock and enable nets.
+# for each group of up to 32 registers near each other, sharing the gate's
+# clock and enable nets. The gate and each clone stand at their group's
+# centre.
 set block [ord::get_db_block]
 set cloned 0
 foreach gate [$block getInsts] {
@@ -38,7 +39,19 @@ foreach gate [$block getInsts] {
     lappend clusters [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]
   }
 
-  # First group stays on the gate, each other gets a clone
+  # The first group stays on the gate, which moves to that group's centre
+  # like every clone to its own. Left where placement put it, R3's gate was
+  # joined with gates up to 119 um away on one leaf, whose buffer took
+  # 132 ps at FF on R22's route.
+  set sum_x 0
+  set sum_y 0
+  foreach member [lindex $clusters 0] {
+    lassign $member iterm x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $gate setLocation [expr {$sum_x / [llength [lindex $clusters 0]]}] [expr {$sum_y / [llength [lindex $clusters 0]]}]
+  $gate setPlacementStatus PLACED
   set index 0
   foreach cluster [lrange $clusters 1 end] {
     if {![llength $cluster]} {
