@@ -102,17 +102,19 @@ proc sf_gated_nets {} {
   return $nets
 }
 
-# Clock nets whose sinks spread wide
-# The tree builder can leave a net of its tree with sinks far apart: a leaf
-# of clock gates 119 um wide, a register leaf 123 um wide, and third-level
-# nets of the gate tree with ten or more buffers over 60 um (R22's routed
-# tree, where those nets carried the latest clock pins, with slews up to
-# 383 ps at TT). Every clock net below the trunk whose sinks span more than
-# span um in x or y has its sinks cut into groups no wider than part um,
-# and each group gets its own buffer at its centre, so that the net's
-# driver sees a few short branches. The SRAM branches are built later and
-# are left out; so are the trunk and nets of two sinks, which are the
-# builder's own branches. It returns the nets split and the buffers put.
+# Wide and slow clock nets
+# The tree builder can leave a net of its tree with sinks far apart or
+# heavily loaded: a leaf of clock gates 119 um wide, a register leaf 123 um
+# wide, and third-level nets of the gate tree with ten or more buffers over
+# 60 um (R22's routed tree, where those nets carried the latest clock pins,
+# with slews up to 383 ps at TT). Every clock net below the trunk whose
+# sinks span more than span um in x or y, or whose estimated slew at a sink
+# is over slew ps, has its sinks cut into groups no wider than part um, and
+# each group gets its own buffer at its centre, so that the net's driver
+# sees a few short branches. A slow net whose sinks all fit in one group
+# is left as it is. The SRAM branches are built later and are left out, and
+# so are the trunk and nets of two sinks, which are the builder's own
+# branches. It returns the nets split and the buffers put.
 proc sf_split_groups {sinks part} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -128,7 +130,7 @@ proc sf_split_groups {sinks part} {
     [sf_split_groups [lrange $sorted $half end] $part]]
 }
 
-proc sf_clock_split {span part master} {
+proc sf_clock_split {span slew part master} {
   set block [ord::get_db_block]
   set span_dbu [expr {round($span * [$block getDbUnitsPerMicron])}]
   set part_dbu [expr {round($part * [$block getDbUnitsPerMicron])}]
@@ -156,12 +158,25 @@ proc sf_clock_split {span part master} {
     if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) > $span_dbu} {
       lappend wide [list $name $sinks]
+      continue
+    }
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      if {[get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max] > $slew} {
+        lappend wide [list $name $sinks]
+        break
+      }
     }
   }
   set put 0
+  set split 0
   foreach entry $wide {
     lassign $entry name sinks
     set groups [sf_split_groups $sinks $part_dbu]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr split
     foreach group $groups {
       set pins {}
       set sum_x 0
@@ -182,7 +197,7 @@ proc sf_clock_split {span part master} {
     }
     utl::info FLW 946 "clock net $name: [llength $sinks] sinks in [llength $groups] groups"
   }
-  return [list [llength $wide] $put]
+  return [list $split $put]
 }
 
 # Latest arrival of clk's rising edge at each register clock pin, by the

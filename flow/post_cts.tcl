@@ -5,10 +5,15 @@ source $::env(SF_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Wide clock nets get a buffer for each group of nearby sinks
+# Wide and slow clock nets get a buffer for each group of nearby sinks
 # (flow/clock_trunk.tcl), ahead of the leaf balance, which then sees them.
-lassign [sf_clock_split 60.0 30.0 BUFx16f_ASAP7_75t_L] split_nets split_buffers
-utl::info FLW 944 "$split_nets wide clock nets split with $split_buffers buffers"
+# Routed, a clock net's slew at TT came out about twice the placement
+# estimate (the gate tree's clknet_3_1_0: 383 ps extracted on R22, 172 ps
+# estimated on the same net of probe CK9's tree), so a sink estimated at
+# over 45 ps at the slow corner is taken to miss sign-off's 60 ps at TT
+# once routed.
+lassign [sf_clock_split 60.0 45.0 30.0 BUFx16f_ASAP7_75t_L] split_nets split_buffers
+utl::info FLW 944 "$split_nets wide or slow clock nets split with $split_buffers buffers"
 detailed_placement
 estimate_parasitics -placement
 
