@@ -68,7 +68,7 @@ own_checks: final
 	$(MAKE) scan_flush scan_flush_case SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) reset_xcheck reset_xcheck_case || status=1; \
 	$(MAKE) check_vt check_vt_case CHECK_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) check_clock check_clock_case CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=slow || status=1; \
+	$(MAKE) check_clock check_clock_case check_clock_gate_case CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=slow || status=1; \
 	$(MAKE) check_clock CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_CORNER=fast || status=1; \
 	exit $$status
 

@@ -66,7 +66,8 @@ route: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clock.tcl \
+    flow/clock_trunk.tcl flow/hold_chains.tcl
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
 
 # Timing repair at global routing, in two sessions. The stock global route

@@ -8,6 +8,11 @@ set clk_skew_limit 60.0
 set clk_insertion_limit 400.0
 # ring_clk skew: the 10 ns ring clock has setup slack to spare, and hold repair covers the rest
 set ring_clk_skew_limit 150.0
+# Clock gates: the net at a gate's clock pin, original gate or clone, spans
+# at most 60 um with its driver, the widest clock net that the flow leaves
+# unsplit (flow/post_cts.tcl); a gate on a wider net hangs far out on a slow
+# leaf
+set gate_net_limit 60.0
 # SRAM paths: the branches' lead is a means, so what is judged is what it
 # protects, hold at every SRAM input and setup into the SRAMs and out of
 # them to R3, none below 0 ps at the corner run
@@ -250,6 +255,54 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "hold cells: $hold_cells from the resizer's hold repair (hold*), $chain_cells in delay-cell chains (*_hold_*)"
+
+# The net at each clock gate's clock pin: width or height of the box of its
+# pins
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set gates 0
+set wide {}
+set worst_gate ""
+set worst_span -1
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set name [string map {\\ {}} [$inst getName]]
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    fail "clock gate $name: no net at its clock pin"
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > $worst_span} {
+    set worst_span $span
+    set worst_gate $name
+  }
+  if {$span > $gate_net_limit} {
+    lappend wide [format "%s on %s, %.1f um with %d pins" $name [string map {\\ {}} [$net getName]] $span [llength $xs]]
+  }
+}
+if {!$gates} {
+  fail "clock gates: no clock gate in the design"
+} elseif {[llength $wide]} {
+  foreach line $wide {
+    puts "  wide gate net: $line"
+  }
+  fail [format "clock gates: %d of %d on a clock net over %.0f um, worst %.1f um at %s" \
+    [llength $wide] $gates $gate_net_limit $worst_span $worst_gate]
+} else {
+  puts [format "pass clock gates: %d gates on clock nets within %.0f um, worst %.1f um at %s" \
+    $gates $gate_net_limit $worst_span $worst_gate]
+}
 
 # Limits
 puts ""

@@ -13,7 +13,7 @@ CHECK_LIBS = $(if $(filter slow,$(CHECK_CORNER)),SLOW,$(if $(filter fast,$(CHECK
 CHECK_LIB_FILES = LIB_FILES="$$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=build/flow FLOW_HOME=$(FLOW_HOME) print-$(CHECK_LIBS) | sed 's/^$(CHECK_LIBS): //')"
 
-.PHONY: check_vt check_vt_case check_clock check_clock_case gap_crossings gap_crossings_case
+.PHONY: check_vt check_vt_case check_clock check_clock_case check_clock_gate_case gap_crossings gap_crossings_case
 
 $(CHECK_DIR):
 	mkdir -p $@
@@ -95,6 +95,31 @@ check_clock_case: | $(CHECK_DIR)
 	log=$(CHECK_DIR)/check_clock_case.$(CHECK_CORNER).log; \
 	sram=$$(sed -n 's|^case: delayed \(.*\)/clk by .*|\1|p' $$log); \
 	test -n "$$sram" && grep '^FAIL SRAM input hold at .*: worst -[0-9.]* ps at ' $$log | grep -qF " ps at $$sram/"
+
+# Bad case for the clock gates' nets: one gate moved 100 um east of where
+# the tree put it, off its net's other pins
+define check_clock_gate_case_tcl
+read_db $$::env(CHECK_ODB)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$$inst getMaster] getName]]} {
+    set gate $$inst
+    break
+  }
+}
+lassign [$$gate getLocation] x y
+$$gate setLocation [expr {$$x + 100 * [[ord::get_db_block] getDbUnitsPerMicron]}] $$y
+puts "case: moved [string map {\\ {}} [$$gate getName]] 100 um east"
+source scripts/check_clock.tcl
+endef
+
+# The case must fail on the clock gates' nets, at the gate that was moved.
+check_clock_gate_case: | $(CHECK_DIR)
+	$(file >$(CHECK_DIR)/check_clock_gate_case.tcl,$(check_clock_gate_case_tcl))
+	set -o pipefail; ! $(CHECK_LIB_FILES) $(CHECK_OPENROAD) $(CHECK_DIR)/check_clock_gate_case.tcl 2>&1 \
+	  | grep -v STA-1212 | tee $(CHECK_DIR)/check_clock_gate_case.$(CHECK_CORNER).log
+	log=$(CHECK_DIR)/check_clock_gate_case.$(CHECK_CORNER).log; \
+	gate=$$(sed -n 's|^case: moved \(.*\) 100 um east$$|\1|p' $$log); \
+	test -n "$$gate" && grep -F "  wide gate net: $$gate on " $$log | grep -q . && grep -q '^FAIL clock gates: ' $$log
 
 # Nets across the central gap's edges by bus, and cells in the gap by unit
 GAP_ODB ?= build/flow/results/asap7/sf_slice/base/3_place.odb
