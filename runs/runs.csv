@@ -92,3 +92,7 @@ SO22ecok,2026-12-25,ee9c9f5,12,"slack, clocks and electrical of E27 with the pen
 CK7,2026-12-25,ee9c9f5 (flow f10d13f),12,"tree stage on a copy of R22's placement with -distance_between_buffers 50 added to CTS_ARGS (scratch clone; 8 threads)",,72954,531.8 x 131.8,,,,,,"hold repair after the tree 2527 endpoints and 1561 buffers (R22: 3288 and 3281), hold chains then 0 below margin; the gate tree's far leaves unchanged (leaf 69 with the R3 gate 146 um, leaf 72 with the banks' write gates 180 um): the original gates of cloned groups stay where placement put them; not taken into the flow"
 CK8,2026-12-25,ee9c9f5 (flow f10d13f),12,"tree stage on a copy of R22's placement with -macro_clustering_size 1 (scratch clone; 6 threads)",,72954,531.8 x 131.8,,,,,,"stopped with signal 11 in findRegInstances from flow/post_cts.tcl after the tree was built; not read further"
 CK9,2026-12-25,ee9c9f5 (flow f10d13f),12,"tree stage on a copy of R22's placement with each original clock gate placed at the centre of the registers it keeps (scratch clone; 8 threads)",,72954,531.8 x 131.8,,,,,,"far gate-tree leaves gone (14 nets over 50 um, the R3 gate on leaf 0), but hold repair after the tree 3286 endpoints and 3260 buffers, as R22; not taken into the flow"
+CK10,2026-12-25,ee9c9f5 (flow f33e02c),12,"tree stage on a copy of R22's placement with the original clock gates at their groups' centres and clock nets wider than 60 um split (scratch clone; 8 threads)",,72954,531.8 x 131.8,,,,,,"21 nets split with 93 buffers, latest leaf 588.3 ps before the balance; stopped in the balance, since clknet_3_1_0 (60 x 54 um, 383 ps at TT on R22's route) was not split"
+CK11,2026-12-25,ee9c9f5 (flow 4efc41c),12,"tree stage on a copy of R22's placement with the committed flow: clock nets split by spread or by an estimated sink slew over 45 ps at SS (scratch clone; 8 threads)",,72954,531.8 x 131.8,,,,,,"68 nets split with 242 buffers, 3874 leaf delay buffers, latest leaf 612.7 ps; hold repair 3574 endpoints, 3565 HB4 cells of which 3087 on scan inputs; estimate at SS: registers 563.1 to 615.1 ps, clock-pin slew at most 61.9 ps, at clock gates 31.3 ps; check_clock's clock-gate nets pass (worst 46.1 um; R22's tree fails, 152.5 um)"
+CK11g,2026-12-25,ee9c9f5 (flow 4efc41c),12,"global route of CK11's tree (ORFS do-grt alone, no repair; 8 threads, 13.4 min)",,72954,531.8 x 131.8,,,,0,,"check_clock on the global route: clk skew 93.4 ps and insertion 667.8 ps at SS, 74.4 and 449.1 ps at FF; SRAM input hold at FF -6.5 ps; 31 clock nets with a sink over 60 ps at TT, 7 over 100 ps (worst clknet_leaf_185 182.5 ps)"
+CK12,2026-12-25,ee9c9f5 (flow 4efc41c + change),12,"tree stage on a copy of R22's placement with each split group driven by a copy of the net's buffer instead of a new buffer level (scratch clone; 8 threads)",,72954,531.8 x 131.8,,,,,,"68 nets split with 174 copies, latest leaf 683.1 ps before the balance (CK11: 612.7); stopped; not in the flow"
