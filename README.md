@@ -26,67 +26,56 @@ are `doc/integration.rst`.
 
 The design is **not signed off**: neither revision reaches SIGNOFF PASS.
 
-Both revisions are built on the RTL of commit ee9c9f5, which mends five
-defects found after release 1.0 (S7 to S11 in the design review table,
-bench record B3). The bench, coverage and mutant checks pass on it, and
-CI passes.
-
 | revision | database | sign-off run | verdict |
 |---|---|---|---|
 | `sf_slice` (frozen) | R22, the flow on 8 threads from a clean clone, routed with no violation | SO22 | **SIGNOFF OPEN**: 25 checks pass, setup among them (+0.7 ps at SS); hold, clock-pin slew and slew open |
 | `sf_slice_eco` (I/O ECO) | E27, the I/O ECO on R22's routed database, routed with no violation | SO22eco | **SIGNOFF FAIL** as run (26 checks pass, `frozen` and equivalence among them), since hold at SS and TT had no pending row then; with the rows now on the list, slack, clocks and electrical read OPEN (`--only slack,clocks,electrical`, SO22ecok) |
 
-R22 (`runs/R22-flow.rst`) is the flow of release 1.0 plus the Vt-swap
-stage after the router. SO22 is the `signoff` run of a `make signoff` on
-R22, with `--record`; DRC passes there and with `--seed 2`. E27
-(`runs/E27-eco-io.rst`) is `make eco_io` on R22's routed database, run
-by hand on R22's build folder (repair and route from commit 7ba9846, the
-Vt-swap stage, the final stage and GDS from 3713def), and SO22eco its
-`signoff` run with `--record` from 3713def, with `make eco_checks`, `make
+Both revisions are of the RTL of commit ee9c9f5. R22
+(`runs/R22-flow.rst`) is a `make final` from a clean clone, and SO22 the
+`signoff` run of a `make signoff` on it. E27 (`runs/E27-eco-io.rst`) is
+`make eco_io` on R22's routed database, run by hand on R22's build
+folder, and SO22eco its `signoff` run, with `make eco_checks`, `make
 eco_ports` and `make handoff REVISION=sf_slice_eco` beside it.
-No single `make signoff` from a clean checkout has built both revisions
-on this RTL: the flow alone took 5 hours 18 minutes in R22.
+
+R22 and E27 were made by the flow before commit f33e02c. The tree stage
+now places every clock gate at the centre of its group of registers and
+splits clock nets whose sinks spread over 60 um or whose estimated slew is
+high, before the leaf balance (`runs/CK10-clock-split.rst`). The tree that
+it builds on R22's placement reads, on its global route, clk skew 93.4 ps
+and insertion 667.8 ps at SS (CK11g; R22 as routed: 221.7 and 754.3 ps),
+and `make check_clock`'s clock-gate nets pass there and fail on R22. The
+layout of both revisions on the current flow, R23, is a `make signoff`
+from a clean clone of commit 4efc41c; it has not finished, and the
+figures in this file are R22's and E27's until it has.
 
 What stays open on the frozen revision (SO22):
 
 - hold at every corner: -47.8 ps at FF on 274 endpoints, -20.8 ps at SS
   and -11.7 ps at TT, and in shift -93.8 ps at FF from `scan_en` to the
-  R3 registers' scan enables. The R3 clock gate hangs on a leaf of the
-  tree whose buffer takes 164.4 ps, so the R3 word is clocked about
-  250 ps after the SRAMs that feed it. The hold repair after the tree put
-  3,281 hold buffers (R21: 193), and the hold chains at global routing
-  left 234 endpoints. The R3 gate is the original gate of a cloned
-  group: its clones go to their groups' centres, but it stays where
-  placement put it, and the tree builder joins it to gates 109 um away on
-  one leaf. Placing each original gate as its clones are removes those
-  far leaves at the tree stage, but leaves the hold repair's count as it
-  was (3,286 endpoints, CK9), so the count has a cause not yet read (CK7
-  record);
-- 193 clock pins over 60 ps of slew at TT, worst 259.0 ps;
+  R3 registers' scan enables, all behind the R3 clock gate, which sat on a
+  gate-tree leaf 119 um wide (196.5 ps of slew at its clock pin at FF);
+- 193 clock pins over 60 ps of slew at TT, worst 259.0 ps, on a register
+  leaf 123 um wide;
 - 97 pins over 320 ps of slew at SS (24 at TT, 20 at FF), worst 544.7 ps;
 - the own check of clock skew and insertion (`clock_skew`,
-  `clock_insertion`).
+  `clock_insertion`): 221.7 ps and 754.3 ps at SS.
 
 What the I/O ECO revision adds (E27, SO22eco):
 
 - setup at SS -30.8 ps on 2 endpoints, an R3-to-R4 path through five
-  hold-chain delay cells. The ECO routes every signal net but the clock
-  nets again, which took setup at SS from R22's +0.7 ps to -91.4 ps; the
-  Vt-swap stage, which now also runs on the ECO's route, took it to
-  -30.8 ps with 90 swaps (release 1.0's ECO: -150.2 ps on 234 endpoints);
+  hold-chain delay cells, after the Vt-swap stage on the ECO's route;
 - hold as in the frozen revision (-48.0 ps at FF on 298 endpoints, -96.1 ps
   in shift), since the ECO repairs only the port paths;
-- 200 clock pins over 60 ps of slew at TT (the frozen tree and its wires),
-  and 166 pins over 320 ps of slew at SS;
-- the ports: 151 buffers and 22 resized cells on the port paths (0.20% of
-  the frozen cells, none moved). `make eco_ports` reads the lookup ports
-  at +60.6 ps (in) and +205.3 ps (out), the probe inputs at +5.2 ps and one
-  probe output 1.3 ps short on the extracted database, where the sign-off
-  run reads the same output (`probe_req_data[46]`) at +0.7 ps.
+- 200 clock pins over 60 ps of slew at TT, and 166 pins over 320 ps of
+  slew at SS;
+- one probe output 1.3 ps short in `make eco_ports` on the extracted
+  database, where the sign-off run reads the same output
+  (`probe_req_data[46]`) at +0.7 ps; the difference is not explained.
 
 `signoff/pending` lists every open item of both revisions with its figure
-and cause. No ECO script or metal patch became unneeded with the new
-layout: the I/O ECO runs on whichever frozen database the build holds.
+and cause. No ECO script or metal patch is left unneeded: the I/O ECO runs
+on whichever frozen database the build holds.
 
 ## Release 1.0
 
@@ -124,11 +113,13 @@ Each step names the run record that decided it.
   database, `flow/vt_apply.tcl` makes them in a session without the
   resizer, which drops the wires it touches). The I/O ECO ends with the
   same stage on its own route.
+- Clock gates with more than 32 registers are cloned, and the gate and
+  each clone stand at the centre of their group of registers. After the
+  tree, clock nets whose sinks spread over 60 um, or whose estimated sink
+  slew is over 45 ps at SS, get a buffer per group of sinks within 30 um,
+  ahead of the leaf balance (CK10 record).
 - `scan_en` is a clocked input in shift, buffered by a planned tree (ST1),
   and each clock gate clone takes its test enable from the nearest leaf.
-- Four copies of the drain choice per bank (R19) answered the write-word
-  setup paths at global routing but raised the hold repair after the tree
-  28-fold, and were taken out again.
 
 ## Targets and results
 
@@ -166,31 +157,13 @@ R14 that of commit 7d9a22f, and R15 to R21 (release 1.0) that of 7d929d2.
 
 The RTL (`rtl/`, and the file list in `design.json`) was frozen at commit
 0d65e08. From then on an RTL change needs a reason from a report, a review
-finding or a failing test, and its commit message names it. Two changes
-followed, both for the central gap's routing and timing in run R6: 9349025
-(read words merged per side with registered selects, the queue's drain
-choice registered) and 7d9a22f (one R3 register per side, after review
-finding C1). The bench, coverage and mutants hold on them (B2). A third,
-7d929d2, registers the selects of the update queue's R4 bypass words from
-the queue's next state, after the whole sign-off run SO13 found the tag
-word select the worst setup path of R13 (-238.2 ps at SS); it is cycle for
-cycle the same, and the bench, coverage and mutants pass on it. A fourth
-held each bank's registered drain choice in four copies, each driving a
-quarter of the write word, after SO18 (and SO20) found the write words
-behind one copy the worst setup paths (-52.1 ps at SS); it was cycle for
-cycle the same and the bench, coverage and mutants passed on it (R19
-record), but it was taken back out after the flow's hold repair after
-the tree grew from 193 to 5,370 hold buffers on it. The fifth, ee9c9f5,
-mends five defects found in the RTL after the layouts, each with a test
-that fails before it (S7 to S11 in the design review table, record B3): a
-probe is live for its answer only once it has left on `probe_req`, a probe
-round starts only with an entry for every sharer (the walker waits at the
-set until it can), `WALK_GAP` applies to the gap under way, presence
-injection matches ways 12 to 15 with 16 ways, and each reset reaches the
-other domain through a synchronizer of the receiving clock. The RTL is
-that of ee9c9f5. The
-testbench, the flow, the constraints and the sign-off configuration are not
-frozen.
+finding or a failing test, and its commit message names it. The changes
+since are 9349025 and 7d9a22f (review findings C1 to C5), 7d929d2 (the
+update queue's R4 bypass selects registered), and ee9c9f5 (findings S7 to
+S11 of the design review table, each with a test that fails before it,
+record B3). The bench, coverage and mutants passed on each. The RTL is
+that of ee9c9f5. The testbench, the flow, the constraints and the
+sign-off configuration are not frozen.
 
 ## Tools
 
@@ -210,7 +183,7 @@ package) for `make model`.
 | `make place`, `make cts`, `make final` | the flow under `build/flow` to placement, to the clock tree, and to the routed database and GDS; `FLOW_ROUTE_PASSES=N` bounds the detailed router's passes (stock 64), `FLOW_ROUTE_ANTENNA=0` leaves out the antenna repair after it; `make grt` includes the two timing repairs at global routing (`flow/eco.tcl`, `flow/grt_timing.tcl`); with `FLOW_ECO=1`, the timing repair on the routed database (`flow/eco.tcl`) runs before the final stage |
 | `make scan_flush`, `make reset_xcheck` | shift through every scan chain of a database (`SCAN_ODB`), and the four-state reset simulation of the synthesized netlist; each with a `_case` target that must fail on a bad input |
 | `make route_image`, `make channel_usage` | the routed layout picture under `doc/images`, and the routing track use at the channel mouths from the final GDS |
-| `make check_vt`, `make check_clock` | SLVT share, and clock skew, insertion delay and the SRAM paths that the SRAM clock branches protect, of a database (`CHECK_ODB`, `CHECK_CORNER`); each with a `_case` target |
+| `make check_vt`, `make check_clock` | SLVT share, and clock skew, insertion delay, the nets at the clock gates' clock pins and the SRAM paths that the SRAM clock branches protect, of a database (`CHECK_ODB`, `CHECK_CORNER`); each with a `_case` target, and `check_clock_gate_case` for the clock gates' nets |
 | `make gap_crossings` | nets across the central gap's edges by bus and unit, and cells in the gap and the south bands, from a placed database (`GAP_ODB`); with a `_case` target |
 | `make place_ci` | CI's flow through global placement, without the placer's timing- and routability-driven passes, under `build/flow/results/asap7/sf_slice/ci` |
 | `make handoff REVISION=sf_slice` | the hand-off views of a revision under `build/handoff/REVISION` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, pin order) |
