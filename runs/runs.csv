@@ -96,3 +96,4 @@ CK10,2026-12-25,ee9c9f5 (flow f33e02c),12,"tree stage on a copy of R22's placeme
 CK11,2026-12-25,ee9c9f5 (flow 4efc41c),12,"tree stage on a copy of R22's placement with the committed flow: clock nets split by spread or by an estimated sink slew over 45 ps at SS (scratch clone; 8 threads)",,72954,531.8 x 131.8,,,,,,"68 nets split with 242 buffers, 3874 leaf delay buffers, latest leaf 612.7 ps; hold repair 3574 endpoints, 3565 HB4 cells of which 3087 on scan inputs; estimate at SS: registers 563.1 to 615.1 ps, clock-pin slew at most 61.9 ps, at clock gates 31.3 ps; check_clock's clock-gate nets pass (worst 46.1 um; R22's tree fails, 152.5 um)"
 CK11g,2026-12-25,ee9c9f5 (flow 4efc41c),12,"global route of CK11's tree (ORFS do-grt alone, no repair; 8 threads, 13.4 min)",,72954,531.8 x 131.8,,,,0,,"check_clock on the global route: clk skew 93.4 ps and insertion 667.8 ps at SS, 74.4 and 449.1 ps at FF; SRAM input hold at FF -6.5 ps; 31 clock nets with a sink over 60 ps at TT, 7 over 100 ps (worst clknet_leaf_185 182.5 ps)"
 CK12,2026-12-25,ee9c9f5 (flow 4efc41c + change),12,"tree stage on a copy of R22's placement with each split group driven by a copy of the net's buffer instead of a new buffer level (scratch clone; 8 threads)",,72954,531.8 x 131.8,,,,,,"68 nets split with 174 copies, latest leaf 683.1 ps before the balance (CK11: 612.7); stopped; not in the flow"
+R23g,2026-12-25,ee9c9f5 (flow 4efc41c),12,"make signoff from a clean clone of 4efc41c on 8 threads, read at the end of the repairs at global routing (5_1_grt.odb); the run goes on",,72954,531.8 x 131.8,2.2,0,-12.0,0,,"placement identical to R22's, tree as CK11 (68 nets split, 3874 leaf delay buffers); second GRT repair from -147.2/-59.7 ps to +2.2/-12.0 ps with 804 chain cells, 7 endpoints left (R22: 3189 and 234); check_clock on the repaired global route: skew 138.7 ps and insertion 715.5 ps at SS, 122.1 and 497.2 ps at FF, SRAM input hold at FF +8.6 ps, clock-gate nets pass (46.1 um)"

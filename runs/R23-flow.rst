@@ -1,0 +1,79 @@
+Both revisions on the mended tree stage (R23)
+=============================================
+
+``make signoff`` from a clean clone of commit 4efc41c (the RTL of ee9c9f5,
+the tree stage of ``runs/CK10-clock-split.rst``) with an empty build folder,
+flow on 8 threads, started at 07:18. Three probes of the tree stage and a
+local CI run shared the machine with it, so its times are not comparable
+with R22's. This record is of the stages that had run when it was written;
+the run had not reached the sign-off steps.
+
+Stage times
+-----------
+
+=====================  ========  =======================================
+stage                  minutes   note
+=====================  ========  =======================================
+synthesis              3.7       netlist identical to R22's
+floorplan              3.0
+global placement       38.6      placement identical to R22's
+                                 (``3_5_place_dp`` checksum 0dad0e07)
+detailed placement     5.2
+clock tree             42.2      the same tree as probe CK11
+global routing         11.0      no overflow
+its two repairs        79        the second's setup repair 3,901 s
+                                 (R22: 5,551)
+=====================  ========  =======================================
+
+The clock tree
+--------------
+
+The tree stage split 68 clock nets with 242 buffers and put 3,874 leaf
+delay buffers; the hold repair after it found 3,574 endpoints and the
+hold chains left none (``FLW-0944``, ``FLW-0939``, ``RSZ-0046``), as on
+CK11, whose placement and settings were the same.
+
+The repairs at global routing
+-----------------------------
+
+The first repair, on the global route's clock arrivals::
+
+  before  slow  setup WNS   -205.7 ps  TNS  -35686.1 ps  failing endpoints 1344
+  before  fast  hold  WNS    -32.2 ps  TNS    -888.2 ps  failing endpoints 109
+  repaired slow  setup WNS     16.8 ps  TNS       0.0 ps  failing endpoints 0
+  repaired fast  hold  WNS     20.0 ps  TNS       0.0 ps  failing endpoints 0
+
+The second, on the global route itself, started at -147.2 ps setup and
+-59.7 ps hold, and ended at +2.2 ps and -12.0 ps, with 804 delay cells in
+the hold chains and 7 endpoints left negative (R22: -4.9 and -54.2 ps,
+3,189 delay cells, 234 endpoints)::
+
+  hold chains: 804 delay cells put, 7 endpoints still negative
+  worst slack max 2.18
+  worst slack min -12.00
+
+``make check_clock`` on the global route after both repairs
+(``5_1_grt.odb``), against CK11's global route before any repair:
+
+=======================  ==============  ================  ================
+figure                   CK11 (global    R23 (global       R22 (routed,
+                         route)          route, repaired)  SO22)
+=======================  ==============  ================  ================
+clk skew at SS           93.4 ps         138.7 ps          221.7 ps
+clk insertion at SS      667.8 ps        715.5 ps          754.3 ps
+clk skew at FF           74.4 ps         122.1 ps          217.3 ps
+clk insertion at FF      449.1 ps        497.2 ps          562.8 ps
+SRAM input hold at FF    -6.5 ps         +8.6 ps           -13.9 ps
+clock gates' nets        pass (46.1 um)  pass (46.1 um)    fails (152.5 um,
+                                                           on 4_cts.odb)
+=======================  ==============  ================  ================
+
+The repairs moved no clock cell, but the first routes the whole design
+again and the second reroutes the nets that changed, and on that route
+some clock wires came out longer. The latest register is now in the update
+queue (``u_update_queue.g_entry[13].tag_word[70]``, 715.5 ps at SS): on its
+path the wire from ``clkbuf_3_3_0`` to the split buffer
+``clk_split_8326549`` 24 um away took the buffer's stage from 56.1 ps on
+CK11's route to 93.1 ps, with the net's capacitance from 31.8 to 40.7 fF.
+Insertion at SS stays above release 1.0's 631.6 ps; skew at SS is below
+its 149.4 ps.
