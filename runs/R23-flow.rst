@@ -6,7 +6,7 @@ the tree stage of ``runs/CK10-clock-split.rst``) with an empty build folder,
 flow on 8 threads, started at 07:18. Three probes of the tree stage and a
 local CI run shared the machine with it, so its times are not comparable
 with R22's. This record is of the stages that had run when it was written;
-the run had not reached the sign-off steps.
+the run had not reached its sign-off steps.
 
 Stage times
 -----------
@@ -23,6 +23,8 @@ clock tree             42.2      the same tree as probe CK11
 global routing         11.0      no overflow
 its two repairs        79        the second's setup repair 3,901 s
                                  (R22: 5,551)
+detailed routing       57.7      8 threads, peak 19.1 GB, 0 violations
+fill, Vt swaps         10        19 Vt swaps after the router
 =====================  ========  =======================================
 
 The clock tree
@@ -77,3 +79,49 @@ path the wire from ``clkbuf_3_3_0`` to the split buffer
 CK11's route to 93.1 ps, with the net's capacitance from 31.8 to 40.7 fF.
 Insertion at SS stays above release 1.0's 631.6 ps; skew at SS is below
 its 149.4 ps.
+
+Routing and the Vt-swap stage
+-----------------------------
+
+The router reached 0 violations in seven passes (R22: 23489 3112 2238 40
+4 4 0)::
+
+  23322 3325 2149 29 7 7 0
+
+The Vt-swap stage read setup at SS -46.7 ps (TNS -699.0 ps) and hold
+-19.7 ps on the extracted routed database (R22: -32.5 ps and -47.8 ps),
+and took setup to +0.02 ps with 19 swaps, where the swapped nets are
+estimated; it does not repair hold::
+
+  Before the swaps, extracted:
+  worst slack max -46.67
+  worst slack min -19.73
+  [INFO FLW-0973] Vt swaps: 19 cells
+  After the swaps, swapped nets estimated:
+  worst slack max 0.02
+
+The routed clock tree
+---------------------
+
+The final stage wrote ``6_final.odb``, its SPEF and GDS at 11:36, 4 hours
+18 minutes after the start, and ``make signoff`` went on to its sign-off
+steps. ``make check_clock`` (commit 13a260b's, with the clock gates' nets)
+on ``6_final.odb`` with ``6_final.spef``:
+
+=======================  ===============  ==============  ==============
+figure                   release 1.0      R22 (SO22)      R23
+                         (R20/R21)
+=======================  ===============  ==============  ==============
+clk skew at SS           149.4 ps         221.7 ps        154.5 ps
+clk insertion at SS      631.6 ps         754.3 ps        708.5 ps
+clk skew at FF           130.1 ps         217.3 ps        129.8 ps
+clk insertion at FF      451.1 ps         562.8 ps        490.9 ps
+SRAM input hold at FF    -11.3 ps         -13.9 ps        -19.7 ps
+clock gates' nets        -                fails           pass (46.1 um)
+=======================  ===============  ==============  ==============
+
+The SRAM input hold miss is at ``u_bank_1.g_tag[1].u_tag.u_macro/we_in``.
+Against R22 every clock figure is better; against release 1.0 skew at FF
+is level, and skew and insertion at SS, insertion at FF and the SRAM input
+hold are worse. The check fails on skew and insertion at both corners and
+on the SRAM input hold at FF.

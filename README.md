@@ -46,11 +46,12 @@ it builds on R22's placement reads, on its global route, clk skew 93.4 ps
 and insertion 667.8 ps at SS (CK11g; R22 as routed: 221.7 and 754.3 ps),
 and `make check_clock`'s clock-gate nets pass there and fail on R22. The
 layout of both revisions on the current flow, R23, is a `make signoff`
-from a clean clone of commit 4efc41c; it has not finished
-(`runs/R23-flow.rst`), and the figures in this file are R22's and E27's
-until it has. After its two repairs at global routing, R23's global route
-reads clk skew 138.7 ps and insertion 715.5 ps at SS, since the repairs'
-rerouting lengthened some clock wires.
+from a clean clone of commit 4efc41c (`runs/R23-flow.rst`). Its frozen
+revision is routed with no violation, but its sign-off steps and the I/O
+ECO have not finished, so the figures in this file are R22's and E27's
+until they have. `make check_clock` on R23's routed database reads clk skew
+154.5 ps and insertion 708.5 ps at SS, 129.8 ps and 490.9 ps at FF, and
+SRAM input hold at FF -19.7 ps; the clock gates' nets pass.
 
 What stays open on the frozen revision (SO22):
 
