@@ -153,6 +153,33 @@ others on third-level nets of 81 and 103 um. On CK11's ``4_cts.odb`` it
 passes, worst 46.1 um. ``make check_clock_gate_case`` moves one gate
 100 um east on CK11's tree and fails at that gate, as it must.
 
+Tries against the insertion (CK13 to CK15)
+------------------------------------------
+
+Three more tries on R22's placement, each from commit 13a260b with one
+change in a scratch clone, on 4 threads beside R23, then ORFS's global
+route alone and ``make check_clock`` on it:
+
+=====  ===================================  ================================
+try    change                               result
+=====  ===================================  ================================
+CK13   leaf balance to within 75 ps of the  global route: skew 131.3 ps and
+       latest leaf instead of 50            insertion 679.5 ps at SS, 121.2
+                                            and 475.5 ps at FF, SRAM input
+                                            hold at FF -41.3 ps: worse than
+                                            CK11
+CK14   clock wires estimated on M3 from     global route: skew 134.2 ps and
+       the split on (the leaves route on    insertion 723.9 ps at SS, 88.8
+       M2 to M4)                            and 481.8 ps at FF; 5,675 leaf
+                                            delay buffers: worse than CK11
+CK15   groups of one sink left on their     latest leaf 599.6 ps before the
+       net, unbuffered                      balance (CK11: 612.7), 181 split
+                                            buffers; its tree stage had not
+                                            ended when this was written
+=====  ===================================  ================================
+
+None is in the flow.
+
 What stays open
 ---------------
 

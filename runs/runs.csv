@@ -98,3 +98,6 @@ CK11g,2026-12-25,ee9c9f5 (flow 4efc41c),12,"global route of CK11's tree (ORFS do
 CK12,2026-12-25,ee9c9f5 (flow 4efc41c + change),12,"tree stage on a copy of R22's placement with each split group driven by a copy of the net's buffer instead of a new buffer level (scratch clone; 8 threads)",,72954,531.8 x 131.8,,,,,,"68 nets split with 174 copies, latest leaf 683.1 ps before the balance (CK11: 612.7); stopped; not in the flow"
 R23g,2026-12-25,ee9c9f5 (flow 4efc41c),12,"make signoff from a clean clone of 4efc41c on 8 threads, read at the end of the repairs at global routing (5_1_grt.odb); the run goes on",,72954,531.8 x 131.8,2.2,0,-12.0,0,,"placement identical to R22's, tree as CK11 (68 nets split, 3874 leaf delay buffers); second GRT repair from -147.2/-59.7 ps to +2.2/-12.0 ps with 804 chain cells, 7 endpoints left (R22: 3189 and 234); check_clock on the repaired global route: skew 138.7 ps and insertion 715.5 ps at SS, 122.1 and 497.2 ps at FF, SRAM input hold at FF +8.6 ps, clock-gate nets pass (46.1 um)"
 R23,2026-12-25,ee9c9f5 (flow 4efc41c),12,"make signoff from a clean clone of 4efc41c on 8 threads, read at its routed final database (6_final, 11:36, 4 h 18 min); its sign-off steps and the I/O ECO had not finished",,72954,531.8 x 131.8,0.0,0,-19.7,0,0,"router 23322 3325 2149 29 7 7 0 in 57.7 min (19.1 GB); Vt-swap stage from -46.7 ps (extracted) to +0.02 ps with 19 swaps, hold -19.7 ps; check_clock on the SPEF: skew 154.5 ps and insertion 708.5 ps at SS, 129.8 and 490.9 ps at FF, SRAM input hold at FF -19.7 ps, clock-gate nets pass (46.1 um)"
+CK13,2026-12-25,ee9c9f5 (flow 13a260b + change),12,"tree stage and ORFS global route alone on a copy of R22's placement with the leaf balance to within 75 ps (scratch clone; 4 threads)",,72954,531.8 x 131.8,,,,0,,"2619 leaf delay buffers, 1749 hold buffers; check_clock on the global route: skew 131.3 ps and insertion 679.5 ps at SS, 121.2 and 475.5 ps at FF, SRAM input hold at FF -41.3 ps; worse than CK11, not in the flow"
+CK14,2026-12-25,ee9c9f5 (flow 13a260b + change),12,"tree stage and ORFS global route alone on a copy of R22's placement with clock wires estimated on M3 from the split on (scratch clone; 4 threads)",,72954,531.8 x 131.8,,,,0,,"69 nets split, 5675 leaf delay buffers, 766 hold buffers; check_clock on the global route: skew 134.2 ps and insertion 723.9 ps at SS, 88.8 and 481.8 ps at FF; worse than CK11, not in the flow"
+CK15,2026-12-25,ee9c9f5 (flow 13a260b + change),12,"tree stage on a copy of R22's placement with one-sink groups left unbuffered (scratch clone; 4 threads)",,72954,531.8 x 131.8,,,,,,"181 split buffers, latest leaf 599.6 ps before the balance (CK11: 612.7); stopped in its tree stage's repairs by the end of the session, not read further"
