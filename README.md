@@ -41,11 +41,9 @@ eco_ports` and `make handoff REVISION=sf_slice_eco` beside it.
 R22 and E27 were made by the flow before commit f33e02c. The tree stage
 now places every clock gate at the centre of its group of registers and
 splits clock nets whose sinks spread over 60 um or whose estimated slew is
-high, before the leaf balance (`runs/CK10-clock-split.rst`). The tree that
-it builds on R22's placement reads, on its global route, clk skew 93.4 ps
-and insertion 667.8 ps at SS (CK11g; R22 as routed: 221.7 and 754.3 ps),
-and `make check_clock`'s clock-gate nets pass there and fail on R22. The
-layout of both revisions on the current flow, R23, is a `make signoff`
+high, before the leaf balance (`runs/CK10-clock-split.rst`); `make
+check_clock`'s clock-gate nets fail on R22's tree and pass on the new one.
+The layout of both revisions on the current flow, R23, is a `make signoff`
 from a clean clone of commit 4efc41c (`runs/R23-flow.rst`). Its frozen
 revision is routed with no violation, but its sign-off steps and the I/O
 ECO have not finished, so the figures in this file are R22's and E27's
