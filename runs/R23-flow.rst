@@ -125,3 +125,25 @@ Against R22 every clock figure is better; against release 1.0 skew at FF
 is level, and skew and insertion at SS, insertion at FF and the SRAM input
 hold are worse. The check fails on skew and insertion at both corners and
 on the SRAM input hold at FF.
+
+The first sign-off checks (partial)
+-----------------------------------
+
+The ``signoff run signoff/sf_slice.toml -j 6 --record`` step of the same
+``make signoff`` started at 11:35 beside the I/O ECO. When this record
+was last written (11:57) it had printed these checks; the run and its
+report had not ended, so nothing here is a verdict:
+
+- lock, size, structure, placement, design, grid, crossings, equiv, lvs,
+  macros, coverage, parasitics, corners and bench pass;
+- slack: 38 of 44 items pass, setup among them at every corner and mode.
+  Hold misses by -19.7 ps at FF on 82 endpoints (worst
+  ``u_bank_1.tag_write_enable[1]`` to ``u_bank_1.g_tag[1].u_tag.u_macro/we_in``)
+  and by -11.6 ps at TT on 2 (``r4_operation[24]`` to
+  ``r5_tag_word[58]``), the same in shift; hold at SS is met, so the
+  check fails on the two pending rows for hold at SS, which now have
+  nothing under them (SO22: -47.8 ps at FF on 274, -20.8 ps at SS,
+  -11.7 ps at TT, shift -93.8 ps at FF on 306);
+- electrical is open: slew over 320 ps on 121 pins at SS, 44 at TT and
+  52 at FF (SO22: 97, 24 and 20), worst 470.1 ps at
+  ``u_waycheck.r3_west_data[116]/D``.
