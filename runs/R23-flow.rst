@@ -131,7 +131,7 @@ The first sign-off checks (partial)
 
 The ``signoff run signoff/sf_slice.toml -j 6 --record`` step of the same
 ``make signoff`` started at 11:35 beside the I/O ECO. When this record
-was last written (11:57) it had printed these checks; the run and its
+was written (11:57) it had printed these checks; the run and its
 report had not ended, so nothing here is a verdict:
 
 - lock, size, structure, placement, design, grid, crossings, equiv, lvs,
@@ -147,3 +147,9 @@ report had not ended, so nothing here is a verdict:
 - electrical is open: slew over 320 ps on 121 pins at SS, 44 at TT and
   52 at FF (SO22: 97, 24 and 20), worst 470.1 ps at
   ``u_waycheck.r3_west_data[116]/D``.
+
+By 12:13 it had also printed: power and IR pass, constrained and sdc pass,
+and clocks is open with 14 of 16 items: clock-pin slew at TT up to
+144.6 ps on 38 of 11,245 pins (``u_update_queue.g_entry[14].tag_word[37]``;
+SO22: 259.0 ps on 193, release 1.0: 162.8 ps on 293), the port register
+skew items passing.
