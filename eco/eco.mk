@@ -32,13 +32,24 @@ $(ECO_RESULTS)/6_0_eco_io.odb: $(ECO_FROZEN)/6_final.odb flow/eco_io.tcl eco/por
 	ECO_FROZEN_ODB=$< $(if $(ECO_ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(shell expr $(ECO_ROUTE_PASSES) - 1)) \
 	  $(ECO_ORFS) RUN_SCRIPT=flow/eco_io.tcl RUN_LOG_NAME_STEM=6_0_eco_io run
 
-# The ECO's route of every signal net lengthens frozen paths that its
-# repair never saw (setup at SS -150.2 ps on release 1.0's ECO, SO21eco).
-# The swaps keep every place and wire, and the specification allows Vt
-# swaps in the ECO within the SLVT cap.
-ECO_VT = VT_INPUT=6_0_eco_io.odb VT_SDC=6_0_eco_io.sdc VT_OUTPUT=6_0_eco_vt
+# The ECO's route of every signal net changes frozen paths that its repair
+# never saw. The frozen flow's hold repair on the routed database
+# (flow/hold_eco.tcl) comes first: it adds delay cells and keeps every
+# frozen cell's place, and the specification counts the cells it adds
+# among the ECO's instances.
+ECO_HOLD = HOLD_INPUT=6_0_eco_io.odb HOLD_SDC=6_0_eco_io.sdc HOLD_OUTPUT=6_0_eco_hold
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_io.odb flow/vt_swap.tcl flow/vt_apply.tcl
+$(ECO_RESULTS)/6_0_eco_hold.odb: $(ECO_RESULTS)/6_0_eco_io.odb flow/hold_eco.tcl flow/hold_chains.tcl \
+    flow/detail_route_args.tcl flow/extract_routed.tcl
+	rm -f $@
+	$(ECO_HOLD) $(ECO_ORFS) SF_SDC_FILE=eco/sf_slice_eco.func.sdc RUN_SCRIPT=flow/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_hold run
+
+# Then setup (-150.2 ps at SS on release 1.0's ECO, SO21eco) by the Vt-swap
+# stage. The swaps keep every place and wire, and the specification allows
+# Vt swaps in the ECO within the SLVT cap.
+ECO_VT = VT_INPUT=6_0_eco_hold.odb VT_SDC=6_0_eco_hold.sdc VT_OUTPUT=6_0_eco_vt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_hold.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/extract_routed.tcl
 	rm -f $(ECO_RESULTS)/6_0_eco_vt.odb $(ECO_RESULTS)/6_0_eco_vt_swaps.tsv
 	$(ECO_VT) $(ECO_ORFS) SF_SDC_FILE=eco/sf_slice_eco.func.sdc RUN_SCRIPT=flow/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_swap run
 	$(ECO_VT) $(ECO_ORFS) RUN_SCRIPT=flow/vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply run

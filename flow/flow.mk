@@ -105,7 +105,16 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(if $(filter 0,$(FLOW_ROUTE_ANTENNA)),SKIP_ANTENNA_REPAIR_POST_DRT=1) \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell
 
-# Between the router and the final stage stands the setup repair by Vt
+# After the router, hold is repaired on the extracted routed database
+# (stage 5_4_hold, flow/hold_eco.tcl): delay cells ahead of the short
+# endpoints, every other cell and wire kept, and the changed nets routed
+# alone.
+$(FLOW_RESULTS)/5_4_hold.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/hold_eco.tcl flow/hold_chains.tcl \
+    flow/detail_route_args.tcl flow/extract_routed.tcl
+	rm -f $@
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold run
+
+# Between the hold repair and the final stage stands the setup repair by Vt
 # swap on the extracted routed database (stage 5_4_vt): flow/vt_swap.tcl
 # finds the swaps and flow/vt_apply.tcl makes them, keeping every place and
 # wire. With FLOW_ECO=1 the timing repair on the routed database
@@ -119,7 +128,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 else
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/vt_swap.tcl flow/vt_apply.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_hold.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/extract_routed.tcl
 	rm -f $(FLOW_RESULTS)/5_4_vt.odb $(FLOW_RESULTS)/5_4_vt_swaps.tsv
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap run
 	$(ORFS) RUN_SCRIPT=flow/vt_apply.tcl RUN_LOG_NAME_STEM=5_4_vt_apply run

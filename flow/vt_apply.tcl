@@ -5,7 +5,7 @@
 # wire stays, and writes 5_4_vt.odb. Fails on a swap to another footprint,
 # an instance or master not found, or a net that loses its wire.
 
-set vt_input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "5_3_fillcell.odb"}]
+set vt_input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "5_4_hold.odb"}]
 set vt_output [expr {[info exists ::env(VT_OUTPUT)] ? $::env(VT_OUTPUT) : "5_4_vt"}]
 read_db $::env(RESULTS_DIR)/$vt_input
 set block [ord::get_db_block]

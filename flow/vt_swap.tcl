@@ -1,7 +1,8 @@
 # Setup repair by threshold-voltage swap on the routed database: the swaps
 #
-# Reads the routed, filled database (5_3_fillcell.odb), extracts it, and
-# finds the Vt swaps that repair setup, with clock nets, the cells on them,
+# Reads the routed, filled database after the hold repair (5_4_hold.odb,
+# flow/hold_eco.tcl), extracts it, and finds the Vt swaps that repair
+# setup, with clock nets, the cells on them,
 # registers, clock gates and macros untouched. ASAP7's R, L and SL cells of
 # one function and drive share their footprint and pin shapes (the kit's
 # LEF), so a swap keeps every place and every wire. The resizer drops the
@@ -16,8 +17,8 @@
 
 # Stage files: the frozen flow's unless set. The I/O ECO runs this stage
 # on its own route (VT_INPUT, VT_SDC and VT_OUTPUT from eco/eco.mk).
-set vt_input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "5_3_fillcell.odb"}]
-set vt_sdc [expr {[info exists ::env(VT_SDC)] ? $::env(VT_SDC) : "5_1_grt.sdc"}]
+set vt_input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "5_4_hold.odb"}]
+set vt_sdc [expr {[info exists ::env(VT_SDC)] ? $::env(VT_SDC) : "5_4_hold.sdc"}]
 set vt_output [expr {[info exists ::env(VT_OUTPUT)] ? $::env(VT_OUTPUT) : "5_4_vt"}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -28,17 +29,8 @@ set ::clock_tree_built 1
 source $::env(SF_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/$vt_output.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-puts "Before the swaps, extracted:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+source flow/extract_routed.tcl
+sf_extract_routed $vt_output
 
 set block [ord::get_db_block]
 

@@ -110,11 +110,20 @@ Each step names the run record that decided it.
 - Two timing repairs run at global routing (R17): one on the global
   route's clock arrivals with placement estimates, one on the global route
   itself with delay-cell chains for what hold repair leaves.
-- After the router, setup is repaired by Vt swaps alone, keeping every
-  place and wire (`flow/vt_swap.tcl` lists the swaps on the extracted
-  database, `flow/vt_apply.tcl` makes them in a session without the
-  resizer, which drops the wires it touches). The I/O ECO ends with the
-  same stage on its own route.
+- After the router, hold is repaired on the extracted database by delay
+  cells ahead of each endpoint below 5 ps at FF, or ahead of its short
+  branch where the endpoint has no setup slack to give; every other cell
+  keeps its place and every other net its wire (`flow/hold_eco.tcl`;
+  probe H1 on a copy of R23's routed database). Then
+  setup is repaired by Vt swaps alone, keeping every place and wire
+  (`flow/vt_swap.tcl` lists the swaps on the extracted database,
+  `flow/vt_apply.tcl` makes them in a session without the resizer, which
+  drops the wires it touches). The I/O ECO ends with both stages on its
+  own route.
+- The hold chains of the tree stage and of both repairs at global routing
+  take endpoints below their margin. Up to commit 4efc41c the margin
+  reached the path search in the wrong unit and read as 0 ps, so only
+  endpoints already negative got chains (`flow/hold_chains.tcl`).
 - Clock gates with more than 32 registers are cloned, and the gate and
   each clone stand at the centre of their group of registers. After the
   tree, clock nets whose sinks spread over 60 um, or whose estimated sink
