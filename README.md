@@ -111,10 +111,12 @@ Each step names the run record that decided it.
   route's clock arrivals with placement estimates, one on the global route
   itself with delay-cell chains for what hold repair leaves.
 - After the router, hold is repaired on the extracted database by delay
-  cells ahead of each endpoint below 5 ps at FF, or ahead of its short
-  branch where the endpoint has no setup slack to give; every other cell
-  keeps its place and every other net its wire (`flow/hold_eco.tcl`;
-  probe H1 on a copy of R23's routed database). Then
+  cells ahead of each endpoint below 10 ps at FF, or ahead of its short
+  branch where the endpoint has no setup slack to give. Every other cell
+  keeps its place, and every signal net but the clock nets is routed
+  again, since a route of the changed nets alone among kept wires failed
+  on this floorplan (`flow/hold_eco.tcl`; probe H1 on a copy of R23's
+  routed database). Then
   setup is repaired by Vt swaps alone, keeping every place and wire
   (`flow/vt_swap.tcl` lists the swaps on the extracted database,
   `flow/vt_apply.tcl` makes them in a session without the resizer, which
