@@ -233,32 +233,42 @@ proc eco_legalize {round} {
   utl::info FLW 953 "Round $round: $added cells added and $resized resized since the frozen database"
   log_cmd detailed_placement
 
-  set reverted 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      continue
+  # The placer runs again after each revert, with the reverted cells
+  # locked, until no frozen cell has moved: on R23 (run E28) the second run
+  # moved a resized cell that the first had left in place (input610 by
+  # 0.162 um), and SO23eco's frozen placement failed on it.
+  for {set pass 1} {1} {incr pass} {
+    set reverted 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} {
+        continue
+      }
+      lassign [dict get $before $name] location orient master
+      if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
+        continue
+      }
+      if {[lsearch -exact $locked $inst] >= 0} {
+        utl::error FLW 958 "Locked frozen cell $name moved"
+      }
+      set dx [ord::dbu_to_microns [expr {[lindex [$inst getLocation] 0] - [lindex $location 0]}]]
+      set dy [ord::dbu_to_microns [expr {[lindex [$inst getLocation] 1] - [lindex $location 1]}]]
+      utl::info FLW 959 [format "Round %d: resized cell %s (%s) moved by %.3f um, %.3f um: back to %s at its frozen place" \
+        $round $name [[$inst getMaster] getName] $dx $dy $master]
+      replace_cell $name $master
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      lappend barred $inst
+      incr reverted
     }
-    lassign [dict get $before $name] location orient master
-    if {[$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
-      continue
+    if {!$reverted} {
+      break
     }
-    if {[lsearch -exact $locked $inst] >= 0} {
-      utl::error FLW 958 "Locked frozen cell $name moved"
+    if {$pass == 5} {
+      utl::error FLW 961 "Round $round: frozen cells still move after five legalizations"
     }
-    set dx [ord::dbu_to_microns [expr {[lindex [$inst getLocation] 0] - [lindex $location 0]}]]
-    set dy [ord::dbu_to_microns [expr {[lindex [$inst getLocation] 1] - [lindex $location 1]}]]
-    utl::info FLW 959 [format "Round %d: resized cell %s (%s) moved by %.3f um, %.3f um: back to %s at its frozen place" \
-      $round $name [[$inst getMaster] getName] $dx $dy $master]
-    replace_cell $name $master
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-    lappend barred $inst
-    incr reverted
-  }
-  if {$reverted} {
     log_cmd detailed_placement
   }
   foreach inst $locked {
@@ -315,6 +325,9 @@ foreach inst [$block getInsts] {
 set frozen_count [dict size $before]
 utl::info FLW 954 [format "Cells added or changed: %d (%d of them moved) of %d frozen cells besides fill, %.2f%%" \
   $changed $moved $frozen_count [expr {100.0 * $changed / $frozen_count}]]
+if {$moved} {
+  utl::error FLW 962 "$moved frozen cells moved; the specification allows none"
+}
 
 set destroyed 0
 dict for {name net} $touched {
