@@ -107,9 +107,9 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 
 # After the router, hold is repaired on the extracted routed database
 # (stage 5_4_hold, flow/hold_eco.tcl): delay cells ahead of the short
-# endpoints, every other cell kept in place, and every signal net but the
-# clock nets routed again (about an hour on 8 threads); with no short
-# endpoint the stage copies its input.
+# endpoints, every other cell kept in place, and every net routed again
+# (about an hour on 8 threads); with no short endpoint the stage copies its
+# input.
 $(FLOW_RESULTS)/5_4_hold.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/hold_eco.tcl flow/hold_chains.tcl \
     flow/detail_route_args.tcl flow/extract_routed.tcl
 	rm -f $@

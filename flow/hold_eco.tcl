@@ -7,25 +7,26 @@
 # endpoint has no setup slack to give (flow/hold_chains.tcl). Every cell
 # that was there keeps its place and master (LOCKED through the
 # legalization of the new cells). Where no endpoint is short, the input is
-# copied unchanged. Otherwise every signal net but the clock nets is routed
-# again, globally and in detail, as the I/O ECO routes (flow/eco_io.tcl):
-# the clock nets keep their wires. Writes 5_4_hold.odb and its SDC, which
-# the Vt-swap stage (flow/vt_swap.tcl) takes next.
+# copied unchanged. Otherwise every net is routed again, globally and in
+# detail, the clock nets too. Writes 5_4_hold.odb and its SDC, which the
+# Vt-swap stage (flow/vt_swap.tcl) takes next.
 #
 # Reason: the repairs at global routing time hold on the global route's
 # parasitics, and the extracted route reads less: R23's routed database
 # missed hold at FF by 19.7 ps on 82 endpoints (SO23), SRAM write enables
 # and R4-to-R5 words among them, where its global route read -12.0 ps on 7.
-# The margin is 10 ps since the route of every signal net moves hold again
-# (the I/O ECO's route on R23 read -17.2 ps where the frozen route read
-# -19.7 ps).
+# The margin is 10 ps since a new route moves hold again (the I/O ECO's
+# route on R23 read -17.2 ps at FF where the frozen route read -19.7 ps).
 #
-# Routing only the changed nets and keeping the other wires does not work
-# on this floorplan: on R12 the router's first pass ended with 3,785,525
-# violations (try E14), on R14 it stopped with DRT-1231 on a kept scan
-# enable (E19), and on a copy of R23 it had 1,504,470 violations at 30% of
-# its first pass (probe H1), where the route of every net starts at about
-# 24,000.
+# Keeping wires does not work here. Routing only the changed nets among
+# kept wires left 3,785,525 violations after the router's first pass on R12
+# (try E14), stopped with DRT-1231 on a kept scan enable on R14 (E19), and
+# had 1,504,470 violations at 30% of the first pass on a copy of R23 (probe
+# H1, try 4). Keeping the clock nets' wires alone, as the I/O ECO does,
+# ended the first pass on that copy with DRT-0206: 336 clock nets had pins
+# that their kept wires no longer reached (H1, try 5). The 590 new cells
+# stand beside the registers that those nets clock; the cause was not read
+# further.
 #
 # The I/O ECO runs this stage on its own route (HOLD_INPUT, HOLD_SDC and
 # HOLD_OUTPUT from eco/eco.mk).
@@ -109,15 +110,10 @@ if {[llength [$block getInsts]] != [dict size $before] + $added} {
 }
 global_route -end_incremental
 
-# Every signal net but the clock nets is routed again.
+# Every net is routed again.
 set destroyed 0
-set kept_clock 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getSigType] eq "CLOCK"} {
-    incr kept_clock
     continue
   }
   set wire [$net getWire]
@@ -126,7 +122,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-utl::info FLW 983 "Hold repair: $added cells added; wires removed before the route: $destroyed (clock nets kept: $kept_clock)"
+utl::info FLW 983 "Hold repair: $added cells added; wires removed before the route: $destroyed"
 
 # The layer adjustments are the flow's (flow/pre_global_route.tcl), and the
 # router's settings are the flow's (scripts/detail_route.tcl).
