@@ -7,15 +7,14 @@ the home node (south) and the snoop network (north). It holds 16
 the central gap between bank 1 and bank 2 and in the south band beneath
 the SRAMs. The slice is **not signed off** (see Status).
 
-Both revisions are built on the RTL of commit ee9c9f5. The frozen
-revision is run R22, the flow's ``make final`` on a clean clone of that
-commit (flow on 8 threads). SO22 is the whole ``signoff`` run on R22, made
-by ``make signoff``, which also ran the project's own checks and wrote the
-frozen revision's hand-off views. The ECO revision is run E27, the I/O ECO
-on R22's routed database, and SO22eco is the whole ``signoff`` run on
-E27. The
-pin positions, the outline and the views below were read from R22's and
-E27's final databases and their hand-off views, and every figure names its
+Both revisions are built on the RTL of commit ee9c9f5 by one ``make
+signoff`` from a clean clone of commit 4efc41c (flow on 8 threads). The
+frozen revision is run R23, and SO23 is the whole ``signoff`` run on it.
+The ECO revision is run E28, the I/O ECO on R23's routed database, and
+SO23eco is the whole ``signoff`` run on E28. The same ``make signoff`` ran
+the project's own checks and wrote both revisions' hand-off views. The
+pin positions, the outline and the views below were read from R23's and
+E28's final databases and their hand-off views, and every figure names its
 run. Release 1.0 (tag ``v1.0``, runs R21, E24, SO21 and SO21eco) was built
 on the RTL before commit ee9c9f5, and its figures are in the run records.
 
@@ -25,21 +24,21 @@ Outline
 =====================  ===============================  ==================
 figure                 value                            run
 =====================  ===============================  ==================
-die (um)               (0, 0) to (536.112, 136.080)     R22, E27
-core (um)              (2.160, 2.160) to                R22, E27
+die (um)               (0, 0) to (536.112, 136.080)     R23, E28
+core (um)              (2.160, 2.160) to                R23, E28
                        (533.952, 133.920)
-die area               72,954.1 um2                     SO22
-core area              70,068.9 um2                     SO22
-SRAM row (um)          x 2.160 to 533.932,              R22, E27
+die area               72,954.1 um2                     SO23
+core area              70,068.9 um2                     SO23
+SRAM row (um)          x 2.160 to 533.932,              R23, E28
                        y 49.920 to 133.920
-central gap (um)       x 193.1 to 343.1 (150.0 wide)    R22, E27
+central gap (um)       x 193.1 to 343.1 (150.0 wide)    R23, E28
 =====================  ===============================  ==================
 
 The core is 531.792 x 131.760 um (4.04 to 1) inside a margin of 2.16 um,
 and the die is under the specification's 73,000 um2. The block's origin is
 its lower left corner, with the home node side to the south. The ECO
-revision keeps the outline and the SRAM places (E27), and it moves no
-frozen cell (``make eco_checks`` on E27).
+revision keeps the outline and the SRAM places (E28), and it moves no
+frozen cell (``make eco_checks`` on E28).
 
 Pins
 ----
@@ -57,7 +56,7 @@ east.
 Frozen revision
 ~~~~~~~~~~~~~~~
 
-Read from R22's hand-off pin list (``sf_slice.pins.tsv``). E27's pin
+Read from R23's hand-off pin list (``sf_slice.pins.tsv``). E28's pin
 list has the same west and south rows.
 
 =====  ==========================================  =======  =====  ====================  =====
@@ -91,8 +90,8 @@ pins into the east fifth of the north edge, east of x 428.9 um.
 ``flow/eco_io.tcl`` puts them on M5 at the same pitch and in the same
 order, centred on the westmost channel top kept free in the east fifth
 (x 459.736 to 471.736 um), and writes ``probe_pin_order.tsv`` in the
-revision's results folder. The rows below are that file as E27 wrote it on
-R22, and E27's hand-off pin list gives the same positions.
+revision's results folder. The rows below are that file as E28 wrote it on
+R23, and E28's hand-off pin list gives the same positions.
 
 =====  ==========================================  =======  =====  ====================  =====
 edge   ports, in edge order                        dir      layer  first to last (um)    pitch
@@ -124,24 +123,24 @@ bounded to 943 ps from launch with no hold check, so the top needs no
 relation between the two clocks.
 
 The ``clk`` tree starts at the west pin and runs through a buffered trunk
-into the central gap (Specification, Clocks, resets and modes). With R22's
+into the central gap (Specification, Clocks, resets and modes). With R23's
 extracted parasitics (``make check_clock``, run by ``make signoff``):
 
 ======  =============================  ========  ==================  ========
 corner  clk at the registers           clk skew  ring_clk            ring_clk
         (min, mean, max)                         (min to max)        skew
 ======  =============================  ========  ==================  ========
-SS      532.6, 574.4, 754.3 ps         221.7 ps  143.4 to 159.5 ps   16.1 ps
-FF      345.5, 385.0, 562.8 ps         217.3 ps  89.2 to 104.8 ps    15.6 ps
+SS      554.0, 602.8, 708.5 ps         154.5 ps  143.5 to 187.5 ps   44.0 ps
+FF      361.1, 394.1, 490.9 ps         129.8 ps  89.1 to 122.8 ps    33.6 ps
 ======  =============================  ========  ==================  ========
 
 Both ``clk`` figures fail the clock check's limits of 60 ps of skew and
-400 ps of insertion (R22). The port budgets count from the mean arrival at
+400 ps of insertion (R23). The port budgets count from the mean arrival at
 the slice's registers, so the top must deliver ``clk`` to the pin earlier
-than to its own registers by about that mean: 574.4 ps at SS and 385.0 ps
-at FF (R22). The sign-off's own mean over the 225 ``clk`` port registers
-is 535.9 ps at SS and 359.6 ps at FF, and every port register lies within
-its skew window (SO22). The ECO revision keeps R22's clock tree and its
+than to its own registers by about that mean: 602.8 ps at SS and 394.1 ps
+at FF (R23). The sign-off's own mean over the 225 ``clk`` port registers
+is 563.4 ps at SS and 368.9 ps at FF, and every port register lies within
+its skew window (SO23). The ECO revision keeps R23's clock tree and its
 wires.
 
 Either reset may be asserted at any time, alone or with the other, and no
@@ -166,7 +165,7 @@ global placement (``flow/scan_stitch.tcl``), chain 0 over the ``ring_clk``
 registers and chains 1 to 15 in bands from south to north. Their order is
 in ``scan_chains.tsv`` in the flow's results folder. Each scan flop shifts
 through its inverting output (SDFH, QN), so a chain with an odd number of
-flops returns its input inverted. Shifting every chain of R22's final
+flops returns its input inverted. Shifting every chain of R23's final
 database (``make scan_flush``, 869 shifts, run by ``make signoff``) gave:
 
 ==========================  ========  ==========  ============
@@ -176,12 +175,11 @@ chains                      clock     flops each  at scan_out
 1 to 15                     clk       741         inverted
 ==========================  ========  ==========  ============
 
-That is 11,241 scan flops, every scan flop of R22's netlist. The flush is
-a functional simulation without delays. In SO22 shift setup passes at
-every corner (worst +476.5 ps at SS), and shift hold misses at every
-corner, by up to 93.8 ps at FF on 306 endpoints (71.1 ps on 50 at TT,
-44.2 ps on 29 at SS), the worst from ``scan_en`` to the scan enables of
-the way check's R3 registers.
+That is 11,241 scan flops, every scan flop of R23's netlist. The flush is
+a functional simulation without delays. In SO23 shift setup passes at
+every corner (worst +491.4 ps at SS). Shift hold misses by 19.7 ps at FF
+on 82 endpoints and by 11.6 ps at TT on 2, the same counts and worst paths
+as in the functional mode (Status), and is met at SS.
 
 Port budgets
 ------------
@@ -207,39 +205,40 @@ every port and ``scan_en``, shift          both      50%, 5 ns          50%, 5 n
 
 The scan ports get a nominal 10% in functional mode, where they carry
 nothing, so only the shift budget binds. ``rst_n`` and ``ring_rst_n`` have
-only the 943 ps bound above. In SO22 the constraints pass, and every one
+only the 943 ps bound above. In SO23 the constraints pass, and every one
 of the 225 ``clk`` port registers lies inside the skew window that
 sign-off allows (47.15 ps from the mean at SS), the worst
-``u_ingress.r0_data[31]`` 33.9 ps early at SS, so the budgets hold as
-written. The frozen revision's worst port paths in SO22 are an output
-setup slack of +92.0 ps at SS (``probe_req_data[46]``) and an output hold
-slack of +33.0 ps at FF (``lookup_rsp_valid``).
+``u_ingress.r1_operation[12]`` 35.0 ps early at SS, so the budgets hold as
+written. The frozen revision's worst port paths in SO23 are an output
+setup slack of +127.4 ps at SS (``probe_req_data[46]``) and an output hold
+slack of +32.3 ps at FF (``probe_req_data[33]``).
 
 The table below gives the ECO revision's port paths as the worst setup
 slack at SS per group, with the revision's constraints, and the longest
-distance from a pin to its registers on E27. The first column is R22's
-final database with its own pins and the third is E27's, both with
-extracted parasitics (``make eco_ports``). The second is E27 before its
-route (``flow/eco_io.tcl`` log).
+distance from a pin to its registers on E28. The first column is R23's
+final database with its own pins and the third is E28's, both with
+extracted parasitics (``make eco_ports``, run on the databases of the
+``make signoff``). The second is E28 before its route
+(``flow/eco_io.tcl`` log).
 
 =========  ===  =============  ================  ===================  ========
-interface  dir  R22 pins,      E27 at global     E27 routed,          distance
+interface  dir  R23 pins,      E28 at global     E28 routed,          distance
                 extracted      routing (est.)    extracted            (um)
 =========  ===  =============  ================  ===================  ========
-lookup     in   +55.7 ps       +50.9 ps          +60.6 ps             20.2
-lookup     out  +216.0 ps      +197.4 ps         +205.3 ps            36.0
-probe      in   +106.2 ps      +14.8 ps          +5.2 ps              368.5
-probe      out  +90.0 ps       -23.4 ps          -1.3 ps              289.0
+lookup     in   +41.2 ps       +58.6 ps          +63.9 ps             20.2
+lookup     out  +217.6 ps      +194.4 ps         +201.7 ps            36.0
+probe      in   +90.1 ps       -12.3 ps          +26.0 ps             368.5
+probe      out  +127.4 ps      +36.6 ps          +22.0 ps             289.0
 =========  ===  =============  ================  ===================  ========
 
-On E27's final database one probe output misses its 45% budget by 1.3 ps,
-the probe inputs keep +5.2 ps, and FF hold is at least +29.5 ps in every
-group. SO22eco, with its own extraction, reads the worst output setup
-slack at SS as +0.7 ps (``probe_req_data[46]``). The 50% lookup budget
-leaves +60.6 ps at the lookup input registers and +205.3 ps at the
-outputs. The ECO's repair runs twice before its route with 60 ps of
-margin, the second time on global-routing estimates, where it left one
-probe output 23.4 ps short (E27).
+On E28's final database every group meets its budget, the probe outputs
+by 22.0 ps and the probe inputs by 26.0 ps, and FF hold is at least
++28.9 ps in every group. SO23eco, with its own extraction, reads the worst
+output setup slack at SS as +22.9 ps (``probe_req_data[46]``). The 50%
+lookup budget leaves +63.9 ps at the lookup input registers and +201.7 ps
+at the outputs. The ECO's repair runs twice before its route with 60 ps
+of margin, the second time on global-routing estimates, where it left one
+probe input 12.3 ps short (E28).
 
 Supplies, power and IR drop
 ---------------------------
@@ -247,37 +246,39 @@ Supplies, power and IR drop
 ``VDD`` and ``VSS`` are pins on M8 straps, 1.6 um wide, that run east to
 west across the core from x 2.160 to 533.952 um, one strap of each net
 every 10.8 um: 12 ``VDD`` straps centred at y 6.760 to 125.560 um and 13
-``VSS`` straps at y 4.160 to 133.760 um (R22's and E27's LEF abstracts).
-The top joins every strap from its M9. SO22 measured, on R22:
+``VSS`` straps at y 4.160 to 133.760 um (R23's and E28's LEF abstracts).
+The top joins every strap from its M9. SO23 measured, on R23:
 
 =====================  ===============  ===============  ============
 figure                 value            share of the     left for the
                                         3% on the rail   levels above
 =====================  ===============  ===============  ============
-power on the workload  120.0 mW
-static drop, ``VDD``   1.82% (12.8 mV)  61%              1.18%
-static drop, ``VSS``   1.71% (12.0 mV)  57%              1.29%
+power on the workload  121.5 mW
+static drop, ``VDD``   0.92% (6.4 mV)   31%              2.08%
+static drop, ``VSS``   0.87% (6.1 mV)   29%              2.13%
 =====================  ===============  ===============  ============
 
-The ECO revision (SO22eco on E27) draws 120.1 mW, with a static drop of
-1.81% on ``VDD`` and 1.73% on ``VSS`` at the same places. Of the frozen
+The ECO revision (SO23eco on E28) draws 121.6 mW, with a static drop of
+0.94% on ``VDD`` and 0.89% on ``VSS`` at the same place. Of the frozen
 revision's power, the 16 SRAMs take 96.5 mW (48.5 mW from the fakeram
 Liberty and 3 mW per macro from the sign-off configuration) and the clock
-network 13.1 mW (SO22). The drop is the block's own, with ideal supplies
+network 14.6 mW (SO23). The drop is the block's own, with ideal supplies
 at its M8 pin shapes. The specification's limit is 3% per rail (21 mV at
-0.7 V). In a hierarchy the drops of the levels add, so the slice uses 61%
-of the chip's ``VDD`` budget and 57% of its ``VSS`` budget, and the levels
+0.7 V). In a hierarchy the drops of the levels add, so the slice uses 31%
+of the chip's ``VDD`` budget and 29% of its ``VSS`` budget, and the levels
 above, from the bumps to the slice's M8 pins, have what is left. The worst
-drop is in the mouth of the 18 um channel beside bank 1's presence SRAM,
-at a buffer of the clock trunk at (174.4, 57.0) um on ``VDD`` and at an
-SRAM clock buffer at (174.7, 57.2) um on ``VSS`` (SO22). The activity
+drop on both rails is at a clock split buffer (``clk_split_8226548``) at
+(174.6, 84.5) um, in the 18 um channel beside bank 1's presence SRAM.
+R22's drop was twice as large (1.82% on ``VDD``, SO22), at a buffer of the
+clock trunk in the same channel's mouth; why it halved was not read. The
+activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 Keep-outs and routing layers
 ----------------------------
 
 Signals are routed on M2 to M7 (``flow/config.mk``), with M1 inside the
-cells, and SO22's routing check passes against the sign-off limit of M7 as
+cells, and SO23's routing check passes against the sign-off limit of M7 as
 the top signal layer. M8 carries the supply straps only. The power
 grid (``flow/pdn.tcl``) uses these layers:
 
@@ -295,7 +296,7 @@ M8     straps, the supply pins                  1.6 um    10.8 um
 
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``,
 so that the layers that the slice uses, M1 to M8, are obstructed over the
-block, and the top routes over the slice on M9 and above. R22's and E27's
+block, and the top routes over the slice on M9 and above. R23's and E28's
 abstracts obstruct M1 to M8 (and the implant layers) from x 0 to
 533.952 um over the full height, so the 2.16 um strip along the east edge
 is left open. Neither the specification nor the flow gives a halo around
@@ -306,10 +307,10 @@ rows are cut for taps (``MACRO_ROWS_HALO_X`` and ``_Y``), and its power grid
 the same, but no instance halo (``flow/macro_place.tcl``). The channels
 between SRAMs are 12, 12, 15 and 18 um wide from each core edge toward the
 gap. Cells are kept out of each channel mouth (soft, y 47.92 to 57.92 um in
-R22), the rest of a channel is filled to 50% at most (25% beside the gap),
+R23), the rest of a channel is filled to 50% at most (25% beside the gap),
 and the top 10 um of the two channels in the east fifth is kept free for
 the ECO's probe repeaters (soft, x 459.736 to 471.736 and 505.204 to
-517.204 um, y 123.92 to 133.92 um in R22).
+517.204 um, y 123.92 to 133.92 um in R23).
 
 Figures that are estimates
 --------------------------
@@ -319,19 +320,19 @@ sign-off and the hand-off models read at SS and at FF alike, with twice the
 cell derate (10%) on it. Every figure that includes an SRAM arc is
 therefore an estimate:
 
-* slack into and out of the SRAMs: in R22 (``make check_clock``) SRAM
-  input hold at FF misses by 13.9 ps (a write enable of bank 1), SRAM
-  input setup at SS passes by 49.5 ps and SRAM output setup at SS by
-  101.2 ps. SO22's worst setup path (+0.7 ps at SS, R3 to R4 in the way
-  check) touches no SRAM, and its worst hold path at SS (-20.8 ps) starts
-  at an SRAM read output;
-* the SRAMs' power and the IR drop that follows (96.5 of 120.0 mW,
-  VDD 1.82%, VSS 1.71%, SO22);
+* slack into and out of the SRAMs: in R23 (``make check_clock``) SRAM
+  input hold at FF misses by 19.7 ps (a write enable of bank 1), SRAM
+  input setup at SS passes by 54.4 ps and SRAM output setup at SS by
+  53.9 ps. SO23's worst setup path (+0.02 ps at SS, from the update
+  queue to bank 3's tag word) touches no SRAM, and its worst hold path at
+  FF (-19.7 ps) ends at the SRAM write enable above;
+* the SRAMs' power and the IR drop that follows (96.5 of 121.5 mW,
+  VDD 0.92%, VSS 0.87%, SO23);
 * any arc of the hand-off Liberty models through an SRAM. Every lookup and
   probe port goes straight to or from a flip-flop beside its pin
   (Specification, Floorplan), so the port arcs include none.
 
-DRC and LVS take the SRAMs as black boxes with their LEF pins (SO22).
+DRC and LVS take the SRAMs as black boxes with their LEF pins (SO23).
 
 Revisions
 ---------
@@ -339,9 +340,9 @@ Revisions
 ==========================  ==================================  ==================================
                             ``sf_slice`` (frozen)               ``sf_slice_eco`` (I/O ECO)
 ==========================  ==================================  ==================================
-database                    the flow's routed database (R22)    ``flow/eco_io.tcl`` on the frozen
+database                    the flow's routed database (R23)    ``flow/eco_io.tcl`` on the frozen
                                                                 routed database, then the Vt-swap
-                                                                stage (E27 on R22)
+                                                                stage (E28 on R23)
 lookup budget               40%, 377.2 ps                       50%, 471.5 ps
 probe pins                  middle of the north edge            east fifth of the north edge
 functional SDC              ``flow/sf_slice.func.sdc``          ``eco/sf_slice_eco.func.sdc``
@@ -353,24 +354,27 @@ Liberty library names       ``sf_slice_ss``, ``sf_slice_ff``    ``sf_slice_eco_s
 The ECO revision keeps the ports, clock tree, logic up to sizes and
 buffers, outline, pin order, every pin but the probe pins and the cell
 places. It may add or move at most 3% of the instances (``make
-eco_checks``) and must be equivalent to the frozen final netlist. On R22,
-E27's repair added 151 buffers and resized 22 cells in place, 173 of
-87,385 frozen cells (0.20%), and moved none. The 17 resized cells that
-the legalization would have moved (14 in the first round, 3 in the
-second) took their frozen size and place back. It keeps the 3,993 clock
+eco_checks``) and must be equivalent to the frozen final netlist. On R23,
+E28's repair added 151 cells and changed 33 frozen ones, 184 against
+86,969 frozen cells (0.21%). The 15 resized cells that the
+legalization moved took their frozen size and place back, but the last
+legalization moved one more resized cell, ``input610``, by 0.162 um, and
+the script did not check again; the locked ``frozen`` table allows no
+moved cell, so SO23eco fails there. The script now legalizes again until
+no frozen cell has moved (commit cc37a27). The ECO keeps the 5,758 clock
 nets' wires and routes every other net again, so its timing differs from
 the frozen revision's on paths that it did not edit.
 
-The ECO now ends with the frozen flow's Vt-swap stage on its own route
-(``flow/vt_swap.tcl`` and ``flow/vt_apply.tcl``), which release 1.0's ECO
-did not have. On E27 it swapped 90 cells to a faster threshold voltage at
-their size and place, which took setup at SS on the extracted route from
--91.4 ps to an estimated -30.8 ps (SO22eco reads -30.8 ps on the final
-database), with FF hold at -48.0 ps before and after. ``make eco_checks``
-on E27 counts 151 cells added, none moved or removed (0.17%, within the 3%
-limit) and 112 resized, with the probe pins in the east fifth and 5.22% of
-the logic cells SLVT. ``frozen`` passes in SO22eco, with the 75 probe pins
-as its listed exception. The views here are E27's.
+The ECO ends with the frozen flow's Vt-swap stage on its own route
+(``flow/vt_swap.tcl`` and ``flow/vt_apply.tcl``). On E28 it swapped 42
+cells to a faster threshold voltage at their size and place, which took
+setup at SS on the extracted route from -61.1 ps to an estimated -4.2 ps
+(SO23eco reads -4.2 ps on the final database), with FF hold at -17.2 ps
+before and after. ``make eco_checks`` on E28 counts 152 cells added or
+moved (0.17%, within the 3% limit), with the probe pins in the east fifth
+and 4.41% of the logic cells SLVT. ``frozen`` passes in SO23eco on ports,
+clock tree, logic, outline, pin order and pins, with the 75 probe pins as
+its listed exception, and fails on placement. The views here are E28's.
 
 Both revisions have the same ports and the same cell name, ``sf_slice``, so
 the top's netlist is the same either way and the top loads the views of
@@ -416,52 +420,51 @@ The SDC's port delays name a register clock pin inside the slice, which
 takes the slice instance's path in flat timing at the top. The Liberty
 models leave out the outside driver, which would otherwise sit in every
 arc, and there is no shift-mode model. Both corners' libraries include the
-typical SRAM view. In the ``make signoff`` of SO22, ``make handoff
-REVISION=sf_slice`` wrote every view of the frozen revision from R22 with
-the scripts of commit 163ba53 (first line of its ``MANIFEST``). ``make
-handoff REVISION=sf_slice_eco`` wrote every view of the ECO revision from
-E27 with the scripts of commit 3713def.
+typical SRAM view. In the ``make signoff`` of R23, ``make handoff
+REVISION=sf_slice`` wrote every view of the frozen revision from R23, and
+``make handoff REVISION=sf_slice_eco`` every view of the ECO revision from
+E28, with the scripts of commit 4efc41c (first line of each
+``MANIFEST``).
 
 Status
 ------
 
-Neither revision is signed off. SO22 on R22 ends SIGNOFF OPEN with 25
+Neither revision is signed off. SO23 on R23 ends SIGNOFF FAIL with 25
 checks passing: equivalence, the bench on RTL and netlist, the comparison
 with the RTL, coverage, mutants, crossings, structure, placement, the power
 grid and IR drop, routing, DRC, LVS, the constraints and port register
-skew among them. DRC passes again on R22 with ``--seed 2``, which draws
-another 152 of the die's 756 windows. Its three open classes are on the
-pending list. SO22eco on E27 ends SIGNOFF FAIL with 26 checks passing,
-the same 25 and ``frozen`` (ports, clock tree, logic, outline, pin order,
-pins and placement). Its clocks and electrical classes are open.
-Slack failed it because the pending rows that it read were written for
-E24 and had no row for hold at SS and TT. The pending list has since
-been given a row for every failing item of SO22eco.
+skew among them. Slack failed it only because two pending rows, for hold
+at SS, had nothing under them; with them taken off the list, slack,
+clocks and electrical read OPEN (SO23k). SO23eco on E28 ends SIGNOFF FAIL
+with 25 checks passing, equivalence against the frozen netlist among
+them. It fails on ``frozen`` placement (one moved cell, above) and on the
+same two empty rows; with the rows taken off and the moved cell listed,
+slack, clocks, electrical and frozen read OPEN (SO23ecok).
 
 ==================  ====================================  ====================================
-class               ``sf_slice`` (SO22)                   ``sf_slice_eco`` (SO22eco)
+class               ``sf_slice`` (SO23)                   ``sf_slice_eco`` (SO23eco)
 ==================  ====================================  ====================================
-setup               met at every corner (+0.7 ps at SS,   -30.8 ps at SS on 2 of 24,452
-                    +199.8 ps at TT, +273.0 ps at FF)     endpoints (TNS -50.5 ps), met at TT
-                                                          and FF
-hold                -47.8 ps at FF on 274 of 24,448       -48.0 ps at FF on 298 endpoints,
-                    endpoints, -20.8 ps at SS on 13,      -17.9 ps at SS on 8, -11.2 ps at TT
-                    -11.7 ps at TT on 18, and -93.8 ps    on 13, and -96.1 ps at FF in shift
-                    at FF in shift
-electrical          slew over 320 ps on 97 pins at SS,    slew over 320 ps on 166 pins at SS,
-                    worst 544.7 ps                        worst 455.1 ps
+setup               met at every corner (+0.02 ps at SS,  -4.2 ps at SS on 1 of 24,452
+                    +203.2 ps at TT, +282.7 ps at FF)     endpoints, met at TT and FF
+hold                -19.7 ps at FF on 82 of 24,448        -17.2 ps at FF on 104 endpoints,
+                    endpoints, -11.6 ps at TT on 2, met   -9.4 ps at TT on 2, met at SS, the
+                    at SS, the same in shift              same in shift
+electrical          slew over 320 ps on 121 pins at SS,   slew over 320 ps on 158 pins at SS,
+                    worst 470.1 ps                        worst 460.2 ps
 clocks              clock-pin slew at TT over 60 ps on    clock-pin slew at TT over 60 ps on
-                    193 pins, worst 259.0 ps              200 pins, worst 231.7 ps
-clock skew and      221.7 ps and 754.3 ps at SS, 217.3    not measured
-insertion (own)     ps and 562.8 ps at FF, against 60
+                    38 pins, worst 144.6 ps               39 pins, worst 137.4 ps
+clock skew and      154.5 ps and 708.5 ps at SS, 129.8    not measured
+insertion (own)     ps and 490.9 ps at FF, against 60
                     and 400 ps (``make check_clock``
-                    on R22)
-frozen              not applicable                        passes
+                    on R23)
+frozen              not applicable                        fails on placement (one cell moved
+                                                          by 0.162 um)
 ==================  ====================================  ====================================
 
-The R22 run record traces the hold misses to the way check's R3 clock
-gate, which sits on a slow leaf of the tree, so the R3 word is clocked
-about 250 ps after the SRAMs that feed it.
+The hold misses come from the flow of commit 4efc41c, which had no hold
+repair after the router and whose hold chains at global routing took only
+endpoints already negative. The flow now has both (``runs/H1-hold-eco.rst``),
+and the layout of both revisions on it, R24, is under way.
 
 The pending list gives each open item of both revisions with its cause.
 Until these close, views made from these databases are fit for

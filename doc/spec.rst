@@ -610,8 +610,10 @@ which the flow builds, and ``sf_slice_eco``, which the I/O ECO builds from
 the frozen revision's routed database (``make eco_io``, script
 ``flow/eco_io.tcl``). The ECO raises the lookup ports' input and output
 delays from 40% to 50% of ``clk`` in func mode (``eco/sf_slice_eco.func.sdc``)
-and moves the 75 probe pins into the east fifth of the north edge. As
-built on the frozen revision of run R22 (run E27):
+and moves the 75 probe pins into the east fifth of the north edge. The
+figures below are of run E28, built on the frozen revision of run R23 by
+the ECO of commit 4efc41c, which had neither the hold repair nor the
+repeated legalization described here:
 
 * The probe pins keep the frozen bus order and the frozen layer and pitch
   (M5, 0.576 um) and are centred over the westmost channel top that the
@@ -621,29 +623,35 @@ built on the frozen revision of run R22 (run E27):
   each lookup and probe port may be sized or buffered, and no register or
   clock gate may be resized. A net that also reaches a cell beyond that
   depth stays as it is, since the resizer cannot buffer a net with a
-  load that it must not touch (E27: 647 cells and 539 nets in the scope,
-  110 nets kept out). The repair runs twice with 60 ps of setup margin,
-  first on placement estimates, then on global-routing estimates; E27
-  added 151 buffers and resized 22 cells.
+  load that it must not touch (E28: 652 cells and 542 nets in the scope,
+  113 nets kept out). The repair runs twice with 60 ps of setup margin,
+  first on placement estimates, then on global-routing estimates; E28
+  added 151 buffers and changed 33 frozen cells.
 * No frozen cell moves. The placer runs with every frozen cell locked but
-  those resized; a resized cell that it would move takes its frozen size
-  and place back and is not sized again (17 cells in E27).
-* The clock tree is untouched, cells and wires: the 3,993 clock nets keep
+  those resized; a resized cell that it moves takes its frozen size and
+  place back and is not sized again, and the placer runs again until no
+  frozen cell has moved. E28 reverted 15 cells, but its script ran the
+  placer once more without checking, which moved one resized cell by
+  0.162 um.
+* The clock tree is untouched, cells and wires: the 5,758 clock nets keep
   their frozen routes. Every other signal net is routed again, since
   keeping the frozen wires of the untouched nets stopped the router (E19)
-  or left millions of violations (E14).
+  or left millions of violations (E14, H1).
 * The second routing of the untouched nets does not reproduce the frozen
-  routes, so the flow's Vt-swap stage runs again on the ECO's route. It
+  routes, so the flow's two repairs on the routed database run again on
+  the ECO's route: the hold repair (``flow/hold_eco.tcl``), which adds
+  delay cells and routes again, then the Vt-swap stage. The Vt-swap stage
   swaps threshold voltage only, on cells that are neither registers,
   clock gates, delay cells nor on a clock net, so every place and wire
-  stays. In E27 it took setup at SS from -91.4 ps to -30.8 ps with 90
-  swaps.
-* Limits: at most 3% of the frozen instances added or moved (E27: 0.17%
-  added, none moved), the SLVT share within 28% (5.22%), and the netlist
-  equivalent to the frozen final netlist. ``signoff/sf_slice_eco.toml``
-  checks the frozen database against the ECO's (ports, clock tree, logic,
-  outline, pin order, pins but the probe pins, placement), and ``make
-  eco_checks`` measures the share, the pin positions and the SLVT share.
+  stays. In E28 it took setup at SS from -61.1 ps to -4.2 ps with 42
+  swaps, and hold at FF stayed at -17.2 ps.
+* Limits: at most 3% of the frozen instances added or moved (E28: 0.17%,
+  151 added and one moved), the SLVT share within 28% (4.41%), and the
+  netlist equivalent to the frozen final netlist.
+  ``signoff/sf_slice_eco.toml`` checks the frozen database against the
+  ECO's (ports, clock tree, logic, outline, pin order, pins but the probe
+  pins, placement), and ``make eco_checks`` measures the share, the pin
+  positions and the SLVT share.
 
 Verification plan
 -----------------

@@ -5,8 +5,10 @@ Both revisions on the mended tree stage (R23)
 the tree stage of ``runs/CK10-clock-split.rst``) with an empty build folder,
 flow on 8 threads, started at 07:18. Three probes of the tree stage and a
 local CI run shared the machine with it, so its times are not comparable
-with R22's. This record is of the stages that had run when it was written;
-the run had not reached its sign-off steps.
+with R22's. The run was stopped during its first sign-off steps, and
+``make signoff`` was run again in the same clone and build folder at
+12:42. Make found the frozen revision final, ran its sign-off steps whole
+and built the I/O ECO from its first stage.
 
 Stage times
 -----------
@@ -126,30 +128,145 @@ is level, and skew and insertion at SS, insertion at FF and the SRAM input
 hold are worse. The check fails on skew and insertion at both corners and
 on the SRAM input hold at FF.
 
-The first sign-off checks (partial)
------------------------------------
+The frozen revision's sign-off (SO23)
+-------------------------------------
 
-The ``signoff run signoff/sf_slice.toml -j 6 --record`` step of the same
-``make signoff`` started at 11:35 beside the I/O ECO. When this record
-was written (11:57) it had printed these checks; the run and its
-report had not ended, so nothing here is a verdict:
+The ``signoff run signoff/sf_slice.toml -j 6 --record`` step of the
+resumed ``make signoff`` ran from 12:42 to 13:51 beside the I/O ECO and
+ended ``SIGNOFF FAIL``: 25 checks pass, slack fails, clocks and
+electrical are open::
 
-- lock, size, structure, placement, design, grid, crossings, equiv, lvs,
-  macros, coverage, parasitics, corners and bench pass;
-- slack: 38 of 44 items pass, setup among them at every corner and mode.
-  Hold misses by -19.7 ps at FF on 82 endpoints (worst
-  ``u_bank_1.tag_write_enable[1]`` to ``u_bank_1.g_tag[1].u_tag.u_macro/we_in``)
-  and by -11.6 ps at TT on 2 (``r4_operation[24]`` to
-  ``r5_tag_word[58]``), the same in shift; hold at SS is met, so the
-  check fails on the two pending rows for hold at SS, which now have
-  nothing under them (SO22: -47.8 ps at FF on 274, -20.8 ps at SS,
-  -11.7 ps at TT, shift -93.8 ps at FF on 306);
-- electrical is open: slew over 320 ps on 121 pins at SS, 44 at TT and
-  52 at FF (SO22: 97, 24 and 20), worst 470.1 ps at
-  ``u_waycheck.r3_west_data[116]/D``.
+  SIGNOFF FAIL sf_slice (not signed off): 25 passed; failed: slack; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-By 12:13 it had also printed: power and IR pass, constrained and sdc pass,
-and clocks is open with 14 of 16 items: clock-pin slew at TT up to
-144.6 ps on 38 of 11,245 pins (``u_update_queue.g_entry[14].tag_word[37]``;
-SO22: 259.0 ps on 193, release 1.0: 162.8 ps on 293), the port register
-skew items passing.
+- slack fails on its two pending rows for hold at SS, which have nothing
+  under them: hold at SS is met (+6.6 ps). The other misses are open
+  under their rows: hold at FF -19.7 ps on 82 of 24,448 endpoints (worst
+  ``u_bank_1.tag_write_enable[1]`` to the write enable of
+  ``u_bank_1.g_tag[1]``'s SRAM), hold at TT -11.6 ps on 2
+  (``u_waycheck.r4_operation[24]`` to ``r5_tag_word[58]``), and the same
+  endpoints in shift. Setup is met at every corner: +0.02 ps at SS,
+  +203.2 ps at TT, +282.7 ps at FF; shift setup +491.4 ps at SS.
+- clocks: clock-pin slew at TT over 60 ps on 38 of 11,245 pins, worst
+  144.6 ps at ``u_update_queue.g_entry[14].tag_word[37]/CLK``; the port
+  register skew items pass.
+- electrical: slew over 320 ps on 121 pins at SS (worst 470.1 ps at
+  ``u_waycheck.r3_west_data[116]/D``), 44 at TT (409.9 ps) and 52 at FF
+  (382.0 ps); capacitance passes.
+- equiv, lvs, drc, routing (0 violations, 0 opens), gatesim (24 runs),
+  bench, coverage, power (121.5 mW at TT on the workload) and ir
+  (VDD 0.92%, VSS 0.87%) pass among the 25.
+
+======================  ===============  ===============  ==============
+item                    release 1.0      R22 (SO22)       R23 (SO23)
+======================  ===============  ===============  ==============
+setup at SS             -52.1 ps         +0.7 ps          +0.02 ps
+hold at FF              -11.3 ps on 14   -47.8 ps on 274  -19.7 ps on 82
+hold at SS              met              -20.8 ps on 13   met
+hold at TT              met              -11.7 ps on 18   -11.6 ps on 2
+shift hold at FF        as func          -93.8 ps on 306  as func
+clock-pin slew at TT    162.8 ps on 293  259.0 ps on 193  144.6 ps on 38
+slew over 320 ps at SS  269 pins         97 pins          121 pins
+======================  ===============  ===============  ==============
+
+Release 1.0's setup figure is SO21's before the Vt-swap stage existed.
+
+Where the misses stand, read on the routed database with its SPEF
+(``openroad`` sessions of one corner each, outside the flow):
+
+- Hold: ``find_timing_paths -path_delay min -slack_max 5`` finds 239
+  endpoints below 5 ps at FF, and ``-slack_max 5e-12`` finds 82, the same
+  as ``-slack_max 0``. ``flow/hold_chains.tcl`` gave its margins in that
+  second form, so the chains after the tree and at global routing took
+  only endpoints already negative (mended in commit a88e3a0). The worst
+  R4-to-R5 path is short through ``r4_operation[24]``'s branch into
+  ``_064555_/A1``, and the R5 register is clocked 107 ps after the R4
+  one; the long path into the same register comes through the gate's
+  other input.
+- Slew: the worst nets at TT are horizontal wires of 128 to 150 um with
+  one or two loads (R3's west data words among them), each driven by a
+  BUFx2 or BUFx3 that the placement repair put.
+- Clock-pin slew: the 38 pins lie on five leaf nets; the worst is a leaf
+  of 12 registers over 41.1 x 36.7 um behind a BUFx24, below the split's
+  60 um.
+
+``make check_clock_gate_case`` (commit 13a260b's target, which this
+clone's Makefile predates) on the routed database moved
+``u_bank_0.u_write_gate.gate_cell_clone1`` 100 um east, and the check
+failed there as it must (99.1 um on ``clk_split_net_7826543``).
+
+The I/O ECO (E28)
+-----------------
+
+The resumed ``make signoff`` built the I/O ECO on R23's routed database
+from 12:42 (``make eco_io``, 8 threads, beside SO23):
+
+- Repair scope: 652 cells and 542 nets, with 113 nets kept out of it for a
+  load outside (``FLW-0952``, ``FLW-0960``). Round 1 added 151 cells and
+  resized 32, round 2 resized 36; 15 resized cells that the legalization
+  moved took their frozen size and place back (``FLW-0959``).
+- ``FLW-0954``: 184 cells added or changed, 1 of them moved, of 86,969
+  frozen cells besides fill (0.21%). The moved cell is ``input610``: the
+  second legalization of round 2, after ``input609`` was reverted, moved
+  it by 0.162 um, and the script read no placement after that run. The
+  ECO went on; SO23eco's ``frozen`` check fails on it (below). Commit
+  cc37a27 mends the script.
+- Every signal net but the 5,758 clock nets lost its wire (73,807) and was
+  routed again: 0 violations after seven passes in 58.1 minutes, peak
+  22.1 GB (``26486 2086 969 19 2 2 0``).
+- The Vt-swap stage read setup at SS -61.1 ps and hold -17.2 ps on the
+  extracted route, and swapped 42 cells (one upsize of the resizer's Vt
+  move made a same-size swap, ``FLW-0971``); its estimate after the swaps
+  was -4.2 ps.
+
+The ECO's sign-off (SO23eco)
+----------------------------
+
+``signoff run signoff/sf_slice_eco.toml -j 6 --record``, from 14:23 to
+15:38::
+
+  SIGNOFF FAIL sf_slice_eco (not signed off): 25 passed; failed: frozen, slack; open: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+- frozen fails on placement: ``input610`` moved (above). Ports, clock
+  tree, logic, outline, pin order and pins pass, with the 75 probe pins
+  as the listed exception.
+- slack fails on its two pending rows for hold at SS, which have nothing
+  under them (hold at SS is met). Setup at SS misses by 4.2 ps on 1 of
+  24,452 endpoints, ``u_waycheck.r3_west_data[6]`` to
+  ``r4_tag_word[11]``: the launching R3 register (SDFHx1, which the
+  Vt-swap stage leaves alone) drives 22.5 fF on its rerouted net with
+  358.8 ps of slew. Hold misses at FF by 17.2 ps on 104 endpoints (worst
+  ``r4_operation[24]`` to ``r5_tag_word[58]``) and at TT by 9.4 ps on 2,
+  the same in shift.
+- clocks: clock-pin slew at TT over 60 ps on 39 pins, worst 137.4 ps at
+  the frozen revision's worst pin; port register skew passes.
+- electrical: slew over 320 ps on 158 pins at SS (worst 460.2 ps at
+  ``u_waycheck.r3_east_data[109]/D``), 51 at TT and 40 at FF.
+- equiv against the frozen final netlist, lvs, routing, gatesim (24
+  runs), rtl, power and ir pass among the others.
+
+======================  =====================  ===============  ====================
+item                    release 1.0 (SO21eco)  E27 (SO22eco)    E28 (SO23eco)
+======================  =====================  ===============  ====================
+setup at SS             -150.2 ps on 234       -30.8 ps on 2    -4.2 ps on 1
+hold at FF              -12.0 ps on 29         -48.0 ps on 298  -17.2 ps on 104
+hold at SS              met                    -17.9 ps on 8    met
+hold at TT              met                    -11.2 ps on 13   -9.4 ps on 2
+clock-pin slew at TT    165.6 ps on 292        231.7 ps on 200  137.4 ps on 39
+slew over 320 ps at SS  286 pins               166 pins         158 pins
+frozen                  passes                 passes           fails (1 moved cell)
+======================  =====================  ===============  ====================
+
+``make eco_checks`` passed: 152 frozen instances added or moved (0.17%),
+the probe pins in the east fifth, 4.41% SLVT, each with its failing case.
+``make eco_ports`` on E28 afterwards (from a checkout of commit
+26d6bd9, whose port scripts are 4efc41c's): lookup in +63.9 ps, out
++201.7 ps, probe in +26.0 ps, probe out +22.0 ps at SS, FF hold at least
++28.9 ps.
+
+The own checks of the frozen revision (``make own_checks``, same run)
+passed but for ``make check_clock``: floorplan 23 of 23, scan flush 16 of
+16 chains in 869 shifts, four-state reset 20 of 20, SLVT share 4.30%,
+each with its failing case; ``check_clock`` fails on skew and insertion at
+both corners and on SRAM input hold at FF, as above. Both revisions'
+hand-off views were written.
+

@@ -101,3 +101,9 @@ R23,2026-12-25,ee9c9f5 (flow 4efc41c),12,"make signoff from a clean clone of 4ef
 CK13,2026-12-25,ee9c9f5 (flow 13a260b + change),12,"tree stage and ORFS global route alone on a copy of R22's placement with the leaf balance to within 75 ps (scratch clone; 4 threads)",,72954,531.8 x 131.8,,,,0,,"2619 leaf delay buffers, 1749 hold buffers; check_clock on the global route: skew 131.3 ps and insertion 679.5 ps at SS, 121.2 and 475.5 ps at FF, SRAM input hold at FF -41.3 ps; worse than CK11, not in the flow"
 CK14,2026-12-25,ee9c9f5 (flow 13a260b + change),12,"tree stage and ORFS global route alone on a copy of R22's placement with clock wires estimated on M3 from the split on (scratch clone; 4 threads)",,72954,531.8 x 131.8,,,,0,,"69 nets split, 5675 leaf delay buffers, 766 hold buffers; check_clock on the global route: skew 134.2 ps and insertion 723.9 ps at SS, 88.8 and 481.8 ps at FF; worse than CK11, not in the flow"
 CK15,2026-12-25,ee9c9f5 (flow 13a260b + change),12,"tree stage on a copy of R22's placement with one-sink groups left unbuffered (scratch clone; 4 threads)",,72954,531.8 x 131.8,,,,,,"181 split buffers, latest leaf 599.6 ps before the balance (CK11: 612.7); stopped in its tree stage's repairs by the end of the session, not read further"
+SO23,2026-12-25,ee9c9f5,12,whole sign-off run of R23 (make signoff resumed in the same clone and build folder; --record; own checks after it),78301,72954,531.8 x 131.8,0.02,0,-19.7,0,0,"SIGNOFF FAIL as run, 25 pass: slack failed only on the two pending rows for hold at SS, which had nothing under them; setup met at every corner (SS +0.02 ps); hold FF -19.7 ps on 82, TT -11.6 ps on 2, SS met, shift as func; clock-pin slew TT 144.6 ps on 38; slew 121/44/52 pins; IR VDD 0.92%; power 121.5 mW; check_clock fails (skew 154.5/129.8, insertion 708.5/490.9 ps, SRAM input hold FF -19.7 ps), clock gates pass; check_vt 4.30%; check_clock_gate_case fails as it must on the moved gate"
+SO23k,2026-12-25,ee9c9f5,12,"slack, clocks and electrical of R23 with the pending rows keyed to SO23 (signoff --only; 2 cores)",,72954,531.8 x 131.8,0.02,0,-19.7,,,"all three OPEN: slack 38 of 42, clocks 14 of 16, electrical 7 of 13 items passed; every failing item has its row"
+E28,2026-12-25,ee9c9f5 (flow 4efc41c),12,I/O ECO on R23 in the same make signoff (8 threads); every signal net but the clock nets routed again; Vt-swap stage on its route; final and GDS,,72954,531.8 x 131.8,-4.2,-4.2,-17.2,0,0,"151 cells added and 33 frozen cells changed (184 of 86969, 0.21%); 15 moved resized cells reverted, but the last legalization moved input610 by 0.162 um unchecked; 113 nets kept out of the scope; router 26486 2086 969 19 2 2 0 in 58.1 min at 22.1 GB; Vt-swap stage -61.1 to -4.2 ps at SS with 42 swaps"
+SO23eco,2026-12-25,ee9c9f5,12,"whole sign-off run of E28 (same make signoff, -j 6, --record); eco_checks and hand-off views after it; eco_ports afterwards from a later checkout",78301,72954,531.8 x 131.8,-4.2,-4.2,-17.2,0,0,"SIGNOFF FAIL, 25 pass: frozen fails on placement (input610 moved 0.162 um), slack on the two empty hold/SS rows; setup SS -4.2 ps on 1 (R3 register driving 22.5 fF with 358.8 ps slew); hold FF -17.2 ps on 104, TT -9.4 ps on 2; clock-pin slew 137.4 ps on 39; slew 158/51/40 pins; IR VDD 0.94%; 121.6 mW; eco_checks pass (0.17%, probe pins, SLVT 4.41%); eco_ports all groups met (probe out +22.0, probe in +26.0 ps)"
+H1,2026-12-25,ee9c9f5 (flow 4efc41c + hold stage),12,"hold repair on a copy of R23's routed database (scratch clone; 2, 4 and 6 threads), six tries",,72954,531.8 x 131.8,,,,,,"margin unit slip found (-slack_max 5e-12 reads 0 ps: 82 endpoints, 5 reads 239); 264 delay cells at 5 ps mended all in the estimate; a route of the changed nets alone among kept wires had 1504470 violations at 30% of its first pass and was stopped (try 4); with the clock wires kept (10 ps, 590 cells) the first pass ended in DRT-0206 on 336 clock nets (try 5); try 6 routes every net again"
+SO23ecok,2026-12-25,ee9c9f5,12,"slack, clocks, electrical and frozen of E28 with the pending rows keyed to SO23eco (signoff --only; 3 cores)",,72954,531.8 x 131.8,-4.2,-4.2,-17.2,,,"all four OPEN: frozen 7 of 8, slack 37 of 42, clocks 14 of 16, electrical 7 of 13 items passed; every failing item has its row"

@@ -11,7 +11,7 @@ the presence that silent clean evictions leave stale. It is built in ASAP7 at
 
 ![Routed slice](doc/images/final.png)
 
-The picture is the routed slice of run R22 (`make route_image`), on the
+The picture is the routed slice of run R23 (`make route_image`), on the
 RTL of ee9c9f5: the 16
 SRAMs along the north edge, the logic in the central gap between bank 1
 and bank 2 and in the south band below it, and the long horizontal wires
@@ -28,52 +28,53 @@ The design is **not signed off**: neither revision reaches SIGNOFF PASS.
 
 | revision | database | sign-off run | verdict |
 |---|---|---|---|
-| `sf_slice` (frozen) | R22, the flow on 8 threads from a clean clone, routed with no violation | SO22 | **SIGNOFF OPEN**: 25 checks pass, setup among them (+0.7 ps at SS); hold, clock-pin slew and slew open |
-| `sf_slice_eco` (I/O ECO) | E27, the I/O ECO on R22's routed database, routed with no violation | SO22eco | **SIGNOFF FAIL** as run (26 checks pass, `frozen` and equivalence among them), since hold at SS and TT had no pending row then; with the rows now on the list, slack, clocks and electrical read OPEN (`--only slack,clocks,electrical`, SO22ecok) |
+| `sf_slice` (frozen) | R23, routed with no violation | SO23 | **SIGNOFF FAIL** as run (25 checks pass, setup among them at +0.02 ps at SS), since its pending rows for hold at SS had nothing under them; with those rows taken off, slack, clocks and electrical read OPEN (`--only slack,clocks,electrical`, SO23k) |
+| `sf_slice_eco` (I/O ECO) | E28, the I/O ECO on R23's routed database, routed with no violation | SO23eco | **SIGNOFF FAIL** as run (25 checks pass, equivalence against the frozen netlist among them): `frozen` fails on one frozen cell that the ECO's legalization moved by 0.162 um (mended in the script at commit cc37a27), and slack on its pending rows for hold at SS, which had nothing under them; with the rows now on the list, slack, clocks, electrical and frozen read OPEN (`--only`, SO23ecok) |
 
-Both revisions are of the RTL of commit ee9c9f5. R22
-(`runs/R22-flow.rst`) is a `make final` from a clean clone, and SO22 the
-`signoff` run of a `make signoff` on it. E27 (`runs/E27-eco-io.rst`) is
-`make eco_io` on R22's routed database, run by hand on R22's build
-folder, and SO22eco its `signoff` run, with `make eco_checks`, `make
-eco_ports` and `make handoff REVISION=sf_slice_eco` beside it.
+Both revisions are of the RTL of commit ee9c9f5, laid out by one `make
+signoff` from a clean clone of commit 4efc41c (`runs/R23-flow.rst`): R23
+is its frozen revision and SO23 that revision's `signoff` run, E28 the
+I/O ECO on R23's routed database and SO23eco its `signoff` run, with the
+own checks of both and the hand-off views of both. The run was stopped
+once, during its first sign-off steps, and resumed in the same clone and
+build folder: make found the frozen revision final, ran its sign-off
+whole and built the I/O ECO from its first stage.
 
-R22 and E27 were made by the flow before commit f33e02c. The tree stage
-now places every clock gate at the centre of its group of registers and
-splits clock nets whose sinks spread over 60 um or whose estimated slew is
-high, before the leaf balance (`runs/CK10-clock-split.rst`); `make
-check_clock`'s clock-gate nets fail on R22's tree and pass on the new one.
-The layout of both revisions on the current flow, R23, is a `make signoff`
-from a clean clone of commit 4efc41c (`runs/R23-flow.rst`). Its frozen
-revision is routed with no violation, but its sign-off steps and the I/O
-ECO have not finished, so the figures in this file are R22's and E27's
-until they have. `make check_clock` on R23's routed database reads clk skew
-154.5 ps and insertion 708.5 ps at SS, 129.8 ps and 490.9 ps at FF, and
-SRAM input hold at FF -19.7 ps; the clock gates' nets pass.
+The flow has changed since commit 4efc41c (`runs/H1-hold-eco.rst`): the
+hold chains now take their margin in the right unit, and a hold repair on
+the routed database stands before the Vt-swap stage in both revisions.
+R24, the layout of both revisions on that flow, is under way from R23's
+placement; until its sign-off, the figures in this file are R23's and
+E28's.
 
-What stays open on the frozen revision (SO22):
+What stays open on the frozen revision (SO23):
 
-- hold at every corner: -47.8 ps at FF on 274 endpoints, -20.8 ps at SS
-  and -11.7 ps at TT, and in shift -93.8 ps at FF from `scan_en` to the
-  R3 registers' scan enables, all behind the R3 clock gate, which sat on a
-  gate-tree leaf 119 um wide (196.5 ps of slew at its clock pin at FF);
-- 193 clock pins over 60 ps of slew at TT, worst 259.0 ps, on a register
-  leaf 123 um wide;
-- 97 pins over 320 ps of slew at SS (24 at TT, 20 at FF), worst 544.7 ps;
+- hold at FF -19.7 ps on 82 endpoints and at TT -11.6 ps on 2, the same
+  endpoints in shift (met at SS): the flow of 4efc41c had no hold repair
+  after the router, and its hold chains at global routing took only
+  endpoints already negative;
+- 38 clock pins over 60 ps of slew at TT, worst 144.6 ps, on five leaf
+  nets narrower than the split's 60 um;
+- 121 pins over 320 ps of slew at SS (44 at TT, 52 at FF), worst
+  470.1 ps, on horizontal wires of 128 to 150 um with one or two loads,
+  driven by BUFx2 and BUFx3;
 - the own check of clock skew and insertion (`clock_skew`,
-  `clock_insertion`): 221.7 ps and 754.3 ps at SS.
+  `clock_insertion`): 154.5 ps and 708.5 ps at SS, 129.8 ps and 490.9 ps
+  at FF, and SRAM input hold at FF -19.7 ps.
 
-What the I/O ECO revision adds (E27, SO22eco):
+What the I/O ECO revision adds (E28, SO23eco):
 
-- setup at SS -30.8 ps on 2 endpoints, an R3-to-R4 path through five
-  hold-chain delay cells, after the Vt-swap stage on the ECO's route;
-- hold as in the frozen revision (-48.0 ps at FF on 298 endpoints, -96.1 ps
-  in shift), since the ECO repairs only the port paths;
-- 200 clock pins over 60 ps of slew at TT, and 166 pins over 320 ps of
-  slew at SS;
-- one probe output 1.3 ps short in `make eco_ports` on the extracted
-  database, where the sign-off run reads the same output
-  (`probe_req_data[46]`) at +0.7 ps; the difference is not explained.
+- one frozen cell moved (`input610`, 0.162 um), which the locked
+  `frozen` table does not allow, though the requirements allow moves up
+  to 3% of instances;
+- setup at SS -4.2 ps on 1 endpoint, an R3-to-R4 path whose launching
+  register drives its rerouted net with 358.8 ps of slew, after the
+  Vt-swap stage on the ECO's route;
+- hold at FF -17.2 ps on 104 endpoints and at TT -9.4 ps on 2, the frozen
+  revision's misses after the ECO's route, which repairs only the port
+  paths;
+- 39 clock pins over 60 ps of slew at TT (137.4 ps), and 158 pins over
+  320 ps of slew at SS.
 
 `signoff/pending` lists every open item of both revisions with its figure
 and cause. No ECO script or metal patch is left unneeded: the I/O ECO runs
@@ -113,10 +114,10 @@ Each step names the run record that decided it.
 - After the router, hold is repaired on the extracted database by delay
   cells ahead of each endpoint below 10 ps at FF, or ahead of its short
   branch where the endpoint has no setup slack to give. Every other cell
-  keeps its place, and every signal net but the clock nets is routed
-  again, since a route of the changed nets alone among kept wires failed
-  on this floorplan (`flow/hold_eco.tcl`; probe H1 on a copy of R23's
-  routed database). Then
+  keeps its place, and every net is routed again, since routes that kept
+  the other wires, or the clock nets' wires alone, failed on this
+  floorplan (`flow/hold_eco.tcl`; probe H1 on a copy of R23's routed
+  database). Then
   setup is repaired by Vt swaps alone, keeping every place and wire
   (`flow/vt_swap.tcl` lists the swaps on the extracted database,
   `flow/vt_apply.tcl` makes them in a session without the resizer, which
@@ -137,34 +138,35 @@ Each step names the run record that decided it.
 ## Targets and results
 
 Each figure names its run (`runs/runs.csv` lists them, `runs/*.rst`
-records each). Both revisions are of the RTL of ee9c9f5: the frozen
-revision's figures are of R22 and its sign-off run SO22, with the own
-checks that the same `make signoff` ran on it; the I/O ECO revision's are
-of E27 on R22 and its sign-off run SO22eco, with `make eco_checks` and
-`make eco_ports`. Runs up to SO6 used the RTL of commit 0d65e08, R7 to
+records each). Both revisions are of the RTL of ee9c9f5, from one `make
+signoff` on commit 4efc41c: the frozen revision's figures are of R23 and
+its sign-off run SO23, with the own checks that the same `make signoff`
+ran on it; the I/O ECO revision's are of E28 on R23 and its sign-off run
+SO23eco, with the `make eco_checks` of the same run and `make eco_ports`
+run on its databases afterwards. Runs up to SO6 used the RTL of commit 0d65e08, R7 to
 R14 that of commit 7d9a22f, and R15 to R21 (release 1.0) that of 7d929d2.
 
-| target | specification | `sf_slice` (R22, SO22) | `sf_slice_eco` (E27, SO22eco) |
+| target | specification | `sf_slice` (R23, SO23) | `sf_slice_eco` (E28, SO23eco) |
 |---|---|---|---|
-| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | met: +0.7 ps at SS, +199.8 ps at TT, +273.0 ps at FF (after the Vt-swap stage) | -30.8 ps at SS on 2 endpoints (TNS -50.5 ps), R3 to R4 through five hold-chain cells; +122.2 ps at TT, +195.3 ps at FF; open |
-| hold, also at FF | no negative slack | -47.8 ps at FF on 274 endpoints, -20.8 ps at SS on 13, -11.7 ps at TT on 18 (R3 clocked about 250 ps after its SRAMs); open | -48.0 ps at FF on 298 endpoints, -17.9 ps at SS on 8, -11.2 ps at TT on 13 (the frozen revision's misses); open |
+| main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | met: +0.02 ps at SS, +203.2 ps at TT, +282.7 ps at FF (after the Vt-swap stage) | -4.2 ps at SS on 1 endpoint, R3 to R4 from a register that drives its rerouted net with 358.8 ps of slew; +146.4 ps at TT, +196.1 ps at FF; open |
+| hold, also at FF | no negative slack | -19.7 ps at FF on 82 endpoints, -11.6 ps at TT on 2, met at SS (no hold repair after the router in this flow); open | -17.2 ps at FF on 104 endpoints, -9.4 ps at TT on 2, met at SS (the frozen revision's misses after the ECO's route); open |
 | ring clock `ring_clk` | 100 MHz, asynchronous | crossings (9 items, the reset synchronizers among them) and constraints pass | the same |
-| scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`, 869 shifts); shift setup +476.5 ps at SS; shift hold -93.8 ps at FF (`scan_en` to R3); open | shift setup +489.1 ps at SS; shift hold -96.1 ps at FF; open |
-| port budgets | lookup 40% (ECO 50%), probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window at every corner (`clocks`) | in the SDC (`sdc` passes), port register skew within its window; routed port paths (`make eco_ports` on E27, SS): lookup in +60.6 ps, out +205.3 ps, probe in +5.2 ps, probe out -1.3 ps on 1 port; FF hold at least +29.5 ps |
+| scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`, 869 shifts); shift setup +491.4 ps at SS; shift hold -19.7 ps at FF on the 82 endpoints of func; open | shift setup +505.1 ps at SS; shift hold -17.2 ps at FF on the 104 endpoints of func; open |
+| port budgets | lookup 40% (ECO 50%), probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window at every corner (`clocks`) | in the SDC (`sdc` passes), port register skew within its window; routed port paths (`make eco_ports` on E28, SS): lookup in +63.9 ps, out +201.7 ps, probe in +26.0 ps, probe out +22.0 ps; FF hold at least +28.9 ps |
 | lookup latency | at most 7 cycles | 6 cycles (`bench`) | 6 cycles |
 | lookup rate | one per cycle spread across banks (at least 99%) | 100% (`bench`) | 100% |
 | final netlist against the RTL | equivalent, and the testbench passes on it | `equiv`, `gatesim` (24 runs) and `rtl` pass | `equiv` against the frozen final netlist, `gatesim` (24 runs) and `rtl` pass |
 | outline | about 4:1, die at most 73,000 um2 | core 531.8 x 131.8 um (4.04), die 72,954 um2 (`goals`) | the same (`frozen` outline passes) |
-| starting utilization | 46% | 46.1% on R15's netlist at the floorplan; R22's synthesized netlist has 64,486 cells (R21: 64,470) and `make check_floorplan` passes | the same |
+| starting utilization | 46% | 46.1% on R15's netlist at the floorplan; R23's synthesized netlist has 64,486 cells (R21: 64,470) and `make check_floorplan` passes | the same |
 | pin sides | home node south, snoop network north, ring, clocks and scan west | all ports on their edges (`make check_floorplan`) | probe pins x 444.4 to 487.1 um, east of 428.9 um (`make eco_checks`) |
 | signal layers | M1 to M7 | routed on M2 to M7 with no router violation; `routing` and `lvs` pass | routed with no router violation; `routing` and `lvs` pass |
-| static IR drop | 3% per rail at 3 mW per macro | VDD 1.82% (12.8 mV), VSS 1.71% at 120.0 mW on the workload (`ir`, `power`) | VDD 1.81% (12.7 mV), VSS 1.73% at 120.1 mW |
-| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass (only markers in rules that stock blocks break too); DRC passes with `--seed 2` too (SO22d2) | both pass |
-| SLVT share | at most 28% of cells | 5.07% (`make check_vt`) | 5.22% (`make eco_checks`) |
-| instances added or moved by the ECO | at most 3% | - | 151 added (0.17%, `make eco_checks`), none moved; 173 of 87,385 frozen cells added or changed by the port repair (`FLW-0954`), and 90 Vt swaps after the route; `frozen` placement passes |
-| clock tree frozen in the ECO | no clock cell added, removed, resized or moved | - | `frozen` clock_tree passes; the 3,993 clock nets keep their frozen wires |
-| clock skew and insertion (own check) | 60 ps, 400 ps | 221.7 ps and 754.3 ps at SS, 217.3 ps and 562.8 ps at FF (`make check_clock`); SRAM input hold at FF -13.9 ps; clock-pin slew at TT up to 259.0 ps on 193 pins; open | not measured by the own check; the frozen tree; clock-pin slew at TT up to 231.7 ps on 200 pins (`clocks`); open |
-| cells | about 50,000 (12 to 16 ways) | 64,486 synthesized at 12 ways; 78,717 placed | 78,868 placed, from the frozen final netlist of 78,717 |
+| static IR drop | 3% per rail at 3 mW per macro | VDD 0.92% (6.4 mV), VSS 0.87% at 121.5 mW on the workload (`ir`, `power`) | VDD 0.94% (6.6 mV), VSS 0.89% at 121.6 mW |
+| DRC and LVS | the kit's deck, no class of error beyond a stock block's | both pass (only markers in rules that stock blocks break too) | both pass |
+| SLVT share | at most 28% of cells | 4.30% (`make check_vt`) | 4.41% (`make eco_checks`) |
+| instances added or moved by the ECO | at most 3% | - | 152 added or moved (0.17%, `make eco_checks`): 151 added and 1 frozen cell moved by the legalization, on which `frozen` placement fails; 184 of 86,969 frozen cells added or changed by the port repair (`FLW-0954`), and 42 Vt swaps after the route; open |
+| clock tree frozen in the ECO | no clock cell added, removed, resized or moved | - | `frozen` clock_tree passes; the 5,758 clock nets keep their frozen wires |
+| clock skew and insertion (own check) | 60 ps, 400 ps | 154.5 ps and 708.5 ps at SS, 129.8 ps and 490.9 ps at FF (`make check_clock`); SRAM input hold at FF -19.7 ps; the clock gates' nets within 46.1 um; clock-pin slew at TT up to 144.6 ps on 38 pins (`clocks`); open | not measured by the own check; the frozen tree; clock-pin slew at TT up to 137.4 ps on 39 pins (`clocks`); open |
+| cells | about 50,000 (12 to 16 ways) | 64,486 synthesized at 12 ways; 78,301 placed (`placement`) | 78,452 placed, from the frozen final netlist of 78,301 |
 
 ## RTL freeze
 
