@@ -117,12 +117,11 @@ Each step names the run record that decided it.
   keeps its place, and every net is routed again, since routes that kept
   the other wires, or the clock nets' wires alone, failed on this
   floorplan (`flow/hold_eco.tcl`; probe H1 on a copy of R23's routed
-  database). Then
-  setup is repaired by Vt swaps alone, keeping every place and wire
-  (`flow/vt_swap.tcl` lists the swaps on the extracted database,
-  `flow/vt_apply.tcl` makes them in a session without the resizer, which
-  drops the wires it touches). The I/O ECO ends with both stages on its
-  own route.
+  database). Then setup is repaired by Vt swaps alone, keeping every
+  place and wire (`flow/vt_swap.tcl` lists the swaps on the extracted
+  database, `flow/vt_apply.tcl` makes them in a session without the
+  resizer, which drops the wires it touches). The I/O ECO ends with both
+  stages on its own route.
 - The hold chains of the tree stage and of both repairs at global routing
   take endpoints below their margin. Up to commit 4efc41c the margin
   reached the path search in the wrong unit and read as 0 ps, so only
@@ -202,7 +201,7 @@ package) for `make model`.
 | `make gap_crossings` | nets across the central gap's edges by bus and unit, and cells in the gap and the south bands, from a placed database (`GAP_ODB`); with a `_case` target |
 | `make place_ci` | CI's flow through global placement, without the placer's timing- and routability-driven passes, under `build/flow/results/asap7/sf_slice/ci` |
 | `make handoff REVISION=sf_slice` | the hand-off views of a revision under `build/handoff/REVISION` (GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC by mode, pin order) |
-| `make eco_io`, `make eco_signoff`, `make eco_checks`, `make eco_ports` | the I/O ECO revision from the frozen routed database to GDS (port-path repair, route, then the Vt-swap stage on its route), its sign-off run, its own checks (instance share, probe pin positions, SLVT share), and the slack and pin-to-register distance of the lookup and probe port paths on the frozen and the ECO database |
+| `make eco_io`, `make eco_signoff`, `make eco_checks`, `make eco_ports` | the I/O ECO revision from the frozen routed database to GDS (port-path repair, route, then the hold repair and the Vt-swap stage on its route), its sign-off run, its own checks (instance share, probe pin positions, SLVT share), and the slack and pin-to-register distance of the lookup and probe port paths on the frozen and the ECO database |
 | `make model` | the two Murphi models (outside CI, about 8 minutes) |
 | `make signoff` | both revisions to GDS (the frozen flow, then the I/O ECO on its routed database), the whole sign-off run of each with `--record`, the own checks of both (`make own_checks`, `make eco_checks`) and the hand-off views of both; it goes on past a failing step and fails at the end |
 
