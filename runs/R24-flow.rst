@@ -4,9 +4,9 @@ Both revisions with the hold chains' margin mended (R24)
 ``make signoff`` on a clean clone of commit a88e3a0 (the RTL of ee9c9f5),
 flow on 8 threads, started at 13:46. Synthesis, floorplan and placement
 were not run again: their inputs are the same as R23's (commit 4efc41c),
-so the build folder was given R23's results of those stages, with R23's
-logs and dates in stage order, and ``3_place.odb`` has R23's checksum
-(55cb6d75). Make started at the tree stage, whose inputs changed
+so the build folder was given R23's results and logs of those stages,
+dated after the clone's files in stage order, and ``3_place.odb`` has
+R23's checksum (55cb6d75). Make started at the tree stage, whose inputs changed
 (``flow/hold_chains.tcl``).
 
 The clone was moved twice while the run went on, each time before the
@@ -17,7 +17,10 @@ second also ``flow/eco_io.tcl`` (the I/O ECO). The probes on R23's
 database in ``runs/H1-hold-eco.rst`` decided both. R23's I/O ECO and
 sign-off steps and the local CI shared the machine with it.
 
-This record is of the stages that had run when it was written.
+The run was stopped at 17:37, at the start of the hold repair on the
+routed database (5_4_hold), with ``5_3_fillcell.odb`` written, since
+the stage and the rest of the run could not have ended in the time that
+was left. Make takes it up from there.
 
 Stage times
 -----------
@@ -31,7 +34,7 @@ clock tree             46.4      the same split and balance as R23 (68
 global routing         16.2      no overflow
 first repair           12
 second repair          86        setup pass, then 1,111 chain cells
-detailed routing       -         started at 16:27
+detailed routing       69.2      8 threads, peak 19.5 GB, 0 violations
 =====================  ========  =======================================
 
 Hold chains with their margin
@@ -58,3 +61,11 @@ parasitics::
 The first repair started from -158.0 ps setup and -46.1 ps hold at FF
 (R23: -205.7 and -32.2 ps), the second from -144.2 and -75.7 ps (R23:
 -147.2 and -59.7 ps).
+
+Detailed routing
+----------------
+
+The router reached 0 violations in seven passes (R23: 23322 3325 2149 29
+7 7 0), with the 1,111 chain cells more than R23 had::
+
+  22827 3085 2066 33 4 4 0
