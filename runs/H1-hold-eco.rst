@@ -67,7 +67,12 @@ try    script                              result
                                            kept wires no longer reached (136 balance
                                            nets, 175 tree and leaf nets, 19 split
                                            nets among them); it stopped there
-6      as 5, every net routed again        see below
+6      as 5, every net routed again        590 delay cells; router 22857 3039 2050 29 1 0
+                                           on 6 threads; extracted afterwards (own
+                                           session): hold at FF -33.7 ps on 70
+                                           endpoints, setup -80.4 ps before any swap
+                                           (R23 before the stage: -19.7 ps on 82 and
+                                           -46.7 ps)
 =====  ==================================  ================================================
 
 The short-branch rule: R23's worst R4-to-R5 path runs from
@@ -87,4 +92,8 @@ registers all over the core; why the kept clock wires no longer reached
 their pins was not read further. The stage now routes every net again,
 clock nets too, as the flow's own routing stage does. That moves the
 clock arrivals as well as the data wires, which the 10 ps margin is meant
-to absorb; whether it does is for try 6 and R24 to show.
+to absorb. Try 6 shows that it does not: the new route of every net,
+clock nets included, moved hold by more than the margin, and the worst
+hold at FF came out 14 ps worse than before the stage, with fewer
+failing endpoints. The stage as it stands at commit 0fde1c0 therefore
+does not mend hold, and R24 must not take it as it is.

@@ -69,3 +69,8 @@ The router reached 0 violations in seven passes (R23: 23322 3325 2149 29
 7 7 0), with the 1,111 chain cells more than R23 had::
 
   22827 3085 2066 33 4 4 0
+
+The hold stage that the clone holds (commit 0fde1c0) made hold worse on a
+copy of R23 (probe H1, try 6: -33.7 ps at FF after its route of every
+net, against -19.7 ps before), so R24 waits at that stage for a better
+one.

@@ -105,7 +105,7 @@ SO23,2026-12-25,ee9c9f5,12,whole sign-off run of R23 (make signoff resumed in th
 SO23k,2026-12-25,ee9c9f5,12,"slack, clocks and electrical of R23 with the pending rows keyed to SO23 (signoff --only; 2 cores)",,72954,531.8 x 131.8,0.02,0,-19.7,,,"all three OPEN: slack 38 of 42, clocks 14 of 16, electrical 7 of 13 items passed; every failing item has its row"
 E28,2026-12-25,ee9c9f5 (flow 4efc41c),12,I/O ECO on R23 in the same make signoff (8 threads); every signal net but the clock nets routed again; Vt-swap stage on its route; final and GDS,,72954,531.8 x 131.8,-4.2,-4.2,-17.2,0,0,"151 cells added and 33 frozen cells changed (184 of 86969, 0.21%); 15 moved resized cells reverted, but the last legalization moved input610 by 0.162 um unchecked; 113 nets kept out of the scope; router 26486 2086 969 19 2 2 0 in 58.1 min at 22.1 GB; Vt-swap stage -61.1 to -4.2 ps at SS with 42 swaps"
 SO23eco,2026-12-25,ee9c9f5,12,"whole sign-off run of E28 (same make signoff, -j 6, --record); eco_checks and hand-off views after it; eco_ports afterwards from a later checkout",78301,72954,531.8 x 131.8,-4.2,-4.2,-17.2,0,0,"SIGNOFF FAIL, 25 pass: frozen fails on placement (input610 moved 0.162 um), slack on the two empty hold/SS rows; setup SS -4.2 ps on 1 (R3 register driving 22.5 fF with 358.8 ps slew); hold FF -17.2 ps on 104, TT -9.4 ps on 2; clock-pin slew 137.4 ps on 39; slew 158/51/40 pins; IR VDD 0.94%; 121.6 mW; eco_checks pass (0.17%, probe pins, SLVT 4.41%); eco_ports all groups met (probe out +22.0, probe in +26.0 ps)"
-H1,2026-12-25,ee9c9f5 (flow 4efc41c + hold stage),12,"hold repair on a copy of R23's routed database (scratch clone; 2, 4 and 6 threads), six tries",,72954,531.8 x 131.8,,,,,,"margin unit slip found (-slack_max 5e-12 reads 0 ps: 82 endpoints, 5 reads 239); 264 delay cells at 5 ps mended all in the estimate; a route of the changed nets alone among kept wires had 1504470 violations at 30% of its first pass and was stopped (try 4); with the clock wires kept (10 ps, 590 cells) the first pass ended in DRT-0206 on 336 clock nets (try 5); try 6 routes every net again"
+H1,2026-12-25,ee9c9f5 (flow 4efc41c + hold stage),12,"hold repair on a copy of R23's routed database (scratch clone; 2, 4 and 6 threads), six tries",,72954,531.8 x 131.8,,,,,,"margin unit slip found (-slack_max 5e-12 reads 0 ps: 82 endpoints, 5 reads 239); 264 delay cells at 5 ps mended all in the estimate; a route of the changed nets alone among kept wires had 1504470 violations at 30% of its first pass and was stopped (try 4); with the clock wires kept (10 ps, 590 cells) the first pass ended in DRT-0206 on 336 clock nets (try 5); try 6 routed every net again (22857 3039 2050 29 1 0) and read hold at FF -33.7 ps on 70 endpoints and setup -80.4 ps before swaps, worse than before the stage (-19.7 ps, -46.7 ps)"
 SO23ecok,2026-12-25,ee9c9f5,12,"slack, clocks, electrical and frozen of E28 with the pending rows keyed to SO23eco (signoff --only; 3 cores)",,72954,531.8 x 131.8,-4.2,-4.2,-17.2,,,"all four OPEN: frozen 7 of 8, slack 37 of 42, clocks 14 of 16, electrical 7 of 13 items passed; every failing item has its row"
 R24g,2026-12-25,"ee9c9f5 (flow a88e3a0, then 26d6bd9 and 0fde1c0)",12,"make signoff on a clean clone from the tree stage, R23's synthesis to placement reused (same inputs, same 3_place checksum); read at the end of the repairs at global routing (5_1_grt.odb); the run goes on",,72954,531.8 x 131.8,5.2,,7.7,0,,"hold chains with their margin: 27 endpoints after the tree (R23: 2), 624 at the second repair with 1111 delay cells and none left negative (R23: 339 negative, 804 cells, 7 left); global route no overflow; tree as R23's"
 R24,2026-12-25,ee9c9f5 (flow 0fde1c0 from its route on),12,"the same make signoff, read at its routed, filled database (5_3_fillcell.odb, 17:37); stopped at the start of the hold stage for time",,72954,531.8 x 131.8,,,,0,0,router 22827 3085 2066 33 4 4 0 in 69.2 min at 19.5 GB (8 threads); make takes it up at 5_4_hold

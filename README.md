@@ -117,7 +117,9 @@ Each step names the run record that decided it.
   keeps its place, and every net is routed again, since routes that kept
   the other wires, or the clock nets' wires alone, failed on this
   floorplan (`flow/hold_eco.tcl`; probe H1 on a copy of R23's routed
-  database). Then setup is repaired by Vt swaps alone, keeping every
+  database). On that copy the new route moved hold by more than the
+  10 ps margin (worst -33.7 ps at FF afterwards, against -19.7 ps
+  before), so the stage does not yet mend hold. Then setup is repaired by Vt swaps alone, keeping every
   place and wire (`flow/vt_swap.tcl` lists the swaps on the extracted
   database, `flow/vt_apply.tcl` makes them in a session without the
   resizer, which drops the wires it touches). The I/O ECO ends with both
