@@ -633,15 +633,21 @@ repeated legalization described here:
   frozen cell has moved. E28 reverted 15 cells, but its script ran the
   placer once more without checking, which moved one resized cell by
   0.162 um.
-* The clock tree is untouched, cells and wires: the 5,758 clock nets keep
-  their frozen routes. Every other signal net is routed again, since
-  keeping the frozen wires of the untouched nets stopped the router (E19)
-  or left millions of violations (E14, H1).
+* The clock tree's cells are untouched, and the ECO's own route keeps the
+  frozen wires of the 5,758 clock nets. Every other signal net is routed
+  again there, since keeping the frozen wires of the untouched nets
+  stopped the router (E19) or left millions of violations (E14, H1).
 * The second routing of the untouched nets does not reproduce the frozen
   routes, so the flow's two repairs on the routed database run again on
   the ECO's route: the hold repair (``flow/hold_eco.tcl``), which adds
-  delay cells and routes again, then the Vt-swap stage. The Vt-swap stage
-  swaps threshold voltage only, on cells that are neither registers,
+  delay cells and routes every net again, the clock nets too, then the
+  Vt-swap stage. The hold repair reads hold at the fast corner only. The
+  SRAM read paths into the R3 registers have their least hold slack at
+  SS, because the SRAM model's clock-to-output is the same at every corner
+  while the clock to R3 is slower at SS. On the present flow, E29 (the
+  ECO of commit 6ace71d) misses hold at SS by 9.0 ps on 5 such endpoints
+  (SO25eco). The Vt-swap stage swaps threshold voltage only, on cells
+  that are neither registers,
   clock gates, delay cells nor on a clock net, so every place and wire
   stays. In E28 it took setup at SS from -61.1 ps to -4.2 ps with 42
   swaps, and hold at FF stayed at -17.2 ps.

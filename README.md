@@ -43,9 +43,13 @@ whole and built the I/O ECO from its first stage.
 The flow has changed since commit 4efc41c (`runs/H1-hold-eco.rst`): the
 hold chains now take their margin in the right unit, and a hold repair on
 the routed database stands before the Vt-swap stage in both revisions.
-R24, the layout of both revisions on that flow, is under way from R23's
-placement; until its sign-off, the figures in this file are R23's and
-E28's.
+One `make signoff` from a clean checkout of 6ace71d on that flow (R25,
+its I/O ECO E29, `runs/R25-hold-ss.rst`) fails on two items of the I/O
+ECO revision that SO23eco met, hold at SS in func and in shift (-9.0 ps
+on 5 endpoints, SO25eco), and these now stand in the pending list. No
+other figure of that run was read, so the other figures in this file
+are R23's and E28's. R24 was stopped at its routed database, which is
+not kept.
 
 What stays open on the frozen revision (SO23):
 
@@ -73,6 +77,10 @@ What the I/O ECO revision adds (E28, SO23eco):
 - hold at FF -17.2 ps on 104 endpoints and at TT -9.4 ps on 2, the frozen
   revision's misses after the ECO's route, which repairs only the port
   paths;
+- on the present flow, hold at SS -9.0 ps on 5 endpoints (E29, SO25eco),
+  SRAM read words into R3 registers: the SRAM model's clock-to-output is
+  the same at every corner while the clock to R3 is slower at SS, and
+  the hold repairs after the ECO's route read the fast corner alone;
 - 39 clock pins over 60 ps of slew at TT (137.4 ps), and 158 pins over
   320 ps of slew at SS.
 
@@ -150,7 +158,7 @@ R14 that of commit 7d9a22f, and R15 to R21 (release 1.0) that of 7d929d2.
 | target | specification | `sf_slice` (R23, SO23) | `sf_slice_eco` (E28, SO23eco) |
 |---|---|---|---|
 | main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | met: +0.02 ps at SS, +203.2 ps at TT, +282.7 ps at FF (after the Vt-swap stage) | -4.2 ps at SS on 1 endpoint, R3 to R4 from a register that drives its rerouted net with 358.8 ps of slew; +146.4 ps at TT, +196.1 ps at FF; open |
-| hold, also at FF | no negative slack | -19.7 ps at FF on 82 endpoints, -11.6 ps at TT on 2, met at SS (no hold repair after the router in this flow); open | -17.2 ps at FF on 104 endpoints, -9.4 ps at TT on 2, met at SS (the frozen revision's misses after the ECO's route); open |
+| hold, also at FF | no negative slack | -19.7 ps at FF on 82 endpoints, -11.6 ps at TT on 2, met at SS (no hold repair after the router in this flow); open | -17.2 ps at FF on 104 endpoints, -9.4 ps at TT on 2, met at SS (the frozen revision's misses after the ECO's route); on the present flow -9.0 ps at SS on 5 endpoints, SRAM to R3 (E29, SO25eco); open |
 | ring clock `ring_clk` | 100 MHz, asynchronous | crossings (9 items, the reset synchronizers among them) and constraints pass | the same |
 | scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`, 869 shifts); shift setup +491.4 ps at SS; shift hold -19.7 ps at FF on the 82 endpoints of func; open | shift setup +505.1 ps at SS; shift hold -17.2 ps at FF on the 104 endpoints of func; open |
 | port budgets | lookup 40% (ECO 50%), probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window at every corner (`clocks`) | in the SDC (`sdc` passes), port register skew within its window; routed port paths (`make eco_ports` on E28, SS): lookup in +63.9 ps, out +201.7 ps, probe in +26.0 ps, probe out +22.0 ps; FF hold at least +28.9 ps |
