@@ -463,17 +463,18 @@ frozen              not applicable                        fails on placement (on
 
 The hold misses come from the flow of commit 4efc41c, which had no hold
 repair after the router and whose hold chains at global routing took only
-endpoints already negative. The flow now has both (``runs/H1-hold-eco.rst``).
-On it, one ``make signoff`` of commit 6ace71d (R25 and its I/O ECO E29,
-``runs/R25-hold-ss.rst``) misses hold at SS in the I/O ECO revision by
-9.0 ps on 5 endpoints, in func and in shift (SO25eco), where E28 met it.
-These are SRAM read words into the R3 registers. The SRAM model's
-clock-to-output is the same at every corner, while the R3 registers are
-clocked about 184 ps after the SRAM at SS and 145 ps at FF, so these paths
-have their least hold slack at SS, and the hold repairs after the ECO's
-route read the fast corner alone. A top-level hold check should therefore
-cover the SS corner on paths that start at the SRAM outputs. Its other
-figures were not read.
+endpoints already negative. The flow now has both
+(``runs/H1-hold-eco.rst``). On it, one ``make signoff`` of commit 6ace71d
+(R25 and its I/O ECO E29, ``runs/R25-hold-ss.rst``) misses hold at SS in
+the I/O ECO revision by 9.0 ps on 5 endpoints, in func and in shift
+(SO25eco), where E28 met it. These are SRAM read words into the R3
+registers. The SRAM model's clock-to-output is the same at every corner,
+while the R3 registers are clocked about 206 ps after the SRAM at SS and
+158 ps at FF (R25's frozen route), so these paths have their least hold
+slack at SS. The hold repairs after the ECO's route read the fast corner
+alone, and the hold stage's own route of every net is not read again. A
+top-level hold check should therefore cover the SS corner on paths that
+start at the SRAM outputs. Its other figures were not read.
 
 The pending list gives each open item of both revisions with its cause.
 Until these close, views made from these databases are fit for

@@ -641,7 +641,8 @@ repeated legalization described here:
   routes, so the flow's two repairs on the routed database run again on
   the ECO's route: the hold repair (``flow/hold_eco.tcl``), which adds
   delay cells and routes every net again, the clock nets too, then the
-  Vt-swap stage. The hold repair reads hold at the fast corner only. The
+  Vt-swap stage. The hold repair reads hold at the fast corner only, and
+  reads none after its own route. The
   SRAM read paths into the R3 registers have their least hold slack at
   SS, because the SRAM model's clock-to-output is the same at every corner
   while the clock to R3 is slower at SS. On the present flow, E29 (the

@@ -35,46 +35,59 @@ does not. So these read paths have their least hold slack at SS, not at
 FF.
 
 To see this on the same design, the same ``make signoff`` was started
-here on a clean checkout of 6ace71d (8 threads, as the flow pins them),
-and the path was read with a timing session of its own on its clock-tree
-database (``4_cts.odb``, placement parasitics)::
+here on a clean checkout of 6ace71d (R25r, 8 threads, as the flow pins
+them). Its stages repeat R24's figures (27 endpoints and 29 cells in the
+chains after the tree, 624 endpoints and 1,111 cells at global routing,
++5.17 ps setup and +7.66 ps hold at its end), and the router ended with
+0 violations. The path was read in timing sessions of their own, on the
+tree's database (``4_cts.odb``, placement parasitics) and on the routed,
+filled database (``5_3_fillcell.odb``, extracted with the platform's
+rules), before the hold stage::
 
   u_bank_3.g_tag[1].u_tag.u_macro/rd_out[100] to u_waycheck.r3_east_data[228]
 
-  corner  SRAM clock  R3 clock  SRAM out  logic  CRPR   hold slack
-  slow    587.5       771.9     196.2     52.8   -32.2  +83.7
-  fast    430.3       574.9     196.2     38.9   -23.9  +102.8
+  database  corner  SRAM clock  R3 clock  SRAM out  logic  CRPR   hold slack
+  tree      slow    587.5       771.9     196.2     52.8   -32.2  +83.7
+  tree      fast    430.3       574.9     196.2     38.9   -23.9  +102.8
+  routed    slow    465.1       671.1     196.2     50.2   -22.0  +49.5
+  routed    fast    311.5       469.8     196.2     36.2   -14.8  +77.7
 
-The clock lead of R3 over the SRAM is 184.4 ps at SS and 144.6 ps at FF,
-40 ps apart, while the logic after the SRAM (one ``AO22``) differs by
-14 ps. The path from bank 2's SRAM to the same register reads +62.5 ps at
-SS and +77.6 ps at FF.
+On the route, the R3 clock trails the SRAM clock by 206.0 ps at SS and
+158.3 ps at FF, 48 ps apart, while the logic after the SRAM (one
+``AO22``) differs by 14 ps. On the routed database no endpoint misses hold
+at SS (22 miss at FF, worst -9.4 ps). The 12 SRAM-launched endpoints
+within 40 ps of hold at SS, all R3 east words from bank 2, read +36.1 to
++39.5 ps at SS and 22 to 24 ps more at FF. The path from bank 2's SRAM to
+the same register reads +39.2 ps at SS and +62.6 ps at FF.
 
-On that database no endpoint is below 0 ps of hold at SS, and no
-SRAM-launched endpoint is within 40 ps of it. After the router, the flow
-reads hold at the fast corner alone: the hold repair on the routed
-database (``flow/hold_eco.tcl``) picks its endpoints and sizes its chains
-with ``flow/hold_chains.tcl``, whose searches name the fast scene only. On the I/O ECO, that stage runs on the ECO's route and
-then routes every net again, the clock nets too, and the Vt-swap stage
-after it repairs setup only. So hold at SS on E29's final route is first
-read at sign-off, and the 15 to 20 ps by which SS trails FF on these
-paths is not covered by the stage's 10 ps margin at FF.
+After the router, the flow reads hold at the fast corner alone: the hold
+repair on the routed database (``flow/hold_eco.tcl``) picks its endpoints
+and sizes its chains with ``flow/hold_chains.tcl``, whose searches name
+the fast scene only. On the I/O ECO, the ECO's route of every signal net
+comes first, then that stage, which routes every net again, the clock
+nets too, and reads no hold after that route. The Vt-swap stage after it
+repairs setup only. So from +49.5 ps at SS on the frozen route, E29's two
+routes took the path to -9.0 ps, and nothing read it before sign-off.
+How much of the 58.5 ps came from each route, and how the clock arrivals
+moved, was not read, since E29's database was not at hand.
 
 Outcome
 -------
 
 The two items stand in the pending list with their figures
 (``sf_slice_eco:slack:hold/func/SS`` and ``hold/shift/SS``). The flow was
-not changed. The repair of the cause is to read hold at both corners in
-``flow/hold_chains.tcl`` and in the hold stage's endpoint search, but a
-change there changes every stage from the tree on, and so every figure of
-both revisions, and needs a whole ``make signoff`` to be judged. Until
-then the rows are keyed to SO25eco.
+not changed. The repair of the cause has two parts: read hold at both
+corners in ``flow/hold_chains.tcl``, and read hold again after the hold
+stage's own route. A change to the chains changes every stage from the
+tree on, and so every figure of both revisions, and needs a whole ``make
+signoff`` to be judged. R25r took 3 hours 18 minutes to its routed
+database, and the hold stage, the I/O ECO with its own two routes and both
+sign-off runs come after it. Until then the rows are keyed to SO25eco.
 
 Not run or not read
 -------------------
 
-- E29's database and SO25eco's report: the five endpoints other than the
+- E29's database and SO25eco's report: the four endpoints other than the
   worst are not named, and the path was not read on E29's route.
 - The rebuild here was stopped before the ECO, for time; it reached the
   stage given in ``runs/runs.csv`` (R25r).

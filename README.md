@@ -79,8 +79,9 @@ What the I/O ECO revision adds (E28, SO23eco):
   paths;
 - on the present flow, hold at SS -9.0 ps on 5 endpoints (E29, SO25eco),
   SRAM read words into R3 registers: the SRAM model's clock-to-output is
-  the same at every corner while the clock to R3 is slower at SS, and
-  the hold repairs after the ECO's route read the fast corner alone;
+  the same at every corner while the clock to R3 is slower at SS, the
+  hold repairs after the ECO's route read the fast corner alone, and the
+  hold stage's own route of every net, clock nets too, is not read again;
 - 39 clock pins over 60 ps of slew at TT (137.4 ps), and 158 pins over
   320 ps of slew at SS.
 
