@@ -6,7 +6,7 @@ flow with the hold repair on the routed database in both revisions, run
 on two machines with the same result. E29 is its I/O ECO and SO25eco the
 ``signoff`` run on E29. Of that run, only the two items below were read,
 as ``signoff`` printed them. Its databases, reports and other figures
-were not available here.
+were not available.
 
 What failed
 -----------
@@ -35,7 +35,7 @@ does not. So these read paths have their least hold slack at SS, not at
 FF.
 
 To see this on the same design, the same ``make signoff`` was started
-here on a clean checkout of 6ace71d (R25r, 8 threads, as the flow pins
+again on a clean checkout of 6ace71d (R25r, 8 threads, as the flow pins
 them). Its stages repeat R24's figures (27 endpoints and 29 cells in the
 chains after the tree, 624 endpoints and 1,111 cells at global routing,
 +5.17 ps setup and +7.66 ps hold at its end), and the router ended with
@@ -60,16 +60,33 @@ within 40 ps of hold at SS, all R3 east words from bank 2, read +36.1 to
 +39.5 ps at SS and 22 to 24 ps more at FF. The path from bank 2's SRAM to
 the same register reads +39.2 ps at SS and +62.6 ps at FF.
 
+The frozen revision's hold stage then put 370 delay cells ahead of 351
+endpoints below its 10 ps margin at FF, reported none left negative, and
+routed every net again with 0 violations (``FLW-0980``, ``FLW-0983``).
+Read in the same way on its output (``5_4_hold.odb``), the path above is
+at +72.5 ps at SS and +97.3 ps at FF: the new clock routes brought the
+R3 clock 27.7 ps earlier at SS. No endpoint misses hold at SS there, but
+9 miss at FF (worst -15.3 ps), where the routed database before the stage
+had 22 (worst -9.4 ps). So the stage's own route moves hold by more than
+its margin, and the stage does not read it again.
+
 After the router, the flow reads hold at the fast corner alone: the hold
 repair on the routed database (``flow/hold_eco.tcl``) picks its endpoints
 and sizes its chains with ``flow/hold_chains.tcl``, whose searches name
 the fast scene only. On the I/O ECO, the ECO's route of every signal net
 comes first, then that stage, which routes every net again, the clock
 nets too, and reads no hold after that route. The Vt-swap stage after it
-repairs setup only. So from +49.5 ps at SS on the frozen route, E29's two
-routes took the path to -9.0 ps, and nothing read it before sign-off.
-How much of the 58.5 ps came from each route, and how the clock arrivals
-moved, was not read, since E29's database was not at hand.
+repairs setup only.
+
+The frozen revision's Vt-swap stage (68 swaps) and final stage leave the
+path as it was: on R25r's final database (``6_final.odb``), the I/O
+ECO's input, it reads +72.5 ps at SS and +97.3 ps at FF, with no
+endpoint below 0 ps at SS and the same 9 at FF. So E29's own steps (its
+route of every signal net, its hold stage with its route of every net,
+and its Vt swaps) took the path from about +72.5 ps to -9.0 ps at SS, and
+nothing read it before sign-off. How much of the 81.5 ps came from each
+step, and how the clock arrivals moved, was not read, since E29's
+database was not at hand.
 
 Outcome
 -------
@@ -89,5 +106,9 @@ Not run or not read
 
 - E29's database and SO25eco's report: the four endpoints other than the
   worst are not named, and the path was not read on E29's route.
-- The rebuild here was stopped before the ECO, for time; it reached the
-  stage given in ``runs/runs.csv`` (R25r).
+- R25r was stopped for time once its frozen revision was final, while
+  the I/O ECO's route and the frozen revision's sign-off run had begun.
+  Neither E29 nor a sign-off run of R25r was made again, so no sign-off
+  figure of R25r is given. Its readings above are timing sessions of the
+  flow's own (slow and fast corners, the flow's constraints and
+  derates), not ``signoff``.
