@@ -474,7 +474,7 @@ while the R3 registers are clocked about 206 ps after the SRAM at SS and
 slack at SS. The hold repairs after the ECO's route read the fast corner
 alone, and the hold stage's own route of every net is not read again. A
 top-level hold check should therefore cover the SS corner on paths that
-start at the SRAM outputs. Its other figures were not read.
+start at the SRAM outputs. The run's other figures were not read.
 
 The pending list gives each open item of both revisions with its cause.
 Until these close, views made from these databases are fit for

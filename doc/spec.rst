@@ -642,13 +642,12 @@ repeated legalization described here:
   the ECO's route: the hold repair (``flow/hold_eco.tcl``), which adds
   delay cells and routes every net again, the clock nets too, then the
   Vt-swap stage. The hold repair reads hold at the fast corner only, and
-  reads none after its own route. The
-  SRAM read paths into the R3 registers have their least hold slack at
-  SS, because the SRAM model's clock-to-output is the same at every corner
-  while the clock to R3 is slower at SS. On the present flow, E29 (the
-  ECO of commit 6ace71d) misses hold at SS by 9.0 ps on 5 such endpoints
-  (SO25eco). The Vt-swap stage swaps threshold voltage only, on cells
-  that are neither registers,
+  reads none after its own route. The SRAM read paths into the R3
+  registers have their least hold slack at SS, because the SRAM model's
+  clock-to-output is the same at every corner while the clock to R3 is
+  slower at SS. On the present flow, E29 (the ECO of commit 6ace71d)
+  misses hold at SS by 9.0 ps on 5 such endpoints (SO25eco). The Vt-swap
+  stage swaps threshold voltage only, on cells that are neither registers,
   clock gates, delay cells nor on a clock net, so every place and wire
   stays. In E28 it took setup at SS from -61.1 ps to -4.2 ps with 42
   swaps, and hold at FF stayed at -17.2 ps.
