@@ -49,10 +49,11 @@ $(ECO_RESULTS)/6_0_eco_hold.odb: $(ECO_RESULTS)/6_0_eco_io.odb flow/hold_eco.tcl
 # Vt swaps in the ECO within the SLVT cap.
 ECO_VT = VT_INPUT=6_0_eco_hold.odb VT_SDC=6_0_eco_hold.sdc VT_OUTPUT=6_0_eco_vt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_hold.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/extract_routed.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_hold.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/extract_routed.tcl \
+    flow/hold_chains.tcl
 	rm -f $(ECO_RESULTS)/6_0_eco_vt.odb $(ECO_RESULTS)/6_0_eco_vt_swaps.tsv
 	$(ECO_VT) $(ECO_ORFS) SF_SDC_FILE=eco/sf_slice_eco.func.sdc RUN_SCRIPT=flow/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_swap run
-	$(ECO_VT) $(ECO_ORFS) RUN_SCRIPT=flow/vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply run
+	$(ECO_VT) $(ECO_ORFS) SF_SDC_FILE=eco/sf_slice_eco.func.sdc RUN_SCRIPT=flow/vt_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_vt_apply run
 	cp $(ECO_RESULTS)/6_0_eco_vt.odb $@
 	cp $(ECO_RESULTS)/6_0_eco_vt.sdc $(ECO_RESULTS)/6_1_fill.sdc
 

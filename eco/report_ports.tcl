@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PORT_ODB)
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner [file rootname $::env(PORT_ODB)].spef
 }
 

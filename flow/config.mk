@@ -24,8 +24,14 @@ export ADDITIONAL_LIBS = $(MACRO_LIB)
 # left to timing repair, and synthesis bars them (see flow.mk).
 export ASAP7_USE_VT   = RVT LVT SLVT
 export CORNER         = WC
-export CORNERS        = slow fast
+# Every timing session of the flow holds the three corners at which
+# sign-off checks hold: SS (slow), TT (typ) and FF (fast). The SRAM model has
+# one typical view, the same at every corner, while the clock to the
+# registers it feeds is slowest at SS, so its read paths have their least
+# hold slack at SS and the registers' own paths at FF.
+export CORNERS        = slow typ fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
 
 # Synthesis

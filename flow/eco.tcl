@@ -72,7 +72,7 @@ proc eco_extract {tag} {
 }
 
 proc eco_read_spef {spef} {
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
@@ -132,7 +132,12 @@ proc eco_port_paths {state} {
 # repair and the early one for hold repair. The repairs estimate the nets
 # they change from placement, and with propagated clocks they would read
 # the tree from placement too, which put single registers up to 198 ps
-# early against R12's extraction.
+# early against R12's extraction. A latency is one value at every corner:
+# the hold repair here reads FF's early arrivals at SS and TT too, so it
+# cannot see the hold that a slower clock at SS takes from the SRAM read
+# paths. The second repair at global routing (flow/grt_timing.tcl) times
+# every corner with its own arrivals through the routed tree, and the hold
+# stage after the router (flow/hold_eco.tcl) on extracted wires.
 proc eco_clock_latency {arrivals which} {
   set index [expr {$which eq "late" ? 1 : 2}]
   unset_propagated_clock [all_clocks]
@@ -143,7 +148,7 @@ proc eco_clock_latency {arrivals which} {
 
 # Worst slack, total negative slack and failing endpoints, per corner.
 proc eco_summary {tag} {
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     foreach {kind delay} {setup max hold min} {
       set paths [find_timing_paths -path_delay $delay -scenes $corner \
         -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]

@@ -9,7 +9,7 @@ source eco/port_paths.tcl
 set frozen_odb [expr {[info exists ::env(ECO_FROZEN_ODB)] ? $::env(ECO_FROZEN_ODB) : "build/flow/results/asap7/sf_slice/base/6_final.odb"}]
 log_cmd read_db $frozen_odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner [file rootname $frozen_odb].spef
 }
 

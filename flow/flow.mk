@@ -105,11 +105,12 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(if $(filter 0,$(FLOW_ROUTE_ANTENNA)),SKIP_ANTENNA_REPAIR_POST_DRT=1) \
 	  $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell
 
-# After the router, hold is repaired on the extracted routed database
-# (stage 5_4_hold, flow/hold_eco.tcl): delay cells ahead of the short
-# endpoints, every other cell kept in place, and every net routed again
-# (about an hour on 8 threads); with no short endpoint the stage copies its
-# input.
+# After the router, hold is repaired on the extracted routed database at
+# SS, TT and FF (stage 5_4_hold, flow/hold_eco.tcl): delay cells ahead of
+# the short endpoints, every other cell kept in place, every net routed
+# again along its global route, and hold read again, in up to three rounds
+# while an endpoint is below 0 ps; with no short endpoint the stage copies
+# its input.
 $(FLOW_RESULTS)/5_4_hold.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/hold_eco.tcl flow/hold_chains.tcl \
     flow/detail_route_args.tcl flow/extract_routed.tcl
 	rm -f $@
@@ -129,7 +130,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 else
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_hold.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/extract_routed.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_hold.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/extract_routed.tcl \
+    flow/hold_chains.tcl
 	rm -f $(FLOW_RESULTS)/5_4_vt.odb $(FLOW_RESULTS)/5_4_vt_swaps.tsv
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap run
 	$(ORFS) RUN_SCRIPT=flow/vt_apply.tcl RUN_LOG_NAME_STEM=5_4_vt_apply run

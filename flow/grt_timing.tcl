@@ -26,7 +26,8 @@ report_tns
 log_cmd repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_last_gasp \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -max_passes 10 -verbose
 
-# Hold by delay-cell chains. The resizer's hold repair was left out: on
+# Hold by delay-cell chains, at every corner of the session (SS, TT and FF,
+# each with its own clock arrivals). The resizer's hold repair was left out: on
 # R15's global route it went on past 1,500 iterations at one endpoint
 # 3.5 ps short of its margin, adding and taking out buffers.
 source flow/hold_chains.tcl
@@ -38,6 +39,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_gr
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
-report_worst_slack -min
 report_tns
+# Hold at each corner on the new global route. What is still short here is
+# repaired on the extracted route (flow/hold_eco.tcl).
+sf_hold_read "Global routing, after the repairs"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

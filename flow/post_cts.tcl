@@ -66,3 +66,7 @@ set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose
 global_connect
+# Hold at each corner on the legalized placement. What is still short here
+# is repaired at global routing and on the extracted route.
+estimate_parasitics -placement
+sf_hold_read "Tree stage, after the repairs"
