@@ -471,8 +471,10 @@ the I/O ECO revision by 9.0 ps on 5 endpoints, in func and in shift
 registers. The SRAM model's clock-to-output is the same at every corner,
 while the R3 registers are clocked about 206 ps after the SRAM at SS and
 158 ps at FF (R25's frozen route), so these paths have their least hold
-slack at SS. The hold repairs after the ECO's route read the fast corner
-alone, and the hold stage's own route of every net is not read again. A
+slack at SS. The hold repairs of that flow after the ECO's route read the
+fast corner alone, and its hold stage's own route of every net was not
+read again; the present flow reads hold at SS, TT and FF in every repair
+and again after every route or swap that follows one. A
 top-level hold check should therefore cover the SS corner on paths that
 start at the SRAM outputs. The run's other figures were not read.
 

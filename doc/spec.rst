@@ -639,18 +639,20 @@ repeated legalization described here:
   stopped the router (E19) or left millions of violations (E14, H1).
 * The second routing of the untouched nets does not reproduce the frozen
   routes, so the flow's two repairs on the routed database run again on
-  the ECO's route: the hold repair (``flow/hold_eco.tcl``), which adds
-  delay cells and routes every net again, the clock nets too, then the
-  Vt-swap stage. The hold repair reads hold at the fast corner only, and
-  reads none after its own route. The SRAM read paths into the R3
-  registers have their least hold slack at SS, because the SRAM model's
-  clock-to-output is the same at every corner while the clock to R3 is
-  slower at SS. On the present flow, E29 (the ECO of commit 6ace71d)
-  misses hold at SS by 9.0 ps on 5 such endpoints (SO25eco). The Vt-swap
-  stage swaps threshold voltage only, on cells that are neither registers,
-  clock gates, delay cells nor on a clock net, so every place and wire
-  stays. In E28 it took setup at SS from -61.1 ps to -4.2 ps with 42
-  swaps, and hold at FF stayed at -17.2 ps.
+  the ECO's route: the hold repair (``flow/hold_eco.tcl``), then the
+  Vt-swap stage. The hold repair reads hold at SS, TT and FF, in func
+  with the scan enable free, adds delay cells, routes every net again
+  along the global routes, the clock nets too, and reads hold at every
+  corner again on the new route, repeating while an endpoint is below
+  0 ps. SS matters as much as FF: the SRAM model's clock-to-output is the
+  same at every corner while the clock to the R3 registers is slower at
+  SS, so the SRAM read paths into R3 have their least hold slack there.
+  The Vt-swap stage swaps threshold voltage only, on cells that are
+  neither registers, clock gates, delay cells nor on a clock net, so every
+  place and wire stays; hold is read again at every corner after the
+  swaps, and a swap on the shortest path of an endpoint below 0 ps is
+  taken back. In E28, on the flow of commit 4efc41c, the swaps took setup
+  at SS from -61.1 ps to -4.2 ps with 42 swaps.
 * Limits: at most 3% of the frozen instances added or moved (E28: 0.17%,
   151 added and one moved), the SLVT share within 28% (4.41%), and the
   netlist equivalent to the frozen final netlist.

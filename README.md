@@ -40,16 +40,16 @@ once, during its first sign-off steps, and resumed in the same clone and
 build folder: make found the frozen revision final, ran its sign-off
 whole and built the I/O ECO from its first stage.
 
-The flow has changed since commit 4efc41c (`runs/H1-hold-eco.rst`): the
-hold chains now take their margin in the right unit, and a hold repair on
-the routed database stands before the Vt-swap stage in both revisions.
-One `make signoff` from a clean checkout of 6ace71d on that flow (R25,
-its I/O ECO E29, `runs/R25-hold-ss.rst`) fails on two items of the I/O
-ECO revision that SO23eco met, hold at SS in func and in shift (-9.0 ps
-on 5 endpoints, SO25eco), and these now stand in the pending list. No
-other figure of that run was read, so the other figures in this file
-are R23's and E28's. R24 was stopped at its routed database, which is
-not kept.
+The flow has changed since commit 4efc41c. One `make signoff` from a
+clean checkout of 6ace71d (R25, its I/O ECO E29, `runs/R25-hold-ss.rst`)
+fails on two items of the I/O ECO revision that SO23eco met, hold at SS
+in func and in shift (-9.0 ps on 5 endpoints, SO25eco), and these stand
+in the pending list. No other figure of that run was read, so the other
+figures in this file are R23's and E28's. The flow has changed again
+since 6ace71d: every hold repair now judges SS, TT and FF, and hold is
+read again after every route or swap that follows a repair (How the
+layout is built, below). No layout of the present flow has been read to
+its end yet.
 
 What stays open on the frozen revision (SO23):
 
@@ -77,11 +77,12 @@ What the I/O ECO revision adds (E28, SO23eco):
 - hold at FF -17.2 ps on 104 endpoints and at TT -9.4 ps on 2, the frozen
   revision's misses after the ECO's route, which repairs only the port
   paths;
-- on the present flow, hold at SS -9.0 ps on 5 endpoints (E29, SO25eco),
-  SRAM read words into R3 registers: the SRAM model's clock-to-output is
-  the same at every corner while the clock to R3 is slower at SS, the
-  hold repairs after the ECO's route read the fast corner alone, and the
-  hold stage's own route of every net, clock nets too, is not read again;
+- on the flow of 6ace71d, hold at SS -9.0 ps on 5 endpoints (E29,
+  SO25eco), SRAM read words into R3 registers: the SRAM model's
+  clock-to-output is the same at every corner while the clock to R3 is
+  slower at SS, that flow's hold repairs after the ECO's route read the
+  fast corner alone, and its hold stage's own route of every net, clock
+  nets too, was not read again;
 - 39 clock pins over 60 ps of slew at TT (137.4 ps), and 158 pins over
   320 ps of slew at SS.
 
@@ -120,23 +121,32 @@ Each step names the run record that decided it.
 - Two timing repairs run at global routing (R17): one on the global
   route's clock arrivals with placement estimates, one on the global route
   itself with delay-cell chains for what hold repair leaves.
-- After the router, hold is repaired on the extracted database by delay
-  cells ahead of each endpoint below 10 ps at FF, or ahead of its short
-  branch where the endpoint has no setup slack to give. Every other cell
-  keeps its place, and every net is routed again, since routes that kept
-  the other wires, or the clock nets' wires alone, failed on this
-  floorplan (`flow/hold_eco.tcl`; probe H1 on a copy of R23's routed
-  database). On that copy the new route moved hold by more than the
-  10 ps margin (worst -33.7 ps at FF afterwards, against -19.7 ps
-  before), so the stage does not yet mend hold. Then setup is repaired by Vt swaps alone, keeping every
-  place and wire (`flow/vt_swap.tcl` lists the swaps on the extracted
-  database, `flow/vt_apply.tcl` makes them in a session without the
-  resizer, which drops the wires it touches). The I/O ECO ends with both
-  stages on its own route.
+- Every timing session of the flow holds SS, TT and FF, the corners at
+  which sign-off checks hold, and every hold repair judges all three: the
+  SRAM model's clock-to-output is the same at every corner while the clock
+  to the registers that it feeds is slowest at SS, so the SRAM read paths
+  have their least hold slack at SS and the registers' own paths at FF
+  (`runs/R25-hold-ss.rst`). After the router, hold is repaired on the
+  extracted database by delay cells ahead of each endpoint below 10 ps at
+  any corner, or ahead of its short branch where the endpoint has no setup
+  slack to give. Every other cell keeps its place. The new nets get global
+  routes among the others' kept global routes, and every net is routed
+  again in detail along them, since routes that kept the other wires, or
+  the clock nets' wires alone, failed on this floorplan (`flow/hold_eco.tcl`;
+  probe H1). Hold is then read again at every corner on the new
+  extraction, and the stage repairs and routes again while an endpoint is
+  below 0 ps, up to three rounds, or stops with an error. Then setup is
+  repaired by Vt swaps alone, keeping every place and wire
+  (`flow/vt_swap.tcl` lists the swaps on the extracted database,
+  `flow/vt_apply.tcl` makes them in a session without the resizer, which
+  drops the wires it touches); hold is read again at every corner after
+  the swaps, and the swaps on the shortest path of any endpoint below 0 ps
+  are taken back. The I/O ECO ends with both stages on its own route.
 - The hold chains of the tree stage and of both repairs at global routing
-  take endpoints below their margin. Up to commit 4efc41c the margin
-  reached the path search in the wrong unit and read as 0 ps, so only
-  endpoints already negative got chains (`flow/hold_chains.tcl`).
+  take endpoints below their margin at any corner (`flow/hold_chains.tcl`).
+  The first repair at global routing annotates each clock sink's routed
+  arrival as a latency, one value for every corner, FF's early one; the
+  second times each corner with its own arrivals through the routed tree.
 - Clock gates with more than 32 registers are cloned, and the gate and
   each clone stand at the centre of their group of registers. After the
   tree, clock nets whose sinks spread over 60 um, or whose estimated sink
@@ -159,7 +169,7 @@ R14 that of commit 7d9a22f, and R15 to R21 (release 1.0) that of 7d929d2.
 | target | specification | `sf_slice` (R23, SO23) | `sf_slice_eco` (E28, SO23eco) |
 |---|---|---|---|
 | main clock `clk` | 943 ps, setup uncertainty 28 ps, hold 8 ps, SS 0.63 V 100 C with OCV | met: +0.02 ps at SS, +203.2 ps at TT, +282.7 ps at FF (after the Vt-swap stage) | -4.2 ps at SS on 1 endpoint, R3 to R4 from a register that drives its rerouted net with 358.8 ps of slew; +146.4 ps at TT, +196.1 ps at FF; open |
-| hold, also at FF | no negative slack | -19.7 ps at FF on 82 endpoints, -11.6 ps at TT on 2, met at SS (no hold repair after the router in this flow); open | -17.2 ps at FF on 104 endpoints, -9.4 ps at TT on 2, met at SS (the frozen revision's misses after the ECO's route); on the present flow -9.0 ps at SS on 5 endpoints, SRAM to R3 (E29, SO25eco); open |
+| hold, also at FF | no negative slack | -19.7 ps at FF on 82 endpoints, -11.6 ps at TT on 2, met at SS (no hold repair after the router in this flow); open | -17.2 ps at FF on 104 endpoints, -9.4 ps at TT on 2, met at SS (the frozen revision's misses after the ECO's route); on the flow of 6ace71d -9.0 ps at SS on 5 endpoints, SRAM to R3 (E29, SO25eco); open |
 | ring clock `ring_clk` | 100 MHz, asynchronous | crossings (9 items, the reset synchronizers among them) and constraints pass | the same |
 | scan shift | 100 MHz on every clock | 16 chains shift (`make scan_flush`, 869 shifts); shift setup +491.4 ps at SS; shift hold -19.7 ps at FF on the 82 endpoints of func; open | shift setup +505.1 ps at SS; shift hold -17.2 ps at FF on the 104 endpoints of func; open |
 | port budgets | lookup 40% (ECO 50%), probe 45%, ring 50% | in the SDC (`sdc` passes); port register skew within its window at every corner (`clocks`) | in the SDC (`sdc` passes), port register skew within its window; routed port paths (`make eco_ports` on E28, SS): lookup in +63.9 ps, out +201.7 ps, probe in +26.0 ps, probe out +22.0 ps; FF hold at least +28.9 ps |
