@@ -17,8 +17,9 @@
 
 set vt_input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "5_4_hold.odb"}]
 set vt_output [expr {[info exists ::env(VT_OUTPUT)] ? $::env(VT_OUTPUT) : "5_4_vt"}]
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$vt_input
+set vt_sdc [expr {[info exists ::env(VT_SDC)] ? $::env(VT_SDC) : "5_4_hold.sdc"}]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $vt_input $vt_sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
