@@ -1,23 +1,23 @@
 # Hold repair on the routed database (stage 5_4_hold)
 #
 # Reads the routed, filled database (5_3_fillcell.odb), extracts it and reads
-# hold at SS, TT and FF, in func with scan_en free, so shift paths count
-# too. Each endpoint whose hold slack at any of those corners is below
-# HOLD_ECO_MARGIN (ps, default 10) gets HB1xp67 delay cells, at most
-# HOLD_ECO_MAX_CHAIN of them (default 4), ahead of the endpoint or ahead of
-# its short branch where the endpoint has no setup slack to give
-# (flow/hold_chains.tcl). Every cell that was there keeps its place and
-# master (LOCKED through the legalization of the new cells). The global
-# router then routes the new and changed nets among the others' routes, every
-# wire is removed, and the detailed router routes every net again along the
-# global routes, the clock nets too: the other nets keep the global routes
+# hold at SS, TT and FF, in func with scan_en free and timed as the shift
+# constraints time it, so shift paths count too. Each endpoint whose hold
+# slack at any of those corners is below HOLD_ECO_MARGIN (ps, default 10) gets
+# HB1xp67 delay cells, at most HOLD_ECO_MAX_CHAIN of them (default 4), ahead
+# of the endpoint or ahead of its short branch where the endpoint has no setup
+# slack to give (flow/hold_chains.tcl). Every cell that was there keeps its
+# place and master (LOCKED through the legalization of the new cells). The
+# global router then routes the new and changed nets among the others' routes,
+# every wire is removed, and the detailed router routes every net again along
+# the global routes, the clock nets too: the other nets keep the global routes
 # that they were first routed along, so that their new wires follow the old
 # ones. The stage then extracts the new route and reads hold at every corner
-# again. While an endpoint is below 0 ps at any corner, it repairs and
-# routes again, up to HOLD_ECO_ROUNDS rounds (default 3), and stops with an
-# error if one is still negative after the last. Where no endpoint is below
-# the margin, the input is copied unchanged. Writes 5_4_hold.odb and its
-# SDC, which the Vt-swap stage (flow/vt_swap.tcl) takes next.
+# again. While an endpoint is below 0 ps at any corner, it repairs and routes
+# again, up to HOLD_ECO_ROUNDS rounds (default 3), and stops with an error if
+# one is still negative after the last. Where no endpoint is below the margin,
+# the input is copied unchanged. Writes 5_4_hold.odb and its SDC, which the
+# Vt-swap stage (flow/vt_swap.tcl) takes next.
 #
 # Reason: the repairs at global routing time hold on the global route's
 # parasitics, and the extracted route reads less. Routing every net again
@@ -52,6 +52,14 @@ source $::env(SF_SDC_FILE)
 set_propagated_clock [all_clocks]
 # Shift paths are repaired too, as in the flow's other repairs.
 unset_case_analysis [get_ports scan_en]
+# The func constraints hold scan_en at 0 and give it no delay, so its paths
+# to the scan flops' and clock gates' enables would go untimed here. The
+# shift constraints (flow/sf_slice.shift.sdc) time it as an input clocked
+# at clk's mean register arrival, at least 0 ps after it; that early bound
+# is given here, so that hold repair sees those paths as sign-off's shift
+# mode does. The late bound, half the 10 ns shift clock, does not apply at
+# the func period and is left out.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
 source flow/extract_routed.tcl
 source flow/hold_chains.tcl

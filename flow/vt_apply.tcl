@@ -72,6 +72,8 @@ set ::clock_tree_built 1
 source $::env(SF_SDC_FILE)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+# scan_en's early bound from the shift constraints, as in flow/hold_eco.tcl
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$vt_output.spef
 }
