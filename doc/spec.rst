@@ -641,7 +641,8 @@ repeated legalization described here:
   routes, so the flow's two repairs on the routed database run again on
   the ECO's route: the hold repair (``flow/hold_eco.tcl``), then the
   Vt-swap stage. The hold repair reads hold at SS, TT and FF, in func
-  with the scan enable free, adds delay cells, routes every net again
+  with the scan enable free and given the shift constraints' early
+  bound, adds delay cells, routes every net again
   along the global routes, the clock nets too, and reads hold at every
   corner again on the new route, repeating while an endpoint is below
   0 ps. SS matters as much as FF: the SRAM model's clock-to-output is the

@@ -52,3 +52,39 @@ Vt swaps                     13:12  12 swaps; setup SS +0.03 ps; hold read again
                                     corner on the swapped cells: SS +26.9, TT +16.5, FF
                                     +6.9 ps, no swap taken back
 ===========================  =====  ==========================================================
+
+Slack on the frozen final database (SO26k)
+------------------------------------------
+
+``signoff run signoff/sf_slice.toml --only slack`` on R26's frozen final
+database, in an output folder of its own (SO26k, 10.6 minutes)::
+
+  figures: period_ns=0.943 setup_slack_ns=3e-05 hold_slack_ns=-0.007513
+  fail hold/shift/FF: -0.007513 ns (at least 0), scan_en to
+    u_bank_0.tag_word[2]$_DFF_P_/SE; 1 of 35965 endpoints miss
+  fail pending/hold/func/FF, pending/hold/func/TT, pending/hold/shift/TT:
+    nothing fails under the pending row
+
+Setup is met at SS (+0.03 ps), and hold in func is met at SS, TT and FF,
+so three pending rows of R23's misses have nothing under them. The one
+miss is in shift, at FF: ``scan_en``, launched at the mean clk arrival,
+through the scan-enable tree (about 115 ps) to a bank 0 register whose
+gated clock arrives 110 ps after that mean. The flow's sessions load the
+func constraints, which hold ``scan_en`` at 0 and give it no delay, so
+with the case analysis taken off these paths were untimed there and no
+hold repair saw them. Commit 3f04548 gives the hold stage and the
+Vt-swap edit stage the shift constraints' early bound on ``scan_en``; in
+a probe session on this database (three corners, the final SPEF) that
+reads the same endpoint at FF -6.5 ps, where func with ``scan_en`` free
+read +6.9 ps. The repairs before the router do not time ``scan_en`` this
+way yet.
+
+State at the end of this record
+-------------------------------
+
+The make was stopped during its first sign-off steps, after SO26k: the
+frozen ``signoff`` run, the I/O ECO's route and the I/O ECO's ``signoff``
+run were stopped before they ended, and none of their figures were read.
+When the make is taken up in the same clone, pulled to the commit that
+holds 3f04548, the hold stage runs again (its script changed), then the
+Vt-swap and final stages, and the sign-off steps of both revisions.

@@ -113,3 +113,4 @@ SO25eco,2026-12-27,ee9c9f5 (flow 6ace71d),12,"whole sign-off run of E29, the I/O
 R25r,2026-12-27,ee9c9f5 (flow 6ace71d),12,"the make signoff of R25 started again on a clean checkout (8 threads); read at its tree, routed, hold-stage and final databases in timing sessions of their own (slow and fast, extracted after the router); stopped for time after the frozen final stage, in the I/O ECO route and the frozen sign-off run",,,531.8 x 131.8,,,-15.3,0,0,"stages repeat R24 (27/29 chains after the tree, 624 endpoints and 1111 cells at global routing, +5.17/+7.66 ps); router 0 violations; before the hold stage hold FF -9.4 ps on 22, SS met; hold stage 370 cells for 351 endpoints, route 0 violations, then FF -15.3 ps on 9, SS met; 68 Vt swaps; SRAM bank 3 rd_out[100] to r3_east_data[228] +49.5/+77.7 ps (SS/FF) on the route, +72.5/+97.3 ps after the hold stage and on the final database"
 H2,2026-12-27,ee9c9f5 (flow 56a5928 after the router; R25r's route of 6ace71d),12,"hold stage and Vt-swap stages of the present flow (SS, TT and FF) on a copy of R25r's routed, filled database, 8 threads; the stages' own timing reads on the platform's extraction",,,531.8 x 131.8,-12.0,-12.0,6.7,,0,"input hold SS +19.7, TT +7.5, FF -9.4 on 22, setup -53.9; round 1: 352 endpoints below 10 ps, 373 delay cells, route along the kept global routes 0 violations in 39.2 min (23.0 GB); after it SS +24.4, TT +15.6, FF +6.7, none below 0, one round; 23 Vt swaps, none taken back for hold; setup -12.0 ps on 1 (bank_oldest[15] to u_bank_3.tag_word[74]); vt_apply on R25r's own hold-stage database stopped with FLW-0974 (9 endpoints below 0, no swapped cell on their paths)"
 R26,2026-12-27,"ee9c9f5 (flow d8edd61, pulled to 726acc2 before its Vt-swap stage)",12,"make signoff in a clean clone, 8 threads; read at each stage in the stages' own timing sessions up to the frozen final database (13:20); its sign-off runs and I/O ECO not read",,72954,531.8 x 131.8,0.03,0.00,6.9,0,0,"three corners in every session; tree: 17 chain cells, hold SS +32.4 TT +22.4 FF +14.0 (placement); global routing: setup +4.3, 658 chain cells for 498 endpoints, hold SS +24.0 TT +16.1 FF +9.4; router 0 violations in 35.4 min; routed: setup -17.7, hold SS +3.8 TT +1.0 FF -12.6 on 30; hold stage one round, 395 cells, route 0 violations in 33.7 min, hold SS +26.9 TT +16.5 FF +6.9; 12 Vt swaps, none taken back; synthesis to final 4 h 48 min"
+SO26k,2026-12-27,"ee9c9f5 (flow d8edd61, 726acc2 from the Vt-swap stage)",12,"signoff --only slack on R26's frozen final database, own output folder, 10.6 min",,,,0.03,,-7.5,,,"setup +0.03 ps at SS; hold in func met at SS, TT and FF (pending rows hold/func/FF, hold/func/TT, hold/shift/TT have nothing under them); hold/shift/FF -7.5 ps on 1 of 35965, scan_en to u_bank_0.tag_word[2]/SE: scan_en untimed in the flow's func sessions (mended for the hold stage in 3f04548)"

@@ -48,8 +48,13 @@ in the pending list. No other figure of that run was read, so the other
 figures in this file are R23's and E28's. The flow has changed again
 since 6ace71d: every hold repair now judges SS, TT and FF, and hold is
 read again after every route or swap that follows a repair (How the
-layout is built, below). No layout of the present flow has been read to
-its end yet.
+layout is built, below). R26, a `make signoff` of this flow
+(`runs/R26-flow.rst`), reached its frozen final database with setup
++0.03 ps at SS and hold at SS, TT and FF met in the flow's own extracted
+reads; a `signoff` run of slack alone on it (SO26k) met setup and hold
+in func at every corner and missed hold in shift at FF by 7.5 ps on one
+scan-enable path, which the hold stage now times. No full sign-off run
+of this flow has been read yet.
 
 What stays open on the frozen revision (SO23):
 
@@ -127,8 +132,10 @@ Each step names the run record that decided it.
   to the registers that it feeds is slowest at SS, so the SRAM read paths
   have their least hold slack at SS and the registers' own paths at FF
   (`runs/R25-hold-ss.rst`). After the router, hold is repaired on the
-  extracted database by delay cells ahead of each endpoint below 10 ps at
-  any corner, or ahead of its short branch where the endpoint has no setup
+  extracted database, in func with `scan_en` free and given the shift
+  constraints' early bound (the func constraints hold it at 0 and give
+  it no delay), by delay cells ahead of each endpoint below 10 ps at any
+  corner, or ahead of its short branch where the endpoint has no setup
   slack to give. Every other cell keeps its place. The new nets get global
   routes among the others' kept global routes, and every net is routed
   again in detail along them, since routes that kept the other wires, or
